@@ -1,0 +1,43 @@
+include = "signoff/iqc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/iqc/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/iqc/base/6_final.odb"
+gds = "build/flow/results/asap7/iqc/base/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iqc_func.sdc"]
+
+[[mode]]
+name = "func_estoff"
+sdc = ["constraints/iqc_func_estoff.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iqc_shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# TEST LOGIC
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional modes hold scan_en and test_mode low"
+
+[power]
+mode = "func"
+workload = "test=workload"
