@@ -86,7 +86,14 @@ The shadow bank becomes partial when the estimator writes a coefficient of
 it, and whole again when the estimator requests its swap. A swap requested
 from the ring while the bank is partial is refused and sets the chain's
 swap-refused bit. Writing 1 to ``CORR_CTRL.shadow_whole`` marks the bank
-whole again.
+whole again. Both banks reset to zero.
+
+A swap waits for the next accepted sample, so with the TX idle it can wait
+indefinitely. Until that sample, ``ACTIVE`` and ``STATUS`` show the bank in
+use, while ``SHADOW`` reads and every write reach the bank that will become
+active. Ring swaps and whole marks act one cycle after estimator requests,
+and a ``CORR_CTRL`` write with both a whole mark and a swap applies the
+whole mark first.
 
 Loopback
 --------
@@ -140,7 +147,10 @@ The ring carries bytes on ``ring_in_data`` with ``ring_in_valid``. A packet
 is exactly eight consecutive valid bytes; a valid gap inside a packet
 discards the bytes seen so far and counts a framing error. Packets whose
 first byte is not this block's node ID (``NODE_ID``, 0x15 by default) leave
-on ``ring_out_data`` unchanged, exactly two ``clk_ring`` cycles later.
+on ``ring_out_data`` unchanged, exactly two ``clk_ring`` cycles later (a
+byte sampled at edge t leaves at edge t + 2). A packet's fate (forward,
+execute or drop) is decided at its first byte, and bytes already forwarded
+before a gap stay sent.
 
 Request packet:
 
@@ -178,7 +188,12 @@ outstanding. Outcomes when requests meet:
   response at once and ``RING_RESET_ERRS`` counts it. A request that is
   being executed when the core reset asserts gets an error response.
 * An access to an unmapped address, or a write to a read-only register,
-  gets an error response and changes nothing.
+  gets an error response and changes nothing. So do an unknown opcode, an
+  address byte 2 with bits 7:4 set, a write of ``DELAY`` outside 2 to 1000
+  and a write of ``BS_PERIOD`` below 32.
+
+A response can follow forwarded bytes with no gap on the output. A ring
+reset during an access can leave the access done with no response.
 
 A ring reset alone ends any packet in progress. After the reset the hop
 waits for ``ring_in_valid`` to be low for a cycle before it takes a new
@@ -289,7 +304,13 @@ address  name                 type  fields
 =======  ===================  ====  ===============================================
 
 Registers from 0xFF0 are kept in the ring hop and answer during a core reset
-too. Coefficient registers read back sign-extended to 32 bits.
+too. Signed fields (``ALIGN_TAP``, ``LB_DC``, ``LB_IMAGE``, ``C_TAP``,
+``C_DC``, ``SHADOW`` and ``ACTIVE``) read back sign-extended to 32 bits.
+``CORR_CTRL`` reads 0. Counters saturate. The ring counters are cleared by a
+ring reset and the others by a core reset. An event sets its ``STICKY`` bit
+even in the cycle of a write that clears it. Any write to ``CAL_CTRL``
+counts as a change of chain for the reference count. ``STATUS[2]`` shows the
+clamp enable itself, so it reads 0 in test mode.
 
 Collisions
 ----------

@@ -1,0 +1,18 @@
+// Isolation clamp to 0, one kit AND gate per bit.
+module iso_and #(
+  parameter int WIDTH = 1
+) (
+  input  logic [WIDTH-1:0] data_in,
+  input  logic             pass,     // low clamps the outputs to 0
+  output logic [WIDTH-1:0] data_out
+);
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    AND2x2_ASAP7_75t_R u_clamp (
+      .A(data_in[i]),
+      .B(pass),
+      .Y(data_out[i])
+    );
+  end
+
+endmodule
