@@ -14,6 +14,8 @@
     "rtl/corrector.sv",
     "rtl/sram_256x32.sv",
     "rtl/hist.sv",
+    "rtl/est_multiplier.sv",
+    "rtl/reciprocal.sv",
     "rtl/align.sv",
     "rtl/lb_in.sv",
     "rtl/est_ctrl.sv",
@@ -29,24 +31,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0172, "target_ns": 1.0172},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0172,
+      "target_ns": 1.0172
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "iqc_tb",
-    "files": ["tb/iqc_tb.sv"],
+    "files": [
+      "tb/iqc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/system.py",
-  "macros": ["fakeram7_256x32", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/iqc_func.sdc"]},
-  "goal": {"figure": "bench_update_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Reconfigurable antenna processing with matrix decomposition using FPGA based application specific integrated processors"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/iqc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_update_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Reconfigurable antenna processing with matrix decomposition using FPGA based application specific integrated processors"
+    ]
+  }
 }

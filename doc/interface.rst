@@ -106,16 +106,17 @@ used for an array update only when all of these hold:
 * the estimator is on, and ``CAL_CTRL.intake`` is 1;
 * ``lb_chain`` equals ``CAL_CTRL.chain`` (otherwise the wrong-chain count
   goes up);
-* it is the first sample in its frame (otherwise the overrun count goes up);
+* it comes at least ``U`` cycles after the last sample that was taken
+  (otherwise the overrun count goes up);
 * the calibrated chain has output more than D + 16 contiguous samples
   (otherwise the sample is ignored);
 * the regressor energy is at least ``E_MIN`` (otherwise the low-energy
   count goes up and the array is frozen for that frame).
 
 The count of contiguous samples of a chain is cleared when an output sample
-is more than 8 cycles after the previous one, when an input strobe of the
-chain is dropped, and when ``CAL_CTRL.chain``, ``DELAY`` or an alignment tap
-is written.
+is more than 8 cycles after the previous one (from the ninth cycle after the
+last strobe), when an input strobe of the chain is dropped, and, for both
+chains, when ``CAL_CTRL``, ``DELAY`` or an alignment tap is written.
 
 A loopback sample taken at edge t is paired with reference index m = n - 1,
 where n is the index of the last output sample of the calibrated chain whose
