@@ -196,9 +196,9 @@ def screen(lb, chain, delay, frame, tx_cycles, clears=()):
 class Intake:
     """Decisions for loopback samples that passed the chain, frame and count tests."""
 
-    e_min: int = 0
+    e_min: int = 131072
     reg_period: int = 64
-    reg_amp: int = 256
+    reg_amp: int = 2048
     reg_count: int = 0
     reg_index: int = 0
     frozen: bool = False
