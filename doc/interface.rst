@@ -273,13 +273,13 @@ address  name                 type  fields
                                     (reset 261632)
 0x006    ``REG_PERIOD``       RW    [15:0] N_REG, accepted samples per
                                     regularization update, 0 = none (reset 64)
-0x007    ``REG_AMP``          RW    [15:0] sqrt(delta), sample units (reset 256)
+0x007    ``REG_AMP``          RW    [15:0] sqrt(delta), sample units (reset 2048)
 0x008    ``BS_PERIOD``        RW    [15:0] B, updates between snapshots, at least
                                     32 (reset 256)
 0x009    ``BS_ALPHA``         RW    [2:0] load step alpha = 2^-value (reset 2)
 0x00A    ``RII_FLOOR``        RW    [25:0] smallest R_ii for a load (reset 64)
 0x00B    ``RII_INIT``         RW    [25:0] R_ii after power-up (reset 1024)
-0x00C    ``E_MIN``            RW    [31:0] regressor energy threshold (reset 0)
+0x00C    ``E_MIN``            RW    [31:0] regressor energy threshold, sample units squared times 2^30 (reset 131072)
 0x00D    ``LB_COUNTS``        RO    [15:0] wrong-chain samples, [31:16] overruns
 0x00E    ``EST_COUNTS``       RO    [15:0] low-energy samples, [31:16] loads
 0x00F    ``UPDATES``          RO    [31:0] array updates started, regularization

@@ -233,12 +233,12 @@ module cfg_regs (
       cfg_delay <= 10'd64;
       cfg_sqrt_lambda <= 18'd261632;
       cfg_reg_period <= 16'd64;
-      cfg_reg_amp <= 16'd256;
+      cfg_reg_amp <= 16'd2048;
       cfg_bs_period <= 16'd256;
       cfg_bs_alpha <= 3'd2;
       cfg_rii_floor <= 26'd64;
       cfg_rii_init <= 26'd1024;
-      cfg_e_min <= 32'd0;
+      cfg_e_min <= 32'd131072;
       cfg_lb_dc <= 32'd0;
       cfg_lb_image <= 32'd0;
       cfg_c_tap <= 72'd0;

@@ -333,12 +333,12 @@ module tb_ring_cfg;
     rw_regs.push_back('{12'h004, 32'h3FF, 32'd64, 0});
     rw_regs.push_back('{12'h005, 32'h3FFFF, 32'd261632, 0});
     rw_regs.push_back('{12'h006, 32'hFFFF, 32'd64, 0});
-    rw_regs.push_back('{12'h007, 32'hFFFF, 32'd256, 0});
+    rw_regs.push_back('{12'h007, 32'hFFFF, 32'd2048, 0});
     rw_regs.push_back('{12'h008, 32'hFFFF, 32'd256, 0});
     rw_regs.push_back('{12'h009, 32'h7, 32'd2, 0});
     rw_regs.push_back('{12'h00A, 32'h3FFFFFF, 32'd64, 0});
     rw_regs.push_back('{12'h00B, 32'h3FFFFFF, 32'd1024, 0});
-    rw_regs.push_back('{12'h00C, 32'hFFFFFFFF, 32'd0, 0});
+    rw_regs.push_back('{12'h00C, 32'hFFFFFFFF, 32'd131072, 0});
     for (int a = 12'h010; a <= 12'h023; a++) rw_regs.push_back('{12'(a), 32'hFFFF, 32'd0, 1});
     for (int a = 12'h024; a <= 12'h02B; a++) rw_regs.push_back('{12'(a), 32'h3FFFF, 32'd0, 1});
   endtask
