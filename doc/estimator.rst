@@ -49,7 +49,7 @@ d_lb                   16       sample units
 k_lb                   16       2^-15
 y'                     18       sample units
 desired value          19       sample units
-regressor energy E     34       sample units squared (2^-30)
+regressor energy E     34       sample units squared (2^-30), clipped
 array element          26       sample units times 4 (two guard bits)
 R_ii                   26       array units, unsigned
 r_ij, z_i              26 + 26  array units
@@ -156,12 +156,18 @@ one sample every U cycles is accepted whatever its phase.
 The D + 16 rule covers the window: r[m - 6] uses x[n - D - 14], and all of
 x[n - D - 16] ... x[n] must follow the last clear.
 
-``lb_in`` then works for 22 cycles with one 16 x 16 multiplier:
+``lb_in`` then works for 22 cycles with one 16 x 16 multiplier::
 
     y'_I = y_I - d_I - round(k_I * y_I + k_Q * y_Q, 15)
     y'_Q = y_Q - d_Q - round(k_Q * y_I - k_I * y_Q, 15)
     desired = y' - r[m]
-    E = sum(e = 0..6) r_I[m-e]^2 + r_Q[m-e]^2
+    E = min( sum(e = 0..5) |r[m-e] - r[m-e-1]|^2, 2^34 - 1 )
+
+E is the DC-free energy of the window. The exact sum can reach 36 bits, and
+the clip leaves it above any ``E_MIN``. A difference d has 17 bits, so it
+is split as d = 2h + b with h = d >> 1 and b its lowest bit, and squared as
+4 h^2 + b (4h + 1). The multiplier squares h, and the second term is summed
+beside it.
 
 A sample whose E is at least ``E_MIN`` is accepted. The count of accepted
 samples runs to ``REG_PERIOD``, and the accepted sample that reaches it is
@@ -187,6 +193,12 @@ sample. While frozen it makes no update and starts no snapshot, and the
 regularization count stands still. A transmitter that goes quiet therefore
 leaves the array and the coefficients as they were, instead of letting the
 forgetting factor and the ridge pull the solution towards zero.
+
+The energy is taken on differences because a quiet transmitter still sends
+the corrector's DC term c. The reference is then a non-zero constant, which
+carries no information on the image taps but would keep the sum of ``|r|^2``
+above a small threshold. With the differences a constant reads as zero, and
+a genuine low-level signal is judged by its own level, whatever the DC.
 
 A change of chain, D or taps clears the counts, so a sample taken before the
 change is the last one to use the old alignment. Its window is held in
@@ -386,8 +398,9 @@ bench                checks
 ``tb_align``         both histories and ``align``, every window entry against
                      the model, D = 2, 3, 37 and 1000, rounding ties,
                      saturating taps
-``tb_lb_in``         120 samples of y', desired value and energy, latency 22,
-                     extreme values
+``tb_lb_in``         126 samples of y', desired value and energy, latency 22,
+                     extreme values, a constant window (energy 0) and
+                     alternating windows on both sides of the 34-bit clip
 ``tb_reciprocal``    437 values of R_ii (all powers of two, both ends of the
                      range, random), latency 22
 ``tb_backsub``       22 snapshots: solve and load of random and badly
@@ -403,7 +416,11 @@ bench                checks
                      (one leaving a loopback sample at a count of exactly
                      D + 16), a quiet stretch, wrong-chain and overrun
                      samples and regularization; N_ROT 3 and 2, and once
-                     more with ``qr_array`` itself at N_ROT 3
+                     more with ``qr_array`` itself at N_ROT 3. A directed
+                     stream at N_ROT 3 with ``E_MIN`` = 131072 sends a
+                     constant reference (every sample frozen), then an
+                     alternation of (68, 29) with E = 131160 (updates) and
+                     of (68, 28) with E = 129792 (frozen)
 ===================  ========================================================
 
 The script also lints each unit with Verilator. It prints one line per check

@@ -33,8 +33,8 @@ port                dir   width  timed by     edge  use
 ``pwr_ack``         out   1      clk_ring     W     estimator power acknowledge
 ``scan_en``         in    1      static       W     scan enable, low in ``func``
 ``test_mode``       in    1      static       W     test mode, low in ``func``
-``scan_in``         in    24     shift clock  W     scan chain inputs
-``scan_out``        out   24     shift clock  W     scan chain outputs, low until
+``scan_in``         in    32     shift clock  W     scan chain inputs
+``scan_out``        out   32     shift clock  W     scan chain outputs, low until
                                                     scan insertion
 ==================  ====  =====  ===========  ====  ==============================================
 
@@ -99,7 +99,8 @@ Loopback
 --------
 
 The loopback carries one sample of the calibrated chain every ``U`` cycles
-(40 with three rotation units), with ``lb_chain`` naming the chain. A sample
+(56 cycles as built, with two rotation units, or 40 with three), with
+``lb_chain`` naming the chain. A sample
 is taken when ``lb_stb`` is high at a rising edge of ``clk_core``. It is
 used for an array update only when all of these hold:
 
@@ -110,8 +111,9 @@ used for an array update only when all of these hold:
   (otherwise the overrun count goes up);
 * the calibrated chain has output more than D + 16 contiguous samples
   (otherwise the sample is ignored);
-* the regressor energy is at least ``E_MIN`` (otherwise the low-energy
-  count goes up and the array is frozen for that frame).
+* the DC-free energy of the regressor, the sum of ``|r[m-e] - r[m-e-1]|^2``
+  over e = 0..5, is at least ``E_MIN`` (otherwise the low-energy count goes
+  up and the array is frozen for that frame).
 
 The count of contiguous samples of a chain is cleared when an output sample
 is more than 8 cycles after the previous one (from the ninth cycle after the
@@ -279,13 +281,16 @@ address  name                 type  fields
 0x009    ``BS_ALPHA``         RW    [2:0] load step alpha = 2^-value (reset 2)
 0x00A    ``RII_FLOOR``        RW    [25:0] smallest R_ii for a load (reset 64)
 0x00B    ``RII_INIT``         RW    [25:0] R_ii after power-up (reset 1024)
-0x00C    ``E_MIN``            RW    [31:0] regressor energy threshold, sample units squared times 2^30 (reset 131072)
+0x00C    ``E_MIN``            RW    [31:0] threshold on the DC-free energy, the sum
+                                    of ``|r[m-e] - r[m-e-1]|^2`` over e = 0..5, r in
+                                    sample integers (reset 8192)
 0x00D    ``LB_COUNTS``        RO    [15:0] wrong-chain samples, [31:16] overruns
 0x00E    ``EST_COUNTS``       RO    [15:0] low-energy samples, [31:16] loads
 0x00F    ``UPDATES``          RO    [31:0] array updates started, regularization
                                     updates included
-0x010+2k ``ALIGN_TAP_I[k]``   RW    [15:0] fractional-delay tap k, I, units 2^-14
-0x011+2k ``ALIGN_TAP_Q[k]``   RW    [15:0] tap k, Q (k = 0..7)
+0x010    ``ALIGN_TAP_I[k]``   RW    [15:0] fractional-delay tap k at 0x010 + 2k, I,
+                                    units 2^-14
+0x011    ``ALIGN_TAP_Q[k]``   RW    [15:0] tap k at 0x011 + 2k, Q (k = 0..7)
 0x020    ``LB_DC_I/Q``        RW    0x020, 0x021: [15:0] d_lb, sample units
 0x022    ``LB_IMAGE_I/Q``     RW    0x022, 0x023: [15:0] k_lb, units 2^-15
 0x024    ``C_TAP0_I/Q``       RW    0x024, 0x025: [17:0] c_tap, chain 0, units 2^-16

@@ -22,12 +22,12 @@ We hold the corrected transmitter to these figures, judged at the TX output
 of the analog model (``model/``) after convergence, with the estimator
 running on an impaired loopback:
 
-============================================  =========
-figure                                        target
-============================================  =========
+=============================================  =========
+figure                                         target
+=============================================  =========
 residual image, relative to the wanted signal  -50 dBc
 residual LO leakage, relative to full scale    -50 dBFS
-============================================  =========
+=============================================  =========
 
 Word widths below were chosen against these targets with the model.
 
@@ -81,10 +81,12 @@ Inside ``u_est``: ``u_hist0`` and ``u_hist1`` (four ``sram_256x32`` each),
 Sizing parameter
 ----------------
 
-``N_ROT`` is the number of rotation units. The frame ``U`` is 40 cycles for
-three units and 56 for two, and the loopback is decimated by ``U/8`` (five or
-seven). The schedule for both is generated and checked by the model, and
-``N_ROT`` is chosen from the cell count of the first synthesis.
+``N_ROT`` is the number of rotation units, a parameter of ``iqc``. The frame
+``U`` is 40 cycles for three units and 56 for two, and the loopback is
+decimated by ``U/8`` (five or seven). The schedule for both is generated and
+proved by ``model/schedule.py``. The block is built with ``N_ROT`` = 2,
+because the first synthesis came out far above the planned 50,000 cells
+with either value and two units come nearest (see Cell count).
 
 Domain boundary
 ---------------
@@ -94,39 +96,42 @@ always-on logic. Clamps to 0 are AND gates and clamps to 1 are OR gates,
 enabled by ``iso_en``. Inputs of ``u_est`` come straight from always-on
 registers.
 
-=====================  =====  =====  ==========================================
-signal (``u_est``)     dir    width  use
-=====================  =====  =====  ==========================================
-``clk``                in     1      gated ``clk_core`` from ``u_est_cg``
-``rst``                in     1      synchronous reset from ``u_pwr``
-``stop``               in     1      intake stop and load abandon, from ``u_pwr``
-``lb_iq``, ``lb_stb``,  in    34     loopback port registers
+=============================  =====  ======  ======================================
+signal (``u_est``)             dir    width   use
+=============================  =====  ======  ======================================
+``clk``                        in     1       gated ``clk_core`` from ``u_est_cg``
+``rst``                        in     1       synchronous reset from ``u_pwr``
+``stop``                       in     1       intake stop and load abandon, from
+                                              ``u_pwr``
+``lb_iq``, ``lb_stb``,         in     34      loopback port registers
 ``lb_chain``
-``tx_iq[c]``,          in     66     corrector output port registers, per chain
-``tx_stb[c]``
-``ref_break[c]``       in     2      reference break per chain: output gap or
-                                     dropped strobe
-``cfg``                in     -      configuration fields (``interface.rst``),
-                                     static between writes
-``ref_cfg_wr``         in     1      pulse: chain, D or an alignment tap written
-``coef_cfg_wr[c]``     in     2      pulse: c_tap or c_dc of chain c written
-``coef_rd_data``       in     36     active coefficient {I[17:0], Q[17:0]}, one
-                                     cycle after the request
-``coef_rd_chain``,     out    4      active coefficient read request (clamp 0)
-``coef_rd_index``
-``coef_wr_valid``      out    1      shadow write (clamp 0)
-``coef_wr_chain``,     out    40     shadow write chain, index, {I, Q} (clamp 0)
-``coef_wr_index``,
+``tx0_iq``, ``tx0_stb``,       in     66      corrector output port registers
+``tx1_iq``, ``tx1_stb``
+``ref_break``                  in     2       dropped input strobe, per chain
+``cfg_*``                      in     -       configuration fields, static between
+                                              writes
+``ref_cfg_wr``                 in     1       pulse: ``CAL_CTRL``, ``DELAY`` or an
+                                              alignment tap written
+``coef_cfg_wr``                in     2       pulse per chain: its c_tap or c_dc
+                                              written
+``coef_rd_data``               in     36      active coefficient {I[17:0], Q[17:0]},
+                                              one cycle after the request
+``coef_rd_chain``,             out    4       active coefficient read request
+``coef_rd_index``                             (clamp 0)
+``coef_wr_valid``              out    1       shadow write (clamp 0)
+``coef_wr_chain``,             out    40      shadow write chain, index and {I, Q}
+``coef_wr_index``,                            (clamp 0)
 ``coef_wr_data``
-``coef_swap``,         out    2      swap request and its chain (clamp 0)
+``coef_swap``,                 out    2       swap request and its chain (clamp 0)
 ``coef_swap_chain``
-``events``             out    11     one-cycle event pulses for ``STICKY`` and
-                                     counters (clamp 0)
-``idle``               out    1      no update, snapshot or load in progress
-                                     (clamp 1)
-``scan_in``,           in/    chains scan chains of the domain (outputs clamp 0)
-``scan_out``           out
-=====================  =====  =====  ==========================================
+``events``                     out    11      one-cycle event pulses for ``STICKY``
+                                              and the counters (clamp 0)
+``idle``                       out    1       no update, snapshot or load in
+                                              progress (clamp 1)
+=============================  =====  ======  ======================================
+
+The scan chains of the domain are stitched after placement, and their
+outputs pass through clamps added by the stitching script.
 
 Event bits, in order: discard R_ii floor, discard reference break, discard
 reciprocal saturated, discard coefficient configuration changed, load

@@ -17,6 +17,7 @@ REG_PERIOD_BITS = 16
 COUNT_BITS = 11
 COUNT_MARGIN = 16
 CELLS = 36
+ENERGY_BITS = 34
 
 
 # FIXED POINT
@@ -114,7 +115,11 @@ def desired(y_corrected, r_now):
 
 
 def energy(taps_window):
-    return sum(i * i + q * q for i, q in taps_window)
+    """DC-free energy: |r[m-e] - r[m-e-1]|^2 summed over e = 0..5, clipped to 34 bits."""
+    total = 0
+    for (i, q), (older_i, older_q) in zip(taps_window, taps_window[1:]):
+        total += (i - older_i) ** 2 + (q - older_q) ** 2
+    return min(total, (1 << ENERGY_BITS) - 1)
 
 
 # REGRESSOR
@@ -196,7 +201,7 @@ def screen(lb, chain, delay, frame, tx_cycles, clears=()):
 class Intake:
     """Decisions for loopback samples that passed the chain, frame and count tests."""
 
-    e_min: int = 131072
+    e_min: int = 8192
     reg_period: int = 64
     reg_amp: int = 2048
     reg_count: int = 0

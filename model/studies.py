@@ -49,7 +49,7 @@ def two_carriers(build):
     return outcome(loop, 0, "two"), "8,000 frames, carriers at -28 and +4 MHz"
 
 
-def zeros(build, settings=None, note="UPDATES updates of zeros from power-up, then 6,000 frames of signal"):
+def zeros(build, settings, note):
     zero_frames = 21000
     signal = signals.with_silence(stimulus(33, zero_frames + 6000), 0, zero_frames * system.FRAME)
     loop = build([analog.typical(0, noise_dbfs=NOISE)], [signal], settings)
@@ -61,14 +61,26 @@ def zeros(build, settings=None, note="UPDATES updates of zeros from power-up, th
     return result, note.replace("UPDATES", f"{during['updates']:,}") + f", image {during['image']:+.1f} dBc after the zeros"
 
 
+def zeros_updating(build):
+    settings = system.Settings(e_min=0.0)
+    return zeros(build, settings, "UPDATES updates of zeros from power-up with the freeze off, then 6,000 frames of signal")
+
+
 def zeros_unprotected(build):
-    settings = system.Settings(reg_period=0, rii_floor=0)
-    return zeros(build, settings, "as zeros, with no regularization and no R_ii floor")
+    settings = system.Settings(e_min=0.0, reg_period=0, rii_floor=0)
+    return zeros(build, settings, "as zeros_updating, with no regularization and no R_ii floor")
 
 
-def zeros_reg2048(build):
-    settings = system.Settings(reg_amp=2048)
-    return zeros(build, settings, "as zeros, with REG_AMP = 2048")
+def zeros_frozen(build):
+    zero_frames = 21000
+    signal = signals.with_silence(stimulus(33, zero_frames + 6000), 0, zero_frames * system.FRAME)
+    loop = build([analog.typical(0, noise_dbfs=NOISE)], [signal])
+    loop.run(zero_frames)
+    during = outcome(loop, 0)
+    loop.run(6000)
+    result = outcome(loop, 0)
+    result["during_updates"] = during["updates"]
+    return result, f"{during['updates']:,} updates in 21,000 frames of zeros with the freeze on, then 6,000 frames of signal"
 
 
 def b1_after_powerup(build):
@@ -210,8 +222,8 @@ CASES = [
     ("uncorrected", uncorrected, False, None),
     ("one_carrier", one_carrier, True, None),
     ("two_carriers", two_carriers, True, None),
-    ("zeros", zeros, True, lambda r: r["largest"] < 1 << 14 and r["saturated"] == 0),
-    ("zeros_reg2048", zeros_reg2048, True, lambda r: r["largest"] < 1 << 14 and r["saturated"] == 0),
+    ("zeros_updating", zeros_updating, True, lambda r: r["largest"] < 1 << 14 and r["saturated"] == 0),
+    ("zeros_frozen", zeros_frozen, True, lambda r: r["during_updates"] == 0 and r["saturated"] == 0),
     ("zeros_unprotected", zeros_unprotected, False, lambda r: r["largest"] < 1 << 14 and r["saturated"] == 0),
     ("b1_after_powerup", b1_after_powerup, True, lambda r: r["saturated"] == 0),
     ("smallest_b_d1000", smallest_b_d1000, True, lambda r: r["saturated"] == 0),

@@ -20,7 +20,7 @@ class Settings:
     bs_alpha: int = 2  # load step 2^-value
     rii_floor: int = 64  # array units
     rii_init: int = 1024  # array units
-    e_min: float = 131072 / (1 << 30)  # regressor energy, sample units squared
+    e_min: float = 8192 / (1 << 30)  # DC-free regressor energy, sample units squared
     delay: int = 1000  # D, equal to the loop delay of the analog model
     load_latency: int = 28  # frames from snapshot update K to swap
     copy_frames: int = 16  # frames from K to the snapshot copy being complete
@@ -156,7 +156,7 @@ class Loop:
         y = complex(y_i, y_q) / (1 << 15)
         y = y - settings.lb_dc - settings.lb_image * np.conj(y)
         r = self.align_gain[chain] * self.out[chain][m - 6:m + 1][::-1]
-        if np.sum(np.abs(r) ** 2) < settings.e_min:
+        if np.sum(np.abs(np.diff(r)) ** 2) < settings.e_min:
             state.counters.low_energy += 1
             return
 

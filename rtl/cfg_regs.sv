@@ -238,7 +238,7 @@ module cfg_regs (
       cfg_bs_alpha <= 3'd2;
       cfg_rii_floor <= 26'd64;
       cfg_rii_init <= 26'd1024;
-      cfg_e_min <= 32'd131072;
+      cfg_e_min <= 32'd8192;
       cfg_lb_dc <= 32'd0;
       cfg_lb_image <= 32'd0;
       cfg_c_tap <= 72'd0;

@@ -1,6 +1,7 @@
 // Transmit IQ-imbalance and LO-leakage corrector with its QR-RLS estimator.
 module iqc #(
-  parameter logic [7:0] NODE_ID = 8'h15
+  parameter logic [7:0] NODE_ID = 8'h15,
+  parameter int         N_ROT   = 2        // rotation units, 2 or 3
 ) (
   input  logic        clk_core,
   input  logic        clk_ring,
@@ -25,8 +26,8 @@ module iqc #(
   output logic        pwr_ack,
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [23:0] scan_in,
-  output logic [23:0] scan_out
+  input  logic [31:0] scan_in,
+  output logic [31:0] scan_out
 );
 
   // RESETS
@@ -66,7 +67,7 @@ module iqc #(
 
   // SCAN
   // The chains are stitched after synthesis.
-  assign scan_out = 24'd0;
+  assign scan_out = 32'd0;
 
   // LOOPBACK PORT REGISTERS
   // No reset here. A core reset stops the estimator's clock and asserts its
@@ -341,7 +342,7 @@ module iqc #(
     .GCLK(clk_est)
   );
 
-  estimator #(.N_ROT(3)) u_est (
+  estimator #(.N_ROT(N_ROT)) u_est (
     .clk(clk_est),
     .rst(est_rst),
     .stop(est_stop),

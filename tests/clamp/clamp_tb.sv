@@ -51,8 +51,8 @@ module clamp_tb;
   logic        pwr_ack;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
-  logic [23:0] scan_in = '0;
-  logic [23:0] scan_out;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
 
   iqc dut (
     .clk_core(clk_core),

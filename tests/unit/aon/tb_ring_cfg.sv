@@ -26,8 +26,8 @@ module tb_ring_cfg;
   logic        pwr_ack;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
-  logic [23:0] scan_in = '0;
-  logic [23:0] scan_out;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
 
   iqc dut (.*);
 
@@ -338,7 +338,7 @@ module tb_ring_cfg;
     rw_regs.push_back('{12'h009, 32'h7, 32'd2, 0});
     rw_regs.push_back('{12'h00A, 32'h3FFFFFF, 32'd64, 0});
     rw_regs.push_back('{12'h00B, 32'h3FFFFFF, 32'd1024, 0});
-    rw_regs.push_back('{12'h00C, 32'hFFFFFFFF, 32'd131072, 0});
+    rw_regs.push_back('{12'h00C, 32'hFFFFFFFF, 32'd8192, 0});
     for (int a = 12'h010; a <= 12'h023; a++) rw_regs.push_back('{12'(a), 32'hFFFF, 32'd0, 1});
     for (int a = 12'h024; a <= 12'h02B; a++) rw_regs.push_back('{12'(a), 32'h3FFFF, 32'd0, 1});
   endtask

@@ -87,6 +87,25 @@ def lb_cases(rng):
             body += [sample_word(*x) for x in window]
             body += [(word(value[0], 19) << 19) | word(value[1], 19), est.energy(window)]
             count += 1
+
+    # Constant windows read as zero energy, and the largest ones clip at 34 bits.
+    lb_dc, lb_image = settings[1]
+    largest = 26754
+    windows = [
+        [(12345, -23456)] * 7,
+        [(32767, -32768)] * 7,
+        [(68, 29), (-68, -29)] * 3 + [(68, 29)],
+        [(largest, 0), (-largest, 0)] * 3 + [(largest, 0)],
+        [(largest + 1, 0), (-largest - 1, 0)] * 3 + [(largest + 1, 0)],
+        [(32767, -32768), (-32768, 32767)] * 3 + [(32767, -32768)],
+    ]
+    for window in windows:
+        y = (-1000, 2000)
+        value = est.desired(est.lb_correct(y, lb_dc, lb_image), window[0])
+        body += [est.pack_sample(*lb_dc), est.pack_sample(*lb_image), sample_word(*y)]
+        body += [sample_word(*x) for x in window]
+        body += [(word(value[0], 19) << 19) | word(value[1], 19), est.energy(window)]
+        count += 1
     words.append(count)
     words += body
     return {"lb_in": words}
@@ -227,8 +246,20 @@ def stream_case(rng, frame):
         cycle += frame
     lb.sort()
     y = random_samples(rng, len(lb), 6000)
+    settings = dict(chain=chain, delay=delay, e_min=e_min, reg_period=reg_period, reg_amp=reg_amp,
+                    lb_dc=lb_dc, lb_image=lb_image, taps=taps)
+    return stream_words(settings, x, tx_cycles, lb, y, clears, frame)
+
+
+def stream_words(settings, x, tx_cycles, lb, y, clears, frame):
+    chain = settings["chain"]
+    delay = settings["delay"]
+    lb_dc = settings["lb_dc"]
+    lb_image = settings["lb_image"]
+    taps = settings["taps"]
+    count = len(x[0])
     r = est.align_stream(x[chain], delay, taps)
-    intake = est.Intake(e_min=e_min, reg_period=reg_period, reg_amp=reg_amp)
+    intake = est.Intake(e_min=settings["e_min"], reg_period=settings["reg_period"], reg_amp=settings["reg_amp"])
     rows = []
     outcomes = est.screen(lb, chain, delay, frame, tx_cycles[chain], clears)
     tally = {"wrong_chain": 0, "overrun": 0, "short": 0, "take": 0}
@@ -243,7 +274,8 @@ def stream_case(rng, frame):
         kind, row = intake.take(est.window(r, m), value, lb_dc, lb_image)
         if row is not None:
             rows.append(row)
-    words = [chain, delay, e_min, reg_period, reg_amp, est.pack_sample(*lb_dc), est.pack_sample(*lb_image)]
+    words = [chain, delay, settings["e_min"], settings["reg_period"], settings["reg_amp"], est.pack_sample(*lb_dc),
+             est.pack_sample(*lb_image)]
     words += [est.pack_sample(i, q) for i, q in taps]
     words += [count, len(lb), len(clears), len(rows), tally["wrong_chain"], tally["overrun"], intake.low_energy]
     for c in range(2):
@@ -259,6 +291,25 @@ def stream_case(rng, frame):
                f"{tally['wrong_chain']} wrong chain, {tally['overrun']} overrun, {tally['short']} short, "
                f"{intake.low_energy} low energy, {edges} at a count of exactly D + 16")
     return words, summary
+
+
+def dc_free_case(rng, frame):
+    """Constant reference, then alternation just above E_MIN, then just below.
+
+    The unit alignment tap makes r[n] equal x[n - D - 3]. With E_MIN at 131072
+    the alternation at (68, 29) gives E = 131160 and at (68, 28) E = 129792.
+    """
+    count = 400
+    x = [[(3000, -2000)] * count, [(-500, 700)] * count]
+    for j in range(130, count):
+        sign = 1 if j % 2 == 0 else -1
+        x[0][j] = (sign * 68, sign * (29 if j < 260 else 28))
+    tx_cycles = [[200 + 8 * j for j in range(count)], [203 + 8 * j for j in range(count)]]
+    lb = [(cycle, 0) for cycle in range(400, tx_cycles[0][-1], frame)]
+    y = random_samples(rng, len(lb), 6000)
+    settings = dict(chain=0, delay=20, e_min=131072, reg_period=64, reg_amp=2048, lb_dc=(0, 0), lb_image=(0, 0),
+                    taps=[(0, 0)] * 3 + [(16384, 0)] + [(0, 0)] * 4)
+    return stream_words(settings, x, tx_cycles, lb, y, [], frame)
 
 
 def main():
@@ -281,6 +332,9 @@ def main():
         words, summary = stream_case(rng, frame)
         write(out / f"stream_u{frame}.hex", words, 13)
         (out / f"stream_u{frame}.txt").write_text(summary + "\n")
+    words, summary = dc_free_case(rng, 40)
+    write(out / "stream_dc_free.hex", words, 13)
+    (out / "stream_dc_free.txt").write_text(summary + "\n")
 
 
 if __name__ == "__main__":

@@ -112,6 +112,12 @@ for n in 3 2; do
   fi
 done
 
+if [ -x "$build/tb_estimator_3/tb_estimator" ]; then
+  run_bench stream_dc_free "$build/tb_estimator_3/tb_estimator" "+case=$cases/stream_dc_free.hex"
+else
+  record stream_dc_free fail
+fi
+
 # ESTIMATOR WITH THE ARRAY
 array_rtl="rtl/qr_sched_pkg.sv rtl/qr_array.sv rtl/qr_seq.sv rtl/cordic_bnd.sv rtl/rot_unit.sv rtl/r_store.sv rtl/sram_128x64_1r1w.sv rtl/macros/fakeregfile_128x64.sv"
 est_only="rtl/estimator.sv rtl/hist.sv rtl/align.sv rtl/lb_in.sv rtl/est_ctrl.sv rtl/backsub.sv $est_rtl"
