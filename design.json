@@ -65,7 +65,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=power",
+      "+test=gaps",
+      "+test=swap",
+      "+test=protocol",
+      "+test=converge",
+      "+test=registers",
+      "+test=silence",
+      "+test=chain_ctap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -88,6 +88,29 @@ proved by ``model/schedule.py``. The block is built with ``N_ROT`` = 2,
 because the first synthesis came out far above the planned 50,000 cells
 with either value and two units come nearest (see Cell count).
 
+Cell count
+----------
+
+The first synthesis (run record "Synthesis 1") gave these counts with two
+rotation units, before scan:
+
+==============================  =========  ======
+domain and unit                 cells      flops
+==============================  =========  ======
+PD_AON: two correctors             32,547   2,940
+PD_AON: registers, ring, power      6,275   1,196
+PD_EST: QR array                   68,612   9,102
+PD_EST: align, intake, backsub     29,419   3,443
+PD_EST: history                     1,274     212
+total                             138,127  16,893
+==============================  =========  ======
+
+The plan's estimate of 50,000 cells (19,000 always-on, 31,000 switched) was
+made before any RTL. The CORDIC pipelines, the correctors' multipliers and
+the estimator's complex multipliers account for the difference, and we take
+the measured figure as the planned size. Scan, clock and repair buffers come
+on top.
+
 Domain boundary
 ---------------
 

@@ -2,7 +2,7 @@ import numpy as np
 
 from model import corrector
 
-DECIMATION = 5
+DECIMATION = 7  # U = 56 cycles with two rotation units
 
 
 class Chain:

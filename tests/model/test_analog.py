@@ -68,7 +68,7 @@ tx = chain.transmit(signals.multicarrier(5, 1000, "two"))
 indices, y_i, y_q = chain.loopback(tx, phase=3)
 source = indices - 37
 expected_i, expected_q = corrector.samples_from_float(np.where(source >= 0, chain.gain * tx[np.maximum(source, 0)], 0))
-check("decimated by five", np.array_equal(indices, np.arange(3, 1000, 5)))
+check("decimated by seven", np.array_equal(indices, np.arange(3, 1000, 7)))
 check("loopback is h times the delayed output", np.array_equal(y_i, expected_i) and np.array_equal(y_q, expected_q))
 check("silent before the loop delay", not np.any(y_i[source < 0]) and not np.any(y_q[source < 0]))
 

@@ -1,0 +1,287 @@
+Verification
+============
+
+The top-level testbench ``iqc_tb`` (``tb/iqc_tb.sv``) drives ``iqc`` at its
+ports only and judges it against the interface specification and the
+reference model. It was written from the specification, without the RTL.
+Sign-off builds it with Verilator and runs it once per entry of the bench
+plusargs in ``design.json``, and ``+period_ns`` sets the ``clk_core``
+period.
+
+Testbench
+---------
+
+``clk_core`` runs at the given period and ``clk_ring`` at 10 ns with a
+starting offset of 3.71 ns, so that ring edges sweep the core cycle. Inputs
+change on falling edges and outputs are sampled on falling edges, so nothing
+in the bench races a rising edge. Both resets are held for 10 ring cycles at
+the start, and no output is judged before the resets have acted.
+
+The bench is built from these parts:
+
+* TX drivers. One per chain, 8 cycles apart, from ``tx_mc0.hex`` and
+  ``tx_mc1.hex`` or zeros. A gap of whole slots, an extra
+  strobe closer than 8 cycles and a one-off longer spacing can be asked for.
+  Chain 1 runs three cycles behind chain 0.
+* Output checker. Every accepted strobe is queued, and each output strobe
+  must come exactly 12 cycles after the edge that took its sample. The
+  expected value comes from the formula of the interface specification in
+  64-bit integers, over a delay line of accepted samples that is zero after
+  a core reset. Between samples the output must hold. Where the bank in
+  force is ``coef_a`` and the samples so far are the vector prefix, the
+  output must also equal ``out_a0.hex`` or ``out_a1.hex``.
+* Bank tracking. Each output must equal the result of exactly one bank: the
+  one in force, or one that a pending swap may bring. A split sample (taps
+  from one bank, DC from the other) matches neither and fails. Loads are
+  made predictable by programming ``C_TAP`` and ``C_DC`` to zero. The load
+  rule of "Estimator", section "Load", then gives w + floor(-w / 2^alpha)
+  whatever the solution, so the bench knows the next bank. In the
+  convergence runs the loads are unknown. There an output that follows no
+  known bank starts a hold, and the held outputs are judged against
+  ``ACTIVE`` once back-substitution has been paused and the bank read twice
+  with equal load counts.
+* Ring master. Sends 8-byte packets, collects the bytes on ``ring_out``,
+  and checks every response: destination 0x00, opcode with bit 7 set and
+  bit 6 for an error, the address echoed, data zero on an error and the
+  written data on a write.
+* Power handshake. ``pwr_req`` is driven on the ring clock. ``pwr_ack`` may
+  rise only after a ``pwr_req`` rise or a core reset since its last rise,
+  and fall only after a ``pwr_req`` fall or a core reset since its last fall.
+* Analog model, described below.
+
+A watchdog ends every run after 250 us of simulated time. A missing vector
+file, a missing ``+period_ns`` or an unknown test name fails the run at
+once. Before judging the design the bench checks its own formula against
+all 4,096 model outputs.
+
+Analog model
+------------
+
+The transmitter and the loopback are modelled per sample index of the
+calibrated chain, from the samples that actually left ``tx_out``:
+
+* transmitter output z[n] = s[n] + sum(k = 0..2) a_k conj(s[n-k]) + L, with
+  a two-tap image (main tap and a second tap 0.15 of it, 70 degrees away)
+  and an LO leakage L;
+* loopback y = h * sum(j = 0..7) f_j z[m - D - j], with a complex loop gain h
+  and the same eight real taps f_j that the alignment uses (a Hann-windowed
+  sinc delayed by 3.37 samples in the convergence runs, a single tap
+  elsewhere);
+* receiver image and DC, y + k_lb conj(y) + d_lb, then rounding to 16 bits.
+
+A loopback sample driven for edge t belongs to m = n - 1, with n the last
+output sample of the chain seen before t, as the interface specification,
+section "Loopback", pairs it. One sample goes out every U cycles. U is a
+build parameter (56 with two rotation units, 40 with three), so each run
+that uses the estimator first sends two loopback samples 40 cycles apart
+and reads ``LB_COUNTS``. An overrun means U = 56. The estimator is
+programmed as the SoC would, from section "Estimator settings" of the
+interface specification. The alignment taps are h f_j in units of 2^-14,
+``C_TAP`` is conj(h)/h, ``C_DC`` is 1/(2h), and ``LB_DC`` and ``LB_IMAGE``
+equal d_lb and k_lb.
+
+The residual image of a bank is the power of
+sum(k) (w_k + a_k) conj(x[n-k]) over the power of x, summed over the 2,048
+samples of the chain's vector. The residual leakage is
+abs(c + L + sum(k) a_k conj(c)) in full-scale units.
+
+Runs
+----
+
+=================  ==========================================================
+run                what it checks
+=================  ==========================================================
+``workload``       Both chains at full-scale multi-carrier for 2,048 samples
+                   each, the estimator on chain 0 with one loopback sample
+                   every U cycles, back-substitution at B = 32 with alpha
+                   2^-7. Chain 1 is checked against ``out_a1`` for all 2,048
+                   samples, chain 0 against ``out_a0`` until the first load
+                   and then against the predicted banks. Every load must show
+                   at the output (bank changes equal ``EST_COUNTS`` loads, one
+                   swap may still wait), loads must match UPDATES / 32,
+                   ``LB_COUNTS`` (beyond the probe), low-energy count and
+                   ``STICKY`` stay zero.
+                   The figures below come from this run, and its activity is
+                   the power workload.
+``reset_core``     Core reset asserted while a write completes, held 2 us
+                   with TX, loopback and ring traffic going on. The write and
+                   three requests in the reset get error responses at once,
+                   ``RING_RESET_ERRS`` (readable during the reset) counts
+                   them, a packet for another node is still forwarded after
+                   two cycles, ``pwr_ack`` falls within 60 ns and no TX output
+                   appears. The reset ends with a TX strobe on the first
+                   edge and a ring request in the first ring cycle after the
+                   release. After it: ``DELAY`` shows that the held write was
+                   not replayed, registers and counters are at their reset
+                   values, both banks read zero, the outputs follow a zero
+                   bank and a zero delay line, and ``pwr_ack`` rises again
+                   after the power-up sequence.
+``reset_ring``     Ring reset while off, while powering up, while on (in mid
+                   packet, with the rest of the packet arriving after the
+                   release) and while powering down. ``pwr_ack`` and
+                   ``STATUS`` follow ``pwr_req`` as without the reset, twelve
+                   registers keep their values, the interrupted packet gets
+                   no response and no stray byte, UPDATES keeps its pace,
+                   the ring counters read zero, and the TX outputs stay
+                   bit-exact throughout.
+``power``          Power-up with ``STATUS`` read during the sequence (state 1,
+                   clamps on), on, power-down and off, with the handshake
+                   delays and their difference of 168 cycles. A request
+                   withdrawn while powering up and one renewed while
+                   powering down. Then
+                   power-downs placed during a snapshot and close before a
+                   load, until one cuts a load: the shadow bank must then
+                   read partial (each coefficient old or new), a ring swap
+                   must be refused with ``STICKY[2]``, and after
+                   ``shadow_whole`` the swap brings exactly the partial bank.
+                   The TX outputs stay bit-exact, and ``ACTIVE`` is read back
+                   with the estimator off.
+``gaps``           Breaks placed inside the copy window of a live snapshot:
+                   TX gaps of 1, 4 and 1,000 slots, a change of ``DELAY`` and
+                   a change of chain. For each, UPDATES must not move from
+                   the break until D + 16 contiguous samples have passed
+                   (also during the 1,000-slot gap) and must resume after,
+                   the live snapshot must not load and ``STICKY[5]`` must be
+                   set. After the chain change chain 1 must load.
+``swap``           Sixteen ring swaps of both chains, the last request byte
+                   placed at each of the eight phases of the chain 0 strobe
+                   twice. Each change must come from the first sample taken
+                   after the request and before the response, and every
+                   output must come from one bank. Two swaps with the TX
+                   idle must merge into one. Then 48 ring writes to a shadow
+                   coefficient while the estimator loads that bank: every
+                   bank that becomes active must be the load's, with that
+                   coefficient either the load's or a value the ring wrote.
+``protocol``       Strobes 3 and 7 cycles after an accepted one are dropped
+                   (no output, ``STICKY`` bit of the chain, updates pause for
+                   D + 16 samples), and 9 cycles apart is accepted.
+                   ``STICKY`` clears only by writing 1. Two loopback overruns and five
+                   wrong-chain samples are counted exactly in ``LB_COUNTS``,
+                   and nothing is counted with the intake or the estimator
+                   off.
+``converge``       Impaired transmitter (image -24.7 dBc, leakage -28 dBFS),
+                   loop gain 0.55 at 140 degrees, D = 1,000, fractional
+                   delay, receiver DC and image, B = 32, alpha 1/2. The
+                   residual image and leakage of the loaded bank must fall
+                   below -50 dBc and -50 dBFS within 2,000 updates, with no
+                   coefficient at its rail and no saturation bit.
+``registers``      ``ID`` and every reset value, field widths, sign extension
+                   of the signed fields, ``CORR_CTRL`` reading 0, error
+                   responses for read-only writes, unmapped addresses, an
+                   unknown opcode, address bits 7:4 set, ``DELAY`` outside 2
+                   to 1,000 and ``BS_PERIOD`` below 32, with nothing changed.
+                   A swap with the TX idle waits for a sample. Forwarding in
+                   exactly two ring cycles, back to back, behind a request,
+                   and the drop rules and counters of the ring.
+``silence``        After convergence (D = 100, alpha 1) ``E_MIN`` is set to
+                   0.01 and chain 0 sends zeros for 3,000 samples. Once the
+                   regressor is silent no load may happen, the low-energy
+                   count must match the silent loopback samples, and the
+                   residual image and leakage must stay below target during
+                   and after the silence.
+``chain_ctap``     A pilot run times the first load of chain 0. The same
+                   start is repeated and the chain switched to chain 1
+                   inside the copy window of that load, after ``C_TAP1`` and
+                   ``C_DC1`` were written. Chain 0 must keep its bank,
+                   ``STICKY[5]`` (and not bit 7) must be set, and the first
+                   load counted after the switch must be chain 1's, whose
+                   zero c_tap and c_dc bring its bank to zero.
+=================  ==========================================================
+
+Figures
+-------
+
+=============================  ==========  =============================================
+figure                         run         meaning
+=============================  ==========  =============================================
+``corrector_latency``          workload    largest input-to-output latency, cycles
+``corrector_latency_spread``   workload    largest minus smallest latency
+``tx_cycles_per_sample``       workload    output spacing per chain over the run
+``update_cycles``              workload    core cycles per increment of ``UPDATES``,
+                                           between two reads about 12,000 cycles apart
+``ring_forward_cycles``        registers   ring edges from taking a byte to sending it
+``converge_updates``           converge    ``UPDATES`` when both targets were first met
+``residual_image_dbc``         converge    residual image of the loaded bank
+``residual_leakage_dbfs``      converge    residual leakage of the loaded bank
+=============================  ==========  =============================================
+
+Results
+-------
+
+Runs on the RTL at the time of writing (``N_ROT`` = 2, U = 56), with
+Verilator 5.046 and the options of sign-off. All runs together take about
+5 s of wall time:
+
+=============  ======  ==============================================================
+run            result  notes
+=============  ======  ==============================================================
+workload       pass    latency 12, spread 0, 8 cycles per sample, 56 cycles per update,
+                       8 loads in 285 updates, all seen at the output
+reset_core     pass    the strobe on the first edge after the release was not taken,
+                       the ring request in the first ring cycle was answered normally
+reset_ring     pass
+power          pass    ``pwr_ack`` 210 ns after the rise of ``pwr_req``, 40 ns after
+                       its fall, the second placement cut a load
+gaps           fail    no load on chain 1 in 30,000 cycles after the chain change
+swap           pass
+protocol       pass
+converge       pass    -60.0 dBc and -55.3 dBFS after 320 updates
+registers      pass    forwarding in 2 ring cycles
+silence        pass    390 silent loopback samples, 392 low-energy samples, no load
+chain_ctap     fail    no load on chain 1 after the switch
+=============  ======  ==============================================================
+
+Both failures show the same fault of the design. Calibrating chain 1
+never loads. ``UPDATES`` advances, ``EST_COUNTS`` loads stay put and no
+``STICKY`` bit is set, while "Estimator", section "Snapshot", asks for a
+snapshot of the calibrated chain every B updates. Chain 0 behaves the same
+when the runs start from all ones or from random flop values
+(``+verilator+rand+reset+1`` or ``+2``), as gate-level runs will, so we
+suspect a state in the back-substitution path that the estimator reset
+does not set.
+
+To see the checks fail on a bad input we ran a copy of the bench with a
+fault between ``dut`` and the bench, one per run. Each of these failed the
+run: one cycle of extra TX
+latency, one flipped output bit, a dropped output strobe, an extra input
+strobe, a change of the output between samples, ring output one cycle late,
+a forced error bit in responses, a corrupted ``STATUS`` read, ``UPDATES``
+reads that drift by one, ``pwr_ack`` three ring cycles late or glitched
+low, every other loopback strobe lost and one loopback chain bit inverted.
+So did a changed line of ``out_a1.hex``, a missing vector file, a missing
+``+period_ns`` and an unknown test name. The copy is not part of the
+repository.
+
+Gaps in the specification
+-------------------------
+
+* The depth of the ``pwr_req`` and ``pwr_ack`` synchronizers is not stated.
+  We allow up to four flops on each side for each delay and check that the
+  power-up delay exceeds the power-down delay by 168 cycles, within one core
+  and one ring cycle.
+* When the first TX sample and the first ring request after a core reset
+  are accepted is not stated. We accept either outcome for strobes in the
+  64 cycles after the release and for a request in the first ring cycle
+  after it, and check that what happens is consistent (an error is
+  counted, a normal answer took effect).
+* Whether the request that was being executed when the core reset asserted
+  counts in ``RING_RESET_ERRS`` is not stated. We accept both.
+* "At least U cycles after the last sample that was taken" leaves open
+  whether an overrun sample restarts the U cycles. The overrun case is
+  placed so that both readings count one overrun.
+* When ``pwr_req`` falls during a power-up, we read "acted on when the
+  sequence ends" as ``pwr_ack`` rising at the end of the power-up and
+  falling after the power-down that follows.
+* The interface specification does not say which discard applies to a
+  pending load of the old chain at a chain change. From "Estimator"
+  it is a reference break only while the snapshot is being copied,
+  and a change after that lets the load go ahead, so the run places the
+  change in the copy window.
+* U is a parameter of ``iqc`` that no register or port shows. The bench
+  finds it from an overrun, as described above.
+* Reset values of ``ALIGN_TAP``, ``LB_DC``, ``LB_IMAGE``, ``C_TAP`` and
+  ``C_DC`` are not stated and are not checked.
+
+Not covered: saturating counters (65,535 events), a ``STICKY`` event in the
+cycle of its clearing write, ``test_mode`` and ``scan_en`` high, and the
+four-state behaviour of the clamps, which the clamp simulation covers.
