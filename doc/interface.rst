@@ -189,7 +189,8 @@ outstanding. Outcomes when requests meet:
   dropped, and ``RING_DROPS`` counts it.
 * While the core is in reset, each request for this block gets an error
   response at once and ``RING_RESET_ERRS`` counts it. A request that is
-  being executed when the core reset asserts gets an error response.
+  being executed when the core reset asserts gets an error response and is
+  counted too.
 * An access to an unmapped address, or a write to a read-only register,
   gets an error response and changes nothing. So do an unknown opcode, an
   address byte 2 with bits 7:4 set, a write of ``DELAY`` outside 2 to 1000
@@ -238,8 +239,15 @@ cycle  action
 12     ``pwr_ack`` lowered
 =====  ============================================================
 
+``pwr_req`` passes two ``clk_ring`` flops (the port register and a flop on
+the synchronized core reset) and a two-flop synchronizer into ``clk_core``.
+``pwr_ack`` leaves a ``clk_core`` flop and passes a two-flop synchronizer in
+``clk_ring``, whose second flop is the output register. The cycle counts
+above start at the output of the ``clk_core`` synchronizer.
+
 A change of ``pwr_req`` during a sequence is acted on when the sequence
-ends. A ring reset alone leaves the power state as it is. A core reset alone
+ends, so ``pwr_ack`` rises at the end of a power-up and falls after the
+power-down that follows. A ring reset alone leaves the power state as it is. A core reset alone
 puts the clamps on at once, stops and resets the estimator and lowers
 ``pwr_ack``; a power-up follows if ``pwr_req`` is still high.
 

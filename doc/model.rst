@@ -101,11 +101,9 @@ loopback noise                -60 dBFS                         -60 dBFS
 
 Uncorrected, chain 0 has a residual image of -31.1 dBc and a leakage of
 -35.0 dBFS with the four-carrier stimulus. The estimator runs with the reset
-values of its registers unless a study says otherwise. Where the energy
-freeze is on, ``E_MIN`` is 0.01 in sample units squared (10,737,418 in
-register units). This lies between the regressor energy of zero samples
-(about 7e-4, from the DC term of the corrector output) and that of a
-carrier (about 0.26).
+values of its registers unless a study says otherwise (``REG_AMP`` 2048,
+``E_MIN`` 8192, ``SQRT_LAMBDA`` 261632, ``REG_PERIOD`` 64, ``BS_ALPHA`` 2).
+The loopback is decimated by seven, as with two rotation units.
 
 Test vectors
 ------------
@@ -129,50 +127,53 @@ committed ones.
 Studies
 -------
 
-The table was produced by ``python3 model/studies.py --array A`` with A set
-to ``float``, ``rounded`` and ``fixed`` (``--jobs 2`` runs two studies at a
-time). The float and rounded runs take about two minutes each and the fixed
-run about eight minutes with two jobs. The figures are residual image in dBc
-and LO leakage in dBFS, and where two chains are judged the worse of the two
-is given. A study marked "miss" reproduces a fault of the review with the
-fix removed, and it passes when the targets are missed.
+The table was produced by ``python3 model/studies.py --array fixed --jobs 2``
+(about eight minutes) on the bit-exact array and estimator, with the reset
+values above and a decimation of seven. The figures are residual image in
+dBc and LO leakage in dBFS, and where two chains are judged the worse of
+the two is given. A study marked "miss" reproduces a fault of the review
+with the fix removed, and its result is "ok" when the targets are missed.
+The floating-point and rounded runs (``--array float`` and ``rounded``) were
+last run before the energy freeze became DC-free and the decimation seven,
+and are not shown.
 
-=====================  ==========================================  =====  ===========  ===========  ===========
-study                  setup                                       want   float        rounded      fixed
-=====================  ==========================================  =====  ===========  ===========  ===========
-uncorrected            all coefficients zero                       miss   -31.1 -35.0  -31.1 -35.0  -31.1 -35.0
-one_carrier            one carrier, 8,000 frames                   meet   -74.8 -67.2  -74.7 -66.4  -73.6 -65.3
-two_carriers           two carriers, 8,000 frames                  meet   -72.8 -67.0  -72.1 -66.8  -72.2 -68.4
-zeros                  20,797 updates of zeros after power-up,     meet   -70.3 -59.3  -70.0 -59.7  -66.7 -49.3
-                       then 6,000 frames of signal                                                  (fails)
-zeros_reg2048          as zeros, with ``REG_AMP`` = 2048           meet   -71.3 -67.2  -71.0 -67.0  -72.3 -68.4
-zeros_unprotected      as zeros, no regularization, no R_ii floor  miss   -52.2 -58.9  -54.4 -56.6  -53.2 -51.9
-b1_after_powerup       B = 1, load in the next frame, 4,000        meet   -66.8 -67.4  -66.6 -66.7  -66.6 -68.8
-                       frames
-smallest_b_d1000       B = 32, D = 1,000, 6,000 frames             meet   -67.6 -66.5  -68.2 -66.1  -67.5 -67.9
-receiver_dc_image      receiver image -40 dBc, DC -46 dBFS,        meet   -70.2 -67.4  -70.3 -66.9  -70.1 -68.8
+=====================  ============================================  =====  ============  ======
+study                  setup                                         want   fixed         result
+=====================  ============================================  =====  ============  ======
+uncorrected            all coefficients zero                         miss   -31.1 -35.0   ok
+one_carrier            one carrier, 8,000 frames                     meet   -74.0 -65.8   ok
+two_carriers           two carriers, 8,000 frames                    meet   -70.5 -68.4   ok
+zeros_updating         20,855 updates of zeros after power-up,       meet   -68.1 -68.4   ok
+                       freeze off, then 6,000 frames of signal
+zeros_frozen           21,000 frames of zeros, freeze on (no         meet   -68.1 -68.8   ok
+                       update), then 6,000 frames of signal
+zeros_unprotected      as zeros_updating, no regularization, no      miss   -52.0 -51.3   ok
+                       R_ii floor
+b1_after_powerup       B = 1, load in the next frame, 4,000 frames   meet   -65.3 -69.9   ok
+smallest_b_d1000       B = 32, D = 1,000, 6,000 frames               meet   -67.5 -67.9   ok
+receiver_dc_image      receiver image -40 dBc, DC -46 dBFS,          meet   -72.5 -68.8   ok
                        corrected by d_lb and k_lb
-receiver_uncorrected   the same without d_lb and k_lb              miss   -39.9 -40.2  -39.9 -40.2  -39.9 -40.2
-silence                4,000 frames of signal, 8,000 of zeros,     meet   -66.0 -67.9  -66.0 -67.4  -65.8 -69.3
+receiver_uncorrected   the same without d_lb and k_lb                miss   -40.1 -40.2   ok
+silence                4,000 frames of signal, 8,000 of zeros,       meet   -67.2 -69.4   ok
                        freeze on
-silence_unfrozen       the same, freeze off                        miss   -29.0 -63.2  -24.4 -53.0  -10.8 -53.1
-chain_ctap             chain 0 to 1, C_TAP1 and C_DC1 written in   meet   -66.1 -65.6  -66.3 -65.9  -65.0 -66.0
+silence_unfrozen       the same, freeze off                          miss   -29.5 -72.7   ok
+chain_ctap             chain 0 to 1, C_TAP1 and C_DC1 written in     meet   -65.7 -65.1   ok
                        frame K + 1 of a chain 0 snapshot
-chain_ctap_late        the same in frame K + 20                    meet   -68.2 -65.3  -67.8 -65.6  -66.6 -65.1
-chain_ctap_shared      frame K + 20, one shared c_tap and c_dc     miss   -60.2 -39.6  -60.1 -39.6  -60.1 -39.6
-fixed_against_float    bit-exact and floating-point array on the   meet   -62.9 -69.1  -62.9 -69.1  -62.9 -69.1
+chain_ctap_late        the same in frame K + 20                      meet   -67.2 -65.8   ok
+chain_ctap_shared      frame K + 20, one shared c_tap and c_dc       miss   -59.7 -39.6   ok
+fixed_against_float    bit-exact and floating-point array on the     meet   -64.5 -69.1   ok
                        same rows, 4,000 frames
-=====================  ==========================================  =====  ===========  ===========  ===========
+=====================  ============================================  =====  ============  ======
 
-All studies met their expectation in the float and rounded runs. The fixed
-run missed one, ``zeros``, so ``studies.py --array fixed`` exits with an
-error.
+All sixteen studies met their expectation, and the command exited with 0.
 
 Besides the two targets, some studies check more:
 
-* The ``zeros`` studies need every coefficient part below 2^14 over the
-  whole run and no saturated load or solution. The leakage figure is the
-  worse of the one at the end of the zeros and the one after the signal.
+* ``zeros_updating`` and ``zeros_unprotected`` need every coefficient part
+  below 2^14 over the whole run and no saturated load or solution, and
+  their leakage figure is the worse of the one at the end of the zeros and
+  the one after the signal. ``zeros_frozen`` needs no update during the
+  zeros and no saturated load.
 * ``silence`` needs the active coefficients unchanged over the silence once
   the last load from before it has landed.
 * ``chain_ctap`` needs the chain 0 load discarded and the chain 0
@@ -190,8 +191,9 @@ Besides the two targets, some studies check more:
 Findings
 --------
 
-Zero samples with the register reset values.
-  With zero samples the tap regressors are only the small DC of the
+Zero samples and the ridge.
+  This finding set the reset value of ``REG_AMP``. With the earlier reset
+  value of 256 and the freeze off, with zero samples the tap regressors are only the small DC of the
   corrector output, so the ridge holds the tap rows of R near 1,000 array
   units. In the bit-exact array the lower R_ii then settle about 30% above
   those of the floating-point array fed the same rows (1,087 against 847 for
@@ -202,9 +204,9 @@ Zero samples with the register reset values.
   same run stays at -28.1 dBc. With ``REG_AMP`` = 2048 the ridge holds R_ii
   near 8,000, the bit-exact run stays at -30.4 dBc and -68.4 dBFS with parts
   of at most 7,236, and the other studies are not affected (one carrier
-  -72.2 dBc, two carriers -72.6 dBc, both bit-exact). The energy freeze
-  avoids the case as well, because the array takes no update from zero
-  samples.
+  -72.2 dBc, two carriers -72.6 dBc, both bit-exact). ``REG_AMP`` now
+  resets to 2048, and the energy freeze, on by default, avoids the case as
+  well, because the array takes no update from zero samples.
 
 Chain change.
   The chain change of ``chain_ctap`` falls inside the copy of update K, so
