@@ -419,7 +419,8 @@ Interface timing
   through all rows, so the result is exactly that of applying them one
   after another.
 * ``snap_req`` arms a capture of the next update of ``snap_chain`` that
-  enters in a later cycle. A request while a capture is in progress, or in
+  enters in a later cycle. ``snap_chain`` is taken in the cycle of
+  ``snap_req``. A request while a capture is in progress, or in
   the frame-start cycle that starts one, is ignored. Only one snapshot is
   live, in words 36 to 63 and 100 to 107 for either chain.
 * The captured update pushes each new r_ij and z_i into the snapshot FIFO

@@ -379,6 +379,9 @@ Assumptions on the array
 * ``upd_x`` and ``upd_chain`` are taken in the frame-start cycle. The
   update register may change in any later cycle.
 * A ``snap_req`` is never in a frame-start cycle.
+* ``snap_chain`` is taken with ``snap_req``, so ``backsub`` drives it from
+  ``CAL_CTRL.chain`` and not from its own register of the snapshot's chain,
+  which is loaded at the end of that cycle.
 * A new snapshot read may be requested in the cycle ``snap_rd_valid`` of
   the previous one is high.
 * ``snap_rii`` holds from ``snap_ready`` until the next capture.

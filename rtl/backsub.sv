@@ -18,7 +18,7 @@ module backsub (
   input  logic         upd_valid,
   input  logic         upd_chain,
   output logic         snap_req,         // never in a frame_start cycle
-  output logic         snap_chain,
+  output logic         snap_chain,       // taken with snap_req
   input  logic         snap_ready,
   input  logic [207:0] snap_rii,
   output logic         snap_rd_req,
@@ -86,13 +86,14 @@ module backsub (
     end
   end
 
+  logic chain;                          // chain of the live snapshot
   logic coef_changed_now;
   logic broken_now;
   logic entered;
 
-  assign coef_changed_now = coef_cfg_wr_q[snap_chain];
-  assign broken_now = broken[snap_chain];
-  assign entered = frame_start && upd_valid && (upd_chain == snap_chain);
+  assign coef_changed_now = coef_cfg_wr_q[chain];
+  assign broken_now = broken[chain];
+  assign entered = frame_start && upd_valid && (upd_chain == chain);
 
   // SNAPSHOT PERIOD
   // The request avoids frame_start cycles, so that the captured update is
@@ -114,14 +115,17 @@ module backsub (
     end
   end
 
+  // The array latches snap_chain in the request cycle, before the chain
+  // register below is loaded, so it is driven from cfg_chain directly.
   assign snap_req = request;
+  assign snap_chain = cfg_chain;
 
   logic [35:0] c_tap;
   logic [35:0] c_dc;
 
   always_ff @(posedge clk) begin
     if (request) begin
-      snap_chain <= cfg_chain;
+      chain <= cfg_chain;
       c_tap <= cfg_chain ? cfg_c_tap[71:36] : cfg_c_tap[35:0];
       c_dc <= cfg_chain ? cfg_c_dc[71:36] : cfg_c_dc[35:0];
     end
@@ -675,7 +679,7 @@ module backsub (
   always_ff @(posedge clk) begin
     if ((state == LOAD) && (load_step == 4'd0)) begin
       coef_rd_index <= index;
-      coef_rd_chain <= snap_chain;
+      coef_rd_chain <= chain;
     end
   end
 
@@ -694,12 +698,12 @@ module backsub (
 
   always_ff @(posedge clk) begin
     if ((state == LOAD) && (load_step == 4'd9)) begin
-      coef_wr_chain <= snap_chain;
+      coef_wr_chain <= chain;
       coef_wr_index <= index;
       coef_wr_data <= {new_re, new_im};
     end
     if (state == SWAP) begin
-      coef_swap_chain <= snap_chain;
+      coef_swap_chain <= chain;
     end
   end
 

@@ -32,6 +32,7 @@ module qr_array #(
   int unsigned init_count;
   int unsigned frames_left;
   logic        armed;
+  logic        armed_chain;
   logic        captured;
   int unsigned read_left;
   logic [5:0]  read_index;
@@ -67,8 +68,9 @@ module qr_array #(
         assert (!frame_start) else $error("snap_req in a frame_start cycle");
         assert (!armed && !captured) else $error("second snapshot while one is live");
         armed <= 1'b1;
+        armed_chain <= snap_chain;
       end
-      if (armed && frame_start && upd_valid && (upd_chain == snap_chain)) begin
+      if (armed && frame_start && upd_valid && (upd_chain == armed_chain)) begin
         armed <= 1'b0;
         captured <= 1'b1;
         frames_left <= ready_frames;
