@@ -53,11 +53,17 @@ module cordic_bnd #(
     end
   end
 
+  // Rows are decoded with constant slices. Yosys writes a variable part-select
+  // as a select at a negative offset, which Verilator reads wrongly for rows 1 to 7.
   always_ff @(posedge clk) begin
     if (rst) begin
       snap_rii <= '0;
     end else if (rii_write && rii_write_snap) begin
-      snap_rii[26*rii_write_row +: 26] <= rii_new;
+      for (int r = 0; r < 8; r++) begin
+        if (rii_write_row == 3'(r)) begin
+          snap_rii[26*r +: 26] <= rii_new;
+        end
+      end
     end
   end
 

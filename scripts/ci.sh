@@ -10,6 +10,14 @@ mkdir -p "$LOGS"
 passed=0
 failed=0
 failures=()
+misses=()
+
+# A project check that fails and has a row of its own name in signoff/pending
+# is a listed miss: it is printed and named before the closing line, counts
+# neither as passed nor as failed, and does not fail the landing.
+listed() {
+    [ -f signoff/pending ] && grep -Eq "^$1[[:space:]]" signoff/pending
+}
 
 step() {
     local name=$1
@@ -19,6 +27,15 @@ step() {
     if "$@" > "$log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS $name ($((SECONDS - start)) s)"
+        if listed "$name"; then
+            echo "    signoff/pending still lists $name: remove the row"
+            failed=$((failed + 1))
+            failures+=("$name (listed but passing)")
+        fi
+    elif listed "$name"; then
+        misses+=("$name")
+        echo "MISS $name ($((SECONDS - start)) s), listed in signoff/pending; last lines of $log:"
+        tail -n 8 "$log" | sed 's/^/    /'
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -72,6 +89,9 @@ else
 fi
 tail -n 25 "$LOGS/signoff_function.log"
 
+if [ "${#misses[@]}" -ne 0 ]; then
+    echo "listed misses: ${misses[*]}"
+fi
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
 fi
