@@ -1,0 +1,12 @@
+Runs
+====
+
+One row per flow run that decided something. Timing is at the slow corner
+in ``func`` unless a row says otherwise, and "-" means that the stage was
+not reached or the figure not measured.
+
+========  ========  ==========  =========  =========  ==========  =========  ====  ========  ============
+run       commit    stage       WNS (ps)   TNS (ns)   hold (ps)   overflow   DRC   cells     record
+========  ========  ==========  =========  =========  ==========  =========  ====  ========  ============
+synth-1   f727586   synthesis   -          -          -           -          -     138,127   synth-1.rst
+========  ========  ==========  =========  =========  ==========  =========  ====  ========  ============
