@@ -75,7 +75,8 @@
       "+test=converge",
       "+test=registers",
       "+test=silence",
-      "+test=chain_ctap"
+      "+test=chain_ctap",
+      "+test=exact"
     ]
   },
   "spec": "doc/plan.rst",

@@ -204,6 +204,10 @@ waits for ``ring_in_valid`` to be low for a cycle before it takes a new
 packet, so the rest of an interrupted packet is ignored. It leaves the core,
 the registers and the power state as they are.
 
+Bytes are taken from the third rising edge of ``clk_ring`` after
+``rst_ring_n`` rises. A packet whose first byte comes at the first or second
+edge is ignored whole, even when ``ring_in_valid`` was low before it.
+
 Register accesses cross into ``clk_core`` through a four-phase handshake.
 The core acts only on a request that rises after its own reset has ended.
 

@@ -48,6 +48,10 @@ The bench is built from these parts:
   rise only after a ``pwr_req`` rise or a core reset since its last rise,
   and fall only after a ``pwr_req`` fall or a core reset since its last fall.
 * Analog model, described below.
+* Loopback table. In the ``exact`` run the loopback samples come from
+  ``exact_lb.hex`` instead of the analog model. Each line names the output
+  index n of the calibrated chain, and the sample is driven for the edge 16
+  cycles after the TX strobe of n, so it pairs with m = n - 1.
 
 A watchdog ends every run after 250 us of simulated time. A missing vector
 file, a missing ``+period_ns`` or an unknown test name fails the run at
@@ -123,9 +127,12 @@ run                what it checks
                    registers keep their values, the interrupted packet gets
                    no response and no stray byte, UPDATES keeps its pace,
                    the ring counters read zero, and the TX outputs stay
-                   bit-exact throughout.
+                   bit-exact throughout. A read whose first byte comes at
+                   the second ring edge after a release is ignored, and one
+                   at the third edge is answered.
 ``power``          Power-up with ``STATUS`` read during the sequence (state 1,
-                   clamps on), on, power-down and off, with the handshake
+                   clamps on), on with the estimator idle (intake off),
+                   power-down and off, with the handshake
                    delays and their difference of 168 cycles. A request
                    withdrawn while powering up and one renewed while
                    powering down. Then
@@ -186,7 +193,52 @@ run                what it checks
                    ``STICKY[5]`` (and not bit 7) must be set, and the first
                    load counted after the switch must be chain 1's, whose
                    zero c_tap and c_dc bring its bank to zero.
+``exact``          The estimator end to end, bit for bit against the model
+                   (see below). Chain 1 is calibrated with D = 1,000, B = 32,
+                   alpha 1/2, non-zero ``C_TAP1``, ``C_DC1``, ``LB_DC`` and
+                   ``LB_IMAGE``, a fractional-delay alignment, regularization
+                   every 9 accepted samples and an ``E_MIN`` that freezes
+                   three samples. After each of three loads ``ACTIVE1`` must
+                   equal the model's bank, and each output must come from
+                   the model's banks in order. ``UPDATES``, ``EST_COUNTS``,
+                   ``LB_COUNTS`` and ``STICKY`` must equal the model's
+                   counts. ``STATUS[3]`` must read 1 before the first sample
+                   and with the intake off at the end, and 0 while updates
+                   are in flight.
 =================  ==========================================================
+
+Exact estimator run
+-------------------
+
+``model/gen_exact.py`` writes the stimulus and the expected results of the
+``exact`` run to ``tests/cases/exact_*.hex``. It takes the TX vectors and
+``coef_a``, forms the corrector outputs of chain 1, aligns them, decides the
+intake of every loopback sample (energy freeze, regularization count and
+index), runs ``model/qr_array.py`` and solves and loads each snapshot with
+``model/estimator.py``. The bench writes the register settings from
+``exact_regs.hex`` with the estimator off, powers it up, and then starts
+both chains and the loopback table together.
+
+The timing is chosen so that the frame-level view of the model holds
+whatever the latencies of the array and of back-substitution:
+
+* Loopback samples are 16 TX samples (128 cycles) apart, more than U for
+  either build, so no sample is an overrun and no update waits. The first
+  one follows output D + 24, well past the D + 16 contiguous samples.
+* A snapshot request then comes well after the previous swap, so the
+  snapshot of load j captures update 32j + 1.
+* 32 updates take at least 4,096 cycles between loads, and reading the 16
+  values of ``ACTIVE1`` takes about 3,770. The bench offers the next bank
+  to the output checker before it reads, and fails if a load lands during
+  the read.
+* The history holds corrector outputs, and the sample at which a load
+  reaches the corrector is not specified. With D = 1,000 every window used
+  by the three snapshots ends before the first load can apply (the copy of
+  K alone takes 16 frames). The generator asserts this from the
+  specification, and the bench checks it against the output index at which
+  the first new bank was seen.
+
+Only the order of the loads is compared, never their cycle.
 
 Figures
 -------
@@ -209,8 +261,8 @@ Results
 -------
 
 Runs on the RTL at the time of writing (``N_ROT`` = 2, U = 56), with
-Verilator 5.046 and the options of sign-off. All runs together take about
-5 s of wall time:
+Verilator 5.046 and the options of sign-off. The twelve runs together take
+3.1 s of simulation wall time:
 
 =============  ======  ==============================================================
 run            result  notes
@@ -222,23 +274,16 @@ reset_core     pass    the strobe on the first edge after the release was not ta
 reset_ring     pass
 power          pass    ``pwr_ack`` 210 ns after the rise of ``pwr_req``, 40 ns after
                        its fall, the second placement cut a load
-gaps           fail    no load on chain 1 in 30,000 cycles after the chain change
+gaps           pass
 swap           pass
 protocol       pass
 converge       pass    -60.0 dBc and -55.3 dBFS after 320 updates
 registers      pass    forwarding in 2 ring cycles
 silence        pass    390 silent loopback samples, 392 low-energy samples, no load
-chain_ctap     fail    no load on chain 1 after the switch
+chain_ctap     pass
+exact          pass    3 loads equal to the model, 97 updates, 3 low-energy samples,
+                       first load applied from output 1691, windows end at output 1607
 =============  ======  ==============================================================
-
-Both failures show the same fault of the design. Calibrating chain 1
-never loads. ``UPDATES`` advances, ``EST_COUNTS`` loads stay put and no
-``STICKY`` bit is set, while "Estimator", section "Snapshot", asks for a
-snapshot of the calibrated chain every B updates. Chain 0 behaves the same
-when the runs start from all ones or from random flop values
-(``+verilator+rand+reset+1`` or ``+2``), as gate-level runs will, so we
-suspect a state in the back-substitution path that the estimator reset
-does not set.
 
 To see the checks fail on a bad input we ran a copy of the bench with a
 fault between ``dut`` and the bench, one per run. Each of these failed the
@@ -251,6 +296,23 @@ low, every other loopback strobe lost and one loopback chain bit inverted.
 So did a changed line of ``out_a1.hex``, a missing vector file, a missing
 ``+period_ns`` and an unknown test name. The copy is not part of the
 repository.
+
+The ``exact`` run failed on each of these inputs, at the output checker of
+the load concerned: one Q bit of a coefficient of the second load changed in
+``exact_banks.hex``, two taps of the third load swapped, and ``SQRT_LAMBDA``
+one higher in ``exact_regs.hex``. A missing ``exact_lb.hex`` failed it at
+once. We also ran it on the mutant netlist of sign-off, with these mutants
+switched on one at a time:
+
+* a flipped micro-rotation direction bit in ``u_rot1``, a wrong bit in the
+  forgetting sum of ``u_bnd``, a reciprocal quotient bit stuck at 1, a wrong
+  constant in a multiplier of the alignment filter and a wrong step of the
+  regularization index. Each failed the first load.
+* the estimator's ``idle`` output stuck at 0, which failed ``exact`` and
+  ``power`` at their first ``STATUS`` read.
+* the first flop of the ring reset synchronizer never reset, which failed
+  ``reset_ring`` at the read that begins at the second edge after the
+  release.
 
 Gaps in the specification
 -------------------------
@@ -279,6 +341,12 @@ Gaps in the specification
   change in the copy window.
 * U is a parameter of ``iqc`` that no register or port shows. The bench
   finds it from an overrun, as described above.
+* The first ring edge at which a byte is taken after a ring reset was not
+  stated. We measured it on the design (the third rising edge) and wrote it
+  into the interface specification, section "Ring".
+* A load lasts 89 cycles, less than one ring access, so ``STATUS[3]`` is not
+  read during a load alone. It is checked at 0 while updates are in flight,
+  which keeps the estimator busy for 618 cycles after each one.
 * Reset values of ``ALIGN_TAP``, ``LB_DC``, ``LB_IMAGE``, ``C_TAP`` and
   ``C_DC`` are not stated and are not checked.
 

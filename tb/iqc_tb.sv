@@ -179,6 +179,10 @@ module iqc_tb;
   logic [35:0] coef_vector [0:15];
   bank_t bank_a [2];
   bank_t bank_zero = '0;
+  logic [43:0] exact_regs [0:63];            // {address, data}
+  logic [47:0] exact_lb [0:255];             // {output index n, I, Q}
+  logic [35:0] exact_banks [0:23];
+  logic [31:0] exact_counts [0:7];
 
   function automatic bit file_present(input string name);
     int fd;
@@ -207,6 +211,22 @@ module iqc_tb;
     for (int c = 0; c < 2; c++)
       for (int k = 0; k < 8; k++)
         bank_a[c][36*k +: 36] = coef_vector[8*c + k];
+  endtask
+
+  task automatic load_exact_vectors();
+    string names [4] = '{"tests/cases/exact_regs.hex", "tests/cases/exact_lb.hex", "tests/cases/exact_banks.hex",
+                         "tests/cases/exact_counts.hex"};
+    foreach (names[i])
+      if (!file_present(names[i]))
+        fail($sformatf("vector file %s is missing, run model/gen_exact.py", names[i]));
+    if (fails > 0) begin
+      finish_run();
+      return;
+    end
+    $readmemh("tests/cases/exact_regs.hex", exact_regs);
+    $readmemh("tests/cases/exact_lb.hex", exact_lb);
+    $readmemh("tests/cases/exact_banks.hex", exact_banks);
+    $readmemh("tests/cases/exact_counts.hex", exact_counts);
   endtask
 
   function automatic logic [31:0] tx_vector(input int c, input longint i);
@@ -542,6 +562,9 @@ module iqc_tb;
   longint lb_extra_edge = -1;
   longint lb_sent = 0;
   longint silence_from = -1;                 // first output index of a silent stretch
+  bit     table_run = 1'b0;                  // loopback samples from exact_lb.hex
+  longint table_start = 0;                   // edge of the first TX strobe of the calibrated chain
+  int     table_next = 0;
   longint lb_silent = 0;                     // loopback samples whose regressor window is silent
   int     delay_now = 64;
 
@@ -602,6 +625,14 @@ module iqc_tb;
       lb_next = e + lb_period;
     end else if (e == lb_extra_edge) begin
       strobe = 1'b1;
+    end
+    if (table_run && table_next < exact_counts[1] &&
+        e == table_start + SLOT * longint'(exact_lb[table_next][47:32]) + 16) begin
+      lb_stb = 1'b1;
+      lb_iq = exact_lb[table_next][31:0];
+      lb_chain = lb_select[0];
+      table_next++;
+      return;
     end
     lb_stb = strobe;
     if (strobe) begin
@@ -1437,10 +1468,43 @@ module iqc_tb;
     #0.4 rst_ring_n = 1'b1;
   endtask
 
+  // Pulses the ring reset and sends a read of ID whose first byte is taken at the given rising edge
+  // of clk_ring after the release. The release comes 0.4 ns after a falling edge.
+  task automatic read_after_release(input int first, output bit answered);
+    logic [63:0] packet, response;
+    int length;
+    longint clock_edge;
+    packet = request(1'b0, ADDR_ID, 32'h0);
+    ring_lock();
+    ring_reset_pulse(3);
+    for (int n = 1; n < first; n++)
+      @(negedge clk_ring);
+    for (int i = 0; i < 8; i++) begin
+      if (i > 0)
+        @(negedge clk_ring);
+      ring_in_data = packet[63 - 8*i -: 8];
+      ring_in_valid = 1'b1;
+    end
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data = $urandom;
+    ring_take(response, length, clock_edge, 60, answered);
+    if (answered)
+      check(length == 8 && response == {8'h00, 8'h82, 16'h0000, 32'h4951_4301},
+            $sformatf("response %h (%0d bytes) to a read whose first byte came at edge %0d after the release",
+                      response, length, first));
+    check(packet_data.size() == 0, "more than one packet after a ring reset");
+    packet_data.delete();
+    packet_length.delete();
+    packet_edge.delete();
+    ring_unlock();
+  endtask
+
   task automatic test_reset_ring();
     logic [31:0] kept [KEPT];
     logic [31:0] data;
     longint updates_0, updates_1, cycle_0, cycle_1, rises, falls;
+    bit answered;
     bring_up();
     install_banks(bank_a[0], bank_a[1]);
     set_analog(0, 0.6, 35.0, -28.0, 50.0, -30.0, -120.0);
@@ -1531,6 +1595,12 @@ module iqc_tb;
     join
     ring_cycles(20);
     status_expect(2'd0, 1'b1, "ring reset while powering down");
+
+    // bytes are taken from the third rising edge after the release
+    read_after_release(2, answered);
+    check(!answered, "a packet that began at the second ring edge after a ring reset was answered");
+    read_after_release(3, answered);
+    check(answered, "a packet that began at the third ring edge after a ring reset was not answered");
     wait_outputs(0, out_count[0] + 100, 2000);
     stop_traffic();
     check(switches[0] >= 1, "chain 0: no coefficient load before the power-down");
@@ -1614,6 +1684,8 @@ module iqc_tb;
       end
     join
     status_expect(2'd2, 1'b0, "on");
+    reg_read(ADDR_STATUS, data);
+    check(data[3] == 1'b1, $sformatf("STATUS %h: estimator not idle while on with the intake off", data));
     power_down();
     status_expect(2'd0, 1'b1, "off");
     $display("INFO pwr_ack %0.1f ns after pwr_req rose, %0.1f ns after it fell", up_delay, down_delay);
@@ -2459,6 +2531,96 @@ module iqc_tb;
     stop_traffic();
   endtask
 
+  // RUN: EXACT ESTIMATOR
+
+  task automatic test_exact();
+    int chain, samples, loads;
+    longint value, newest, swap_index, read_start, e;
+    logic [31:0] status;
+    bank_t expected, upcoming, active;
+    load_exact_vectors();
+    samples = exact_counts[1];
+    loads = exact_counts[2];
+    bring_up();
+    install_banks(bank_a[0], bank_a[1]);
+    for (int i = 0; i < exact_counts[0]; i++) begin
+      reg_write(exact_regs[i][43:32], exact_regs[i][31:0]);
+      if (exact_regs[i][43:32] == ADDR_CAL_CTRL)
+        chain = exact_regs[i][0];
+      if (exact_regs[i][43:32] == ADDR_DELAY)
+        delay_now = exact_regs[i][31:0];
+    end
+    power_up();
+    reg_read(ADDR_STATUS, status);
+    check(status[3] == 1'b1, $sformatf("STATUS %h: estimator not idle before any sample", status));
+
+    // TX on both chains, loopback from the table
+    e = cyc + 24 - ((cyc + 24) % SLOT);
+    start_tx(0, SOURCE_VECTOR, chain == 0 ? e : e + 3);
+    start_tx(1, SOURCE_VECTOR, chain == 0 ? e + 3 : e);
+    lb_select = chain;
+    table_start = e;
+    table_next = 0;
+    table_run = 1'b1;
+
+    // Each ACTIVE read must end before the next load lands, so the next bank is offered first.
+    for (int j = 0; j < loads; j++) begin
+      for (int k = 0; k < 8; k++)
+        expected[36*k +: 36] = exact_banks[8*j + k];
+      if (j == 0) begin
+        options[chain].delete();
+        options_keep[chain] = 1'b0;
+        options[chain].push_back(expected);
+      end
+      wait_switch(chain, j + 1, 30000, $sformatf("load %0d", j + 1));
+      check(bank_now[chain] == expected, $sformatf("load %0d not taken from the model's bank", j + 1));
+      if (j + 1 < loads) begin
+        for (int k = 0; k < 8; k++)
+          upcoming[36*k +: 36] = exact_banks[8*(j + 1) + k];
+        options[chain].push_back(upcoming);
+      end
+      if (j == 0)
+        swap_index = (switch_edge[chain] - table_start) / SLOT;
+      read_start = cyc;
+      read_bank(chain == 0 ? ADDR_ACTIVE0 : ADDR_ACTIVE1, active);
+      check(switches[chain] == j + 1, $sformatf("load %0d: the next load landed while ACTIVE was read", j + 1));
+      for (int k = 0; k < 8; k++)
+        check(active[36*k +: 36] == expected[36*k +: 36],
+              $sformatf("load %0d: ACTIVE coefficient %0d is (%0d, %0d), model (%0d, %0d)", j + 1, k,
+                        coef_i(active, k), coef_q(active, k), coef_i(expected, k), coef_q(expected, k)));
+      $display("INFO load %0d seen at edge %0d, ACTIVE read in %0d cycles", j + 1, switch_edge[chain],
+               cyc - read_start);
+      if (j == 0) begin
+        reg_read(ADDR_STATUS, status);
+        check(table_next < samples, "loopback table ended before the STATUS read");
+        check(status[3] == 1'b0, $sformatf("STATUS %h: estimator idle while updates are in flight", status));
+      end
+    end
+
+    // The model holds the outputs of the first bank only, so every window must end before it changed.
+    newest = longint'(exact_lb[samples - 1][47:32]) - 1 - delay_now;
+    check(table_next == samples, $sformatf("%0d of %0d loopback samples sent", table_next, samples));
+    check(newest < swap_index, $sformatf("window reaches output %0d, first load applied from %0d", newest,
+                                         swap_index));
+    read_field(ADDR_UPDATES, 0, 32, value);
+    check(value == exact_counts[3], $sformatf("UPDATES %0d, model %0d", value, exact_counts[3]));
+    read_field(ADDR_EST_COUNTS, 0, 16, value);
+    check(value == exact_counts[4], $sformatf("%0d low-energy samples, model %0d", value, exact_counts[4]));
+    read_field(ADDR_EST_COUNTS, 16, 16, value);
+    check(value == loads, $sformatf("EST_COUNTS shows %0d loads, model %0d", value, loads));
+    reg_expect(ADDR_LB_COUNTS, 32'h0, 32'hffffffff, "LB_COUNTS after the exact run");
+    reg_expect(ADDR_STICKY, exact_counts[5], 32'hffffffff, "STICKY after the exact run");
+
+    // idle again with the intake off
+    reg_write(ADDR_CAL_CTRL, 32'h4 | 32'(chain));
+    core_cycles(700);
+    reg_read(ADDR_STATUS, status);
+    check(status[3] == 1'b1, $sformatf("STATUS %h: estimator not idle with the intake off", status));
+    $display("INFO %0d loads as the model, first applied from output %0d, windows end at %0d", switches[chain],
+             swap_index, newest);
+    stop_traffic();
+  endtask
+
   // MAIN
 
   // Each run is its own process, which keeps every compiled function small.
@@ -2476,6 +2638,7 @@ module iqc_tb;
   initial begin wait (run_started); if (test_name == "registers") begin test_registers(); run_done = 1'b1; end end
   initial begin wait (run_started); if (test_name == "silence") begin test_silence(); run_done = 1'b1; end end
   initial begin wait (run_started); if (test_name == "chain_ctap") begin test_chain_ctap(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "exact") begin test_exact(); run_done = 1'b1; end end
 
   initial begin
     wait (fails >= 8);
@@ -2490,7 +2653,7 @@ module iqc_tb;
     if (!period_given)
       fail("+period_ns is missing");
     if (!(test_name inside {"workload", "reset_core", "reset_ring", "power", "gaps", "swap", "protocol", "converge",
-                            "registers", "silence", "chain_ctap"}))
+                            "registers", "silence", "chain_ctap", "exact"}))
     begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
