@@ -314,6 +314,27 @@ switched on one at a time:
   ``reset_ring`` at the read that begins at the second edge after the
   release.
 
+Mutants
+-------
+
+``signoff run signoff/iqc.toml --only lock,design,bench,mutants`` on commit
+b50ee29 caught 26 of the 30 mutants drawn over all modules and passed the
+control draw. Four survive, and each is listed here as a known weakness of
+the bench:
+
+* ``u_hist0`` write index reset to 128 instead of 0. The history is
+  addressed relative to the write index, so no port shows the offset.
+* The clamp enable of ``u_iso.u_coef_rd`` stuck inactive, and the pass pin
+  of one bit of the ``u_iso.u_coef_wr`` clamp stuck at 1. While the clamps
+  are on, the estimator in RTL drives known, idle values, so an open clamp
+  changes nothing that the bench sees. Such a fault shows only when the
+  estimator's outputs are unknown, which is what the clamp simulation of
+  the project's own checks forces. That simulation was not run against
+  these mutants.
+* The test enable of the estimator's clock gate stuck at 1. The estimator
+  is held in reset whenever its clock would be stopped, so a running clock
+  changes nothing at the ports.
+
 Gaps in the specification
 -------------------------
 
