@@ -1,0 +1,127 @@
+NUM_CORES   ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+DESIGN_JSON ?= $(CURDIR)/design.json
+WORK_HOME   ?= $(CURDIR)/build/flow
+STAMPS      := $(WORK_HOME)/stamps
+RESULTS     := $(WORK_HOME)/results/asap7/iqc/base
+LOGS        := $(WORK_HOME)/logs/asap7/iqc/base
+REPORTS     := $(WORK_HOME)/reports/asap7/iqc/base
+
+export FLOW_HOME
+
+include flow/config.mk
+
+ifeq ($(strip $(VERILOG_FILES)),)
+$(error no RTL files read from $(DESIGN_JSON))
+endif
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+       DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(strip $(IQC_DONT_USE))'
+
+# STAGE INPUTS
+# A stage reruns when the hash of its inputs changes. The hash covers file
+# contents, never dates or paths, and includes the upstream stage's hash.
+
+TOOL_VERSIONS = $(shell yosys -V 2>&1 | head -1; openroad -version 2>&1 | tail -1)
+
+NETLIST_INPUTS   = $(DESIGN_JSON) $(VERILOG_FILES) flow/config.mk flow/synth.tcl scripts/design_files.py
+SYNTH_INPUTS     = $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl flow/vss_bridge.tcl flow/region.tcl flow/bumps.tcl
+GLOBAL_INPUTS    = flow/region.tcl
+DETAIL_INPUTS    = flow/region.tcl
+
+# $(1) stage, $(2) upstream stage or empty, $(3) input files, $(4) settings text
+define stage_hash
+$(STAMPS)/$(1).hash: FORCE $(if $(2),$(STAMPS)/$(2).hash)
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(3) | cut -c1-64; echo '$(4)'; cat $(if $(2),$(STAMPS)/$(2).hash,/dev/null); } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stage_hash,netlist,,$(NETLIST_INPUTS),$(TOOL_VERSIONS) $(IQC_DONT_USE)))
+$(eval $(call stage_hash,synth,netlist,$(SYNTH_INPUTS)))
+$(eval $(call stage_hash,floorplan,synth,$(FLOORPLAN_INPUTS)))
+$(eval $(call stage_hash,global_place,floorplan,$(GLOBAL_INPUTS)))
+$(eval $(call stage_hash,detail_place,global_place,$(DETAIL_INPUTS)))
+
+# STAGES
+
+.PHONY: all synth floorplan global_place place clean FORCE
+FORCE:
+
+all: place
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+global_place: $(STAMPS)/global_place.done
+place: $(STAMPS)/detail_place.done
+
+$(STAMPS)/netlist.done: $(STAMPS)/netlist.hash
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/netlist.done
+	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	IQC_ODB=$(RESULTS)/2_floorplan.odb IQC_BUMPS=$(WORK_HOME)/bumps.toml \
+	  openroad -no_splash -exit flow/bumps.tcl 2>&1 | tee $(LOGS)/2_5_bumps.log
+	touch $@
+
+$(STAMPS)/global_place.done: $(STAMPS)/global_place.hash $(STAMPS)/floorplan.done
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/detail_place.done: $(STAMPS)/detail_place.hash $(STAMPS)/global_place.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# CHECKS
+# CI runs the flow through global placement, then the flow checks in each
+# mode and the floorplan check on that database.
+
+CHECKED_ODB ?= $(RESULTS)/3_3_place_gp.odb
+MODES = func func_estoff shift
+
+.PHONY: ci-place check-place check-floorplan timing-place
+ci-place: $(STAMPS)/global_place.done
+	$(MAKE) --no-print-directory check-place check-floorplan CHECKED_ODB=$(RESULTS)/3_3_place_gp.odb
+
+check-place:
+	$(foreach mode,$(MODES),$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl \
+	  IQC_MODE=$(mode) IQC_ODB=$(CHECKED_ODB) RUN_LOG_NAME_STEM=check_place_$(mode);)
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py IQC_ODB=$(CHECKED_ODB) \
+	  RUN_LOG_NAME_STEM=check_floorplan
+
+# Slow-corner timing by unit after global and after detailed placement.
+timing-place: $(STAMPS)/detail_place.done
+	$(foreach stage,3_3_place_gp 3_5_place_dp,$(ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/report_place_timing.tcl IQC_ODB=$(RESULTS)/$(stage).odb \
+	  RUN_LOG_NAME_STEM=timing_$(stage);)
+
+clean:
+	rm -rf $(WORK_HOME)
+
+# CI
+# The landing checks: model and unit tests, the flow through global
+# placement with its checks, early sign-off, own netlist checks, and the
+# sign-off function group. The last line counts passes and failures.
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

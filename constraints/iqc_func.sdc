@@ -1,0 +1,5 @@
+set iqc_mode func
+set core_period 1017.2
+set ring_period 10000.0
+
+source constraints/iqc_common.sdc

@@ -1,0 +1,353 @@
+Floorplan and physical flow
+===========================
+
+``iqc`` is laid out as a strip four times as long as it is tall. Data enters
+at the north edge, leaves at the south edge, and flows west to east along the
+strip: the register ring and power control at the far west, the two
+correctors side by side, the clamps at the domain boundary, and then the
+switched estimator (``PD_EST``), which holds the history macros, the
+alignment and loopback intake, the QR-RLS array around its R store, and the
+back-substitution at the east end. The floorplan, pins, power grid, scan
+swap and domain fence are made by the scripts in ``flow/`` as hooks of
+OpenROAD-flow-scripts, and every size below is derived by
+``flow/floorplan.tcl`` from the synthesized netlist.
+
+The figures in this note are from the run ``run1`` (``make place`` on the RTL
+of 08:19, before the hist slice fix described under Slices), unless a table
+says otherwise.
+
+Die size
+--------
+
+The specification defines utilization as the scan-inserted standard-cell
+area over the area left after macros, halos and keep-outs, and sets it to
+54% at the start. We solve the die from it:
+
+    0.54 * (4 H^2 - F) = A
+
+where H is the die height and the width is 4 H. A is the cell area of the
+synthesized netlist with every flop counted at the area of its scan twin
+(SDFH for DFFHQN). F is the fixed area: the history macro band (macros,
+halos and pin channels), the R store with its halo, the 2 um domain gap over
+the core height, and two margin strips of one row height along the north and
+south edges. The gap and the strips grow with H, so the equation is a
+quadratic in H. The core height is then rounded to an even number of rows
+(0.27 um each), and the width to the 0.054 um site.
+
+===========================================  ============
+quantity                                     run1
+===========================================  ============
+flops swapped to scan twins                  16,993
+scan area added                              1,238.8 um2
+A, scan-inserted cell area                   20,306.8 um2
+F, history band (4 pairs, 106.4 x 43.0 um)   4,575.9 um2
+F, R store with halo                         368.8 um2
+F, domain gap                                206.3 um2
+F, edge margins                              223.9 um2
+F, total                                     5,374.9 um2
+die                                          414.720 x 103.680 um
+core                                         414.720 x 103.140 um
+planned utilization                          53.97%
+===========================================  ============
+
+The margin strips exist because follow-pins on the die edge lose their vias
+to M5 (PDN-0195), which leaves the outer rails floating.
+
+Slices
+------
+
+Each unit gets a slice across the full core height, sized from its own cell
+area over 0.54. The units are found by instance path, and the last slice of
+each domain takes the cells that no pattern names (the loopback port
+registers and other top-level cells fall into the clamp band, as planned).
+The history slice is at least as long as its macro band, and the R store
+adds its fixed area to the array slice. The free widths are then scaled so
+that the slices and the gap fill the die.
+
+=========  ========  ===============================================  ======  =========  ================
+slice      domain    units                                            cells   area um2   x (um)
+=========  ========  ===============================================  ======  =========  ================
+ctrl       PD_AON    ``u_ring``, ``u_cfg``, ``u_pwr``, ``u_rst*``        6,089      850.6  0.000 to 14.742
+corr0      PD_AON    ``u_corr0``                                      16,268    2,084.7  14.742 to 50.814
+corr1      PD_AON    ``u_corr1``                                      16,835    2,157.5  50.814 to 88.128
+boundary   PD_AON    ``u_iso``, ``u_est_cg``, top-level cells            322       45.0  88.128 to 88.938
+gap                                                                                      88.938 to 90.990
+hist       PD_EST    ``u_est/u_hist*``, ``u_align``, ``u_lb``,        19,633    2,698.5  90.990 to 195.642
+                     ``u_ctrl``
+array      PD_EST    ``u_est/u_qr`` (sequencer, boundary processor,   83,320   10,946.5  195.642 to 388.530
+                     rotation units, R store)
+backsub    PD_EST    ``u_est/u_bs`` and the rest of ``u_est``         11,309    1,524.2  388.530 to 414.720
+=========  ========  ===============================================  ======  =========  ================
+
+In run1 the history slice ended 1.2 um short of its macro band, because the
+band was enforced before the widths were scaled. The script now holds the
+slice to the band after scaling, and the back-substitution slice gives up
+the difference.
+
+Only ``PD_EST`` is a fence. It is an exclusive region over the full core
+height from the east edge of the gap to the east edge of the die, made by
+``create_voltage_domain``, so that ``initialize_floorplan`` cuts the rows at
+its edge. Every instance under ``u_est`` is placed in its group. The
+always-on slices are not fenced: the pins at the north and south edges pull
+each corrector into its column, and the floorplan check reports how many of
+each unit's cells lie in their slice.
+
+Cells that the tools add later (ties, buffers, timing-driven resizing) join
+no group. ``flow/region.tcl`` runs after global placement and before
+detailed placement. It puts a new cell into ``PD_EST`` when its name lies
+under ``u_est`` or when its nets reach only estimator cells, so that the
+legalizer moves it into the fence and not out of it.
+
+Macros
+------
+
+The eight ``fakeram7_256x32`` history banks stand along the south edge of
+the estimator, next to the TX outputs that feed them, in four facing pairs.
+In each pair the west macro is MY and the east macro R0, so both pin edges
+(M4) face a shared channel. The ``fakeregfile_128x64`` R store stands in the
+middle of the array slice, vertically centred, in R0 with its pins towards
+the boundary processor. Every macro is found by master name and instance
+path, placed on the site grid, and fixed. The R store's y is a common
+multiple of the row height and the M4 pitch (2.16 um), so that its pins stay
+on track.
+
+==================================  ======  ===================================
+macro                               orient  box (um)
+==================================  ======  ===================================
+``u_est/u_hist0/u_bank0.u_ram``     MY      92.016, 0.270 to 100.376, 42.270
+``u_est/u_hist0/u_bank1.u_ram``     R0      108.108, 0.270 to 116.468, 42.270
+``u_est/u_hist0/u_bank2.u_ram``     MY      118.476, 0.270 to 126.836, 42.270
+``u_est/u_hist0/u_bank3.u_ram``     R0      134.568, 0.270 to 142.928, 42.270
+``u_est/u_hist1/u_bank0.u_ram``     MY      144.936, 0.270 to 153.296, 42.270
+``u_est/u_hist1/u_bank1.u_ram``     R0      161.028, 0.270 to 169.388, 42.270
+``u_est/u_hist1/u_bank2.u_ram``     MY      171.396, 0.270 to 179.756, 42.270
+``u_est/u_hist1/u_bank3.u_ram``     R0      187.488, 0.270 to 195.848, 42.270
+``u_est/u_qr/u_rstore/u_sram...``   R0      287.928, 36.720 to 296.288, 70.320
+==================================  ======  ===================================
+
+Keep-outs:
+
+- A halo of 1.0 um around every macro, made by cutting the rows
+  (``MACRO_ROWS_HALO_X/Y``), so no cell can be legalized there.
+- The domain gap, 2.052 um wide over the core height, a hard placement
+  blockage with the rows cut on both sides.
+- The pin channels, 7.722 um between facing macros, with a soft blockage
+  over their rows, so that global placement leaves them to hold and repair
+  buffers. Each history macro has 42 signal inputs, and five hold buffers
+  for each input of both macros (420 BUFx2 at 54%) need a channel of
+  1.6 um. The channel is wider because an M5 strap pair of the region's
+  grid must land in every channel: the channel rows are cut off from the
+  follow-pins on either side, and pdngen cannot reach them otherwise
+  (PDN-0179). The channel is therefore 2 halos plus one M5 pitch (5.4 um)
+  plus the strap pair (0.312 um), rounded to the site.
+
+Pins
+----
+
+``flow/pins.tcl`` places every port by name on the tracks of its layer, from
+the slice boundaries of the plan. Buses run from the most significant bit
+(I[15] first) from west to east on the north and south edges, and from south
+to north on the west edge.
+
+=======  =====  ===========================================================
+edge     layer  ports, in order
+=======  =====  ===========================================================
+north    M5     ``tx0_in_stb``, ``tx0_in_iq[31:0]`` over ``corr0``;
+                ``tx1_in_stb``, ``tx1_in_iq[31:0]`` over ``corr1``
+south    M5     ``tx0_out_stb``, ``tx0_out_iq[31:0]`` under ``corr0``;
+                ``tx1_out_stb``, ``tx1_out_iq[31:0]`` under ``corr1``;
+                ``lb_chain``, ``lb_stb``, ``lb_iq[31:0]`` centred on the clamp
+                band, spread west into ``corr1`` because the band is
+                narrower than 34 pins
+west     M4     from the south: ``scan_out``, ``scan_in``, ``test_mode``,
+                ``scan_en``; at mid-height ``rst_ring_n``, ``clk_ring``,
+                ``clk_core``, ``rst_core_n``; to the north ``pwr_ack``,
+                ``pwr_req``, ``ring_out_*``, ``ring_in_*``
+=======  =====  ===========================================================
+
+Pins are 0.192 um long and as wide as the layer's minimum width. Nothing is
+placed on the east edge.
+
+Power grid
+----------
+
+The always-on grid (``VDD``, ``VSS``) covers the core west of the gap, and
+the region has its own grid (``VDD_EST``, ``VSS``). Both have the same
+straps, so that the VSS straps of the two grids meet at the same heights.
+
+=====  =========  ===========  ===========  ==========  ============================
+layer  direction  width (um)   pitch (um)   offset      use
+=====  =========  ===========  ===========  ==========  ============================
+M1     horiz.     0.018        row          rails       follow-pins of each domain
+M2     horiz.     0.018        row          rails       follow-pins of each domain
+M5     vertical   0.120        5.4          0.300       straps, also over the SRAMs
+M6     horiz.     0.288        5.4          0.513       straps
+M7     vertical   0.544        10.8         1.000       straps, 10% of M7
+M8     horiz.     1.600        10.8         1.000       power only
+M9     vertical   1.600        10.8         1.000       power only, bump landing
+=====  =========  ===========  ===========  ==========  ============================
+
+- Spacing within a pair is 0.072 (M5), 0.096 (M6), 0.16 (M7) and 2.0 um
+  (M8, M9).
+- Vias: M6 to M7 with a cut pitch of 0.34 x 0.08 um and M8 to M9 with
+  0.114 um, because the default arrays break the kit's via spacing.
+- The SRAMs' supply pins run across each macro on M4. The region's M5
+  straps cross every macro at least once, and a macro grid places the M4 to
+  M5 vias.
+- VSS is one net in metal: ``flow/vss_bridge.tcl`` continues each M8 VSS
+  strap of the always-on grid across the gap to the region's strap at the
+  same height (10 bridges in run1).
+- Cells are put on their domain's supply by group and by place
+  (``flow/region.tcl``), because ``add_global_connection -region`` leaves
+  them on the first rule's net without an error.
+- Taps are the platform's ``TAPCELL_ASAP7_75t_L`` at 25 um, with endcaps at
+  every row end, the domain edges included.
+- M8 and M9 get a resistance of 8.4e-3 and 8.9e-3 (set_layer_rc), kept in
+  the database, because the platform gives them none (PSM-0021).
+
+Supply enters through a 40 um bump array on M9, centred on the die, with VSS
+and supply in a checkerboard. A supply bump whose centre lies over the region
+is ``VDD_EST``, any other ``VDD``. ``flow/bumps.tcl`` reads the placed grid
+and writes ``build/flow/bumps.toml`` with one source point on the centre line
+of every M9 strap of the bump's net under its 16 um pad. Its ``[power]``
+table goes into the sign-off configuration as it is:
+
+.. code-block:: toml
+
+   [power]
+   sources.VDD = [
+     ["M9", 69.400, 31.840],
+     ...
+   ]
+
+=========  =====  =============
+net        bumps  source points
+=========  =====  =============
+VDD        2      2
+VDD_EST    8      11
+VSS        10     15
+=========  =====  =============
+
+Clock plan
+----------
+
+``clk_core`` enters at mid-height on the west edge. The plan is a trunk to
+the domain boundary, where the tree splits: the always-on branch serves the
+port registers, correctors and control, and the estimator's branch starts at
+its own clock gate ``u_est_cg`` (an ICGx2 kit cell in the clamp band) and is
+built of PD_EST buffers. The two branches are to be balanced within 40 ps at
+SS, TT and FF. ``clk_ring`` has a small tree in the west. Clock tree
+synthesis is not yet part of the flow, so the figures here are with ideal
+clocks.
+
+Synthesis adds 221 clock gates (``ICGx1_ASAP7_75t_R``, enable groups of four
+flops or more) before the flops are mapped. Their SE pin is tied low until
+the chains are stitched.
+
+Vt plan
+-------
+
+=========  ==========================================================
+flavour    cells
+=========  ==========================================================
+LVT        flops and scan flops, ties, taps, fill, port buffers; first
+           choice of synthesis and repair
+RVT        clock gates, the clamps of the RTL, combinational cells
+SLVT       combinational cells only, at most 32% of all cells
+=========  ==========================================================
+
+Flops and latches of RVT and SLVT, SLVT clock gates, DFFHQx4 (no scan twin)
+and the platform's ``*x1p*`` and ``*xp*`` cells are in ``DONT_USE_CELLS``.
+The Makefile passes that list on the command line, because the platform
+assigns the variable itself. The SLVT share is checked on the placed
+database.
+
+Scan
+----
+
+``flow/scan.tcl`` runs after the floorplan and replaces every plain flop
+that has a scan twin (DFFHQN to SDFH, DFFLQN to SDFL, same drive and
+flavour) by a new instance of the twin under the same name, in the same
+group, on the same nets, because ``swapMaster`` refuses masters with other
+pins and ``scan_replace`` crashes on this platform. The reset synchronizers
+(DFFASRHQNx1, asynchronous reset) have no twin and stay as they are. Until
+the chains are stitched, SE follows ``scan_en`` and SI reads the flop's own
+output, so no tie cell is needed and functional timing is unchanged.
+
+Flow
+----
+
+``make`` builds everything from a clean checkout. A stage reruns only when
+the hash of its inputs changes (file contents, tool versions and the dont-use
+list, with the upstream stage's hash), so file dates play no part. Each
+stage keeps ORFS's numbered databases under ``build/flow/results``. Runs use
+``NUM_CORES=8`` unless it is given on the command line.
+
+================  =============================================  ==========================
+target            ORFS steps                                     hooks and scripts
+================  =============================================  ==========================
+``synth``         1_1 canonicalize, 1_2 yosys, 1_synth           ``flow/synth.tcl``
+``floorplan``     2_1 floorplan, 2_2 macro (skipped, all         ``floorplan.tcl`` (before
+                  fixed), 2_3 tapcell, 2_4 pdn; bump map         ``initialize_floorplan``),
+                                                                 ``pins.tcl``, ``scan.tcl``,
+                                                                 ``pdn.tcl``,
+                                                                 ``vss_bridge.tcl``,
+                                                                 ``bumps.tcl``
+``global_place``  3_1, 3_2 (skipped, pins fixed), 3_3            ``region.tcl`` after it
+``place``         3_4 resize, 3_5 detailed placement            ``region.tcl`` before 3_5
+``ci-place``      through 3_3, then the checks below
+``timing-place``  slow-corner timing by unit of 3_3 and 3_5      ``report_place_timing.tcl``
+``clean``         removes ``build/flow``
+================  =============================================  ==========================
+
+Settings by stage:
+
+- Synthesis: ``CORNER = WC``; the slang front end, because the RTL's
+  packages use functions that Yosys's own reader refuses; the ABC speed
+  script with an empty adder map and ``-noabc`` in ``synth``; units kept as
+  modules (every ``u_*`` at the top, in ``u_est`` and in ``u_est/u_qr``), so
+  that cells are found by instance path; register names kept
+  (``rename -wire``); kit cells of the RTL kept; clock gating ahead of
+  ``dfflibmap``; ``SYNTH_MEMORY_MAX_BITS = 8192`` for the array's flop
+  buffers.
+- Floorplan and later: ``CORNERS = slow fast`` with the macros' views in
+  both, ``SKIP_PIN_SWAP = 1`` so that the clamp enables stay on the pins
+  that the ``func_estoff`` constraints name.
+- Placement: ``PLACE_DENSITY = 0.62``, timing- and routability-driven.
+- Routing layers: signals on M2 to M7 (M1 for pin access), clocks from M4.
+
+Checks
+------
+
+``make ci-place`` runs the flow through global placement and then two
+checks on ``3_3_place_gp.odb``. Both can be run on any database with
+``CHECKED_ODB``, for instance on ``3_5_place_dp.odb`` after ``make place``.
+
+``scripts/check_place.tcl`` runs once for each mode (``func``,
+``func_estoff``, ``shift``) and fails on:
+
+- a name in the mode's SDC that matches nothing;
+- anything that ``check_setup`` reports (unconstrained endpoints, unclocked
+  registers, loops, multiple clocks);
+- a macro that is not fixed, not R0 or MY, off the site grid, outside the
+  core, or over another macro;
+- a supply pin that is not on a supply net, or a cell on the other domain's
+  supply;
+- a grid that ``check_power_grid`` finds open (only the grid before
+  legalization, every cell after).
+
+``scripts/check_floorplan.py`` holds the database and the flow's settings
+to the floorplan and scan targets. It fails on: a utilization outside
+54 +/- 1% (measured cell area over the core less macros with halos,
+channels and gap); a slice denser than 70%; a row that enters a halo or the
+gap, and, once the placement is legal, a cell in a halo or the gap or a
+non-buffer in a channel; a missing or non-exclusive ``PD_EST`` region, an
+estimator cell outside its group, more than 1% of the group outside the
+region before legalization (any after); a macro not R0 or MY, off the grid,
+or a history pair that does not face its channel; a port on the wrong edge,
+above M7, outside its corrector's slice or out of bit order; routing layers
+other than M2 to M7 in the settings, or a signal wire above M7; an SLVT
+share over 32%; a flop with a scan twin that was not swapped; and, once the
+chains are stitched, a chain longer than 600 flops, mixing clocks or
+domains, or ending on a synchronizer's first stage. It fails with exit code
+2 when it cannot read the database, the plan or a setting.

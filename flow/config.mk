@@ -1,0 +1,109 @@
+# DESIGN
+
+IQC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DESIGN_JSON ?= $(IQC_ROOT)/design.json
+
+export DESIGN_NAME     = iqc
+export DESIGN_NICKNAME = iqc
+export PLATFORM        = asap7
+
+export VERILOG_FILES := $(shell python3 $(IQC_ROOT)/scripts/design_files.py $(DESIGN_JSON))
+export SDC_FILE       = $(IQC_ROOT)/constraints/iqc_func.sdc
+export IQC_SDC_FILE   = $(SDC_FILE)
+
+# ORFS reads the period from SDC_FILE with a regular expression, which misses
+# the value inside the common constraints file.
+export ABC_CLOCK_PERIOD_IN_PS = 1017.2
+
+# MACROS
+
+IQC_MACROS = fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(IQC_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(IQC_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+
+export CORNER  = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# VT PLAN
+# LVT is named first, so flops, ties, taps and fill are LVT. Flops and latches
+# of the other flavours are barred. Clock gates are RVT (the synthesis gates
+# and the estimator gate of the RTL) or LVT after sizing, never SLVT. The SLVT
+# share, at most 32% of cells, is held by scripts/check_floorplan.py.
+
+export ASAP7_USE_VT = LVT RVT SLVT
+
+IQC_DONT_USE_SEQ = $(foreach vt,R SL,DFF*_ASAP7_75t_$(vt) SDF*_ASAP7_75t_$(vt) DHL*_ASAP7_75t_$(vt) DLL*_ASAP7_75t_$(vt)) \
+                   ICG*_ASAP7_75t_SL
+
+# The platform assigns DONT_USE_CELLS itself, so the Makefile passes this list
+# on the command line. DFFHQx4 has no scan twin. The platform's bar on SDF* and
+# ICG* is lifted so that the resizer can size scan flops and clock gates.
+IQC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
+               ICG*DC_ASAP7_75t_* $(IQC_DONT_USE_SEQ)
+
+# SYNTHESIS
+
+# The RTL's packages use functions that Yosys's own Verilog reader refuses.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT      = $(IQC_ROOT)/flow/synth.tcl
+export SYNTH_ARGS        = -noabc
+export ABC_AREA          = 0
+export ADDER_MAP_FILE    =
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_REPEATABLE_BUILD = 1
+# The array's schedule buffers are flops by design, the largest 7,488 bits.
+export SYNTH_MEMORY_MAX_BITS = 8192
+export IQC_CLOCK_GATE    = ICGx1_ASAP7_75t_R
+export IQC_CLOCK_GATE_MIN_FLOPS = 4
+
+# FLOORPLAN
+
+export PRE_FLOORPLAN_TCL  = $(IQC_ROOT)/flow/floorplan.tcl
+export FOOTPRINT_TCL      = $(IQC_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(IQC_ROOT)/flow/scan.tcl
+export PDN_TCL            = $(IQC_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL       = $(IQC_ROOT)/flow/vss_bridge.tcl
+
+export IQC_UTILIZATION  = 0.54
+export IQC_ASPECT       = 4
+export IQC_DOMAIN_GAP   = 2.0
+export IQC_MACRO_HALO   = 1.0
+export IQC_CORE_MARGIN  = 0.27
+export IQC_HOLD_BUFFERS_PER_PIN = 5
+export IQC_M5_WIDTH   = 0.12
+export IQC_M5_SPACING = 0.072
+export IQC_M5_PITCH   = 5.4
+export IQC_M5_OFFSET  = 0.3
+
+export MACRO_ROWS_HALO_X = $(IQC_MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(IQC_MACRO_HALO)
+
+# REPAIR
+# No pin swapping, so that the clamp enables stay on the B pins that the
+# func_estoff constraints name. A dont_touch on the clamps instead stops the
+# resizer from buffering their enable net (RSZ-3006).
+
+export SKIP_PIN_SWAP = 1
+
+# PLACEMENT
+
+export PLACE_DENSITY      = 0.62
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(IQC_ROOT)/flow/region.tcl
+export PRE_DETAIL_PLACE_TCL  = $(IQC_ROOT)/flow/region.tcl
+
+# ROUTING LAYERS
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# REPORTS
+
+export SKIP_REPORT_METRICS = 1
