@@ -59,6 +59,15 @@ function_pid=$!
 for test in tests/model/test_*.py tests/unit/qr_array/test_model.py; do
     step "model_$(basename "$test" .py)" python3 "$test"
 done
+exact_fresh() {
+    local folder
+    folder=$(mktemp -d)
+    python3 model/gen_exact.py --out "$folder" && \
+        for file in tests/cases/exact_*.hex tests/cases/exact.rst; do
+            cmp "$file" "$folder/$(basename "$file")" || return 1
+        done
+}
+step exact_vectors_fresh exact_fresh
 step schedule_proof_2 python3 model/schedule.py --n-rot 2
 step schedule_proof_3 python3 model/schedule.py --n-rot 3
 step schedule_rejects_moved_pass python3 model/schedule.py --n-rot 2 --perturb 3,5
