@@ -117,6 +117,16 @@ timing-place: $(STAMPS)/detail_place.done
 clean:
 	rm -rf $(WORK_HOME)
 
+# LAYOUT PICTURE
+# Instances coloured by unit, from the latest placed database.
+
+PICTURE_ODB ?= $(RESULTS)/3_3_place_gp.odb
+.PHONY: picture
+picture:
+	IQC_ODB=$(PICTURE_ODB) IQC_LISTING=$(WORK_HOME)/layout_instances.txt \
+	  openroad -no_splash -exit flow/layout_instances.tcl
+	python3 flow/layout_picture.py $(WORK_HOME)/layout_instances.txt $(WORK_HOME)/layout.png
+
 # CI
 # The landing checks: model and unit tests, the flow through global
 # placement with its checks, early sign-off, own netlist checks, and the

@@ -3,10 +3,12 @@ Runs
 
 One row per flow run that decided something. Timing is at the slow corner
 in ``func`` unless a row says otherwise, and "-" means that the stage was
-not reached or the figure not measured.
+not reached or the figure not measured. Overflow is the placer's density
+overflow. The cell count is that of synthesis.
 
-========  ========  ==========  =========  =========  ==========  =========  ====  ========  ============
-run       commit    stage       WNS (ps)   TNS (ns)   hold (ps)   overflow   DRC   cells     record
-========  ========  ==========  =========  =========  ==========  =========  ====  ========  ============
-synth-1   f727586   synthesis   -          -          -           -          -     138,127   synth-1.rst
-========  ========  ==========  =========  =========  ==========  =========  ====  ========  ============
+========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
+run       commit    stage          WNS (ps)   TNS (ns)   hold (ps)   overflow   DRC   cells     record
+========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
+synth-1   f727586   synthesis      -          -          -           -          -     138,127   synth-1.rst
+place-1   9f1b4f1   global place   -1727.3    -647.8     -           0.249      -     150,357   place-1.rst
+========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
