@@ -54,15 +54,9 @@ set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set test_outputs [get_ports {scan_out*}]
 
 # PORT DRIVERS AND LOADS
-# The SoC's drivers and loads are given on the ports that carry budgets: the
-# data ports in the functional modes, every port in shift.
+# Every input, clocks and resets included, is driven by the SoC's buffer.
 
-if {$iqc_mode eq "shift"} {
-  set driven_inputs [all_inputs]
-} else {
-  set driven_inputs [concat $tx_inputs $lb_inputs $ring_inputs]
-}
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
