@@ -32,7 +32,7 @@ TOOL_VERSIONS = $(shell yosys -V 2>&1 | head -1; openroad -version 2>&1 | tail -
 
 NETLIST_INPUTS   = $(DESIGN_JSON) $(VERILOG_FILES) flow/config.mk flow/synth.tcl scripts/design_files.py
 SYNTH_INPUTS     = $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl flow/vss_bridge.tcl flow/region.tcl flow/bumps.tcl
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/icg_bypass.tcl flow/pdn.tcl flow/vss_bridge.tcl flow/region.tcl flow/bumps.tcl
 GLOBAL_INPUTS    = flow/region.tcl
 DETAIL_INPUTS    = flow/region.tcl
 

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] icg_bypass.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -76,8 +76,10 @@ for unit in aon estimator qr_array; do
 done
 
 # FLOW THROUGH GLOBAL PLACEMENT
-step flow_place make ci-place
-placed=build/flow/results/asap7/iqc/base/3_3_place_gp.odb
+placed=$PWD/build/flow/results/asap7/iqc/base/3_3_place_gp.odb
+step flow_global_place make global_place
+step check_place make check-place CHECKED_ODB="$placed"
+step check_floorplan make check-floorplan CHECKED_ODB="$placed"
 step signoff_early signoff run signoff/iqc.toml --early "$placed"
 step slvt_share python3 scripts/slvt_share.py "$placed"
 
