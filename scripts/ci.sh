@@ -62,6 +62,7 @@ done
 exact_fresh() {
     local folder
     folder=$(mktemp -d)
+    cp tests/cases/tx_mc*.hex tests/cases/coef_a.hex tests/cases/out_a*.hex "$folder" && \
     python3 model/gen_exact.py --out "$folder" && \
         for file in tests/cases/exact_*.hex tests/cases/exact.rst; do
             cmp "$file" "$folder/$(basename "$file")" || return 1

@@ -119,9 +119,11 @@ def main():
 
     # ESTIMATOR INSTANCE OR FLAT NETLIST
     match = re.search(r"(?<![\w$/.\\])u_est\s*\(", top)
+    # The module name is the last word before the instance name, after any
+    # attribute that synthesis wrote in front of it.
     module = top[top.rfind(";", 0, match.start()) + 1:match.start()].split() if match else []
-    if module and module[0] in design:
-        nets = ["u_est." + escape(name) for name in outputs(design[module[0]])]
+    if module and module[-1] in design:
+        nets = ["u_est." + escape(name) for name in outputs(design[module[-1]])]
         origin = "output ports of u_est"
     else:
         library = {}
