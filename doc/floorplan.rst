@@ -12,8 +12,8 @@ swap and domain fence are made by the scripts in ``flow/`` as hooks of
 OpenROAD-flow-scripts, and every size below is derived by
 ``flow/floorplan.tcl`` from the synthesized netlist.
 
-The figures in this note are from the run ``run1`` (``make place`` on the RTL
-of 08:19, before the hist slice fix described under Slices), unless a table
+The figures in this note are from the first flow run (``make place`` on the RTL
+of commit 091fbe9, before the hist slice fix described under Slices), unless a table
 says otherwise.
 
 Die size
@@ -35,7 +35,7 @@ quadratic in H. The core height is then rounded to an even number of rows
 (0.27 um each), and the width to the 0.054 um site.
 
 ===========================================  ============
-quantity                                     run1
+quantity                                     first run
 ===========================================  ============
 flops swapped to scan twins                  16,993
 scan area added                              1,238.8 um2
@@ -67,7 +67,7 @@ that the slices and the gap fill the die.
 =========  ========  ===============================================  ======  =========  ================
 slice      domain    units                                            cells   area um2   x (um)
 =========  ========  ===============================================  ======  =========  ================
-ctrl       PD_AON    ``u_ring``, ``u_cfg``, ``u_pwr``, ``u_rst*``        6,089      850.6  0.000 to 14.742
+ctrl       PD_AON    ``u_ring``, ``u_cfg``, ``u_pwr``, ``u_rst*``      6,089      850.6  0.000 to 14.742
 corr0      PD_AON    ``u_corr0``                                      16,268    2,084.7  14.742 to 50.814
 corr1      PD_AON    ``u_corr1``                                      16,835    2,157.5  50.814 to 88.128
 boundary   PD_AON    ``u_iso``, ``u_est_cg``, top-level cells            322       45.0  88.128 to 88.938
@@ -79,7 +79,7 @@ array      PD_EST    ``u_est/u_qr`` (sequencer, boundary processor,   83,320   1
 backsub    PD_EST    ``u_est/u_bs`` and the rest of ``u_est``         11,309    1,524.2  388.530 to 414.720
 =========  ========  ===============================================  ======  =========  ================
 
-In run1 the history slice ended 1.2 um short of its macro band, because the
+In the first run the history slice ended 1.2 um short of its macro band, because the
 band was enforced before the widths were scaled. The script now holds the
 slice to the band after scaling, and the back-substitution slice gives up
 the difference.
@@ -196,7 +196,7 @@ M9     vertical   1.600        10.8         1.000       power only, bump landing
   M5 vias.
 - VSS is one net in metal: ``flow/vss_bridge.tcl`` continues each M8 VSS
   strap of the always-on grid across the gap to the region's strap at the
-  same height (10 bridges in run1).
+  same height (10 bridges in the first run).
 - Cells are put on their domain's supply by group and by place
   (``flow/region.tcl``), because ``add_global_connection -region`` leaves
   them on the first rule's net without an error.
@@ -294,7 +294,7 @@ target            ORFS steps                                     hooks and scrip
                                                                  ``vss_bridge.tcl``,
                                                                  ``bumps.tcl``
 ``global_place``  3_1, 3_2 (skipped, pins fixed), 3_3            ``region.tcl`` after it
-``place``         3_4 resize, 3_5 detailed placement            ``region.tcl`` before 3_5
+``place``         3_4 resize, 3_5 detailed placement             ``region.tcl`` before 3_5
 ``ci-place``      through 3_3, then the checks below
 ``timing-place``  slow-corner timing by unit of 3_3 and 3_5      ``report_place_timing.tcl``
 ``clean``         removes ``build/flow``

@@ -11,7 +11,8 @@ level, ``iqc``, in ASAP7 at 983.04 MHz (1017.2 ps).
 What is seen at the ports and registers is in the interface specification
 (``interface.rst``). The array and its frame schedule are in ``array.rst``,
 the rest of the estimator in ``estimator.rst``, and the corrector in
-``corrector.rst``. The mapping of the array onto shared processors follows
+``corrector.rst``, and the floorplan, power grid and clock plan in
+``floorplan.rst``. The mapping of the array onto shared processors follows
 "Reconfigurable antenna processing with matrix decomposition using FPGA
 based application specific integrated processors", sections 4.2 to 4.5.
 

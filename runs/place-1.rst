@@ -1,8 +1,8 @@
 Place 1: first placement of the whole design
 ============================================
 
-The first run of the flow on the full RTL (commit 9f1b4f1 for synthesis,
-the flow scripts of commit b10cfd6): synthesis, floorplan with the PD_EST
+The first complete run of the flow on the full RTL (the RTL of commit d49d872,
+the flow scripts of that time, committed in b10cfd6): synthesis, floorplan with the PD_EST
 region, the grid of both rails, scan flops swapped in, timing- and
 routability-driven global placement, resizing and detailed placement, with
 eight threads.

@@ -10,5 +10,5 @@ overflow. The cell count is that of synthesis.
 run       commit    stage          WNS (ps)   TNS (ns)   hold (ps)   overflow   DRC   cells     record
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 synth-1   f727586   synthesis      -          -          -           -          -     138,127   synth-1.rst
-place-1   9f1b4f1   global place   -1727.3    -647.8     -           0.249      -     150,357   place-1.rst
+place-1   d49d872   global place   -1727.3    -647.8     -           0.249      -     150,357   place-1.rst
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
