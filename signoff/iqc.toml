@@ -20,6 +20,22 @@ sdc = ["constraints/iqc_func_estoff.sdc"]
 name = "shift"
 sdc = ["constraints/iqc_shift.sdc"]
 
+# CLOCK AND RESET PINS
+# The SoC drives them with the same buffer as the data pins; the locked
+# port entries of the functional modes name only the data pins.
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func", "func_estoff"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func", "func_estoff"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # MACROS
 
 [[macro]]
