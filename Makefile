@@ -25,31 +25,39 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DONT_USE_CELLS='$(strip $(IQC_DONT_USE))'
 
 # STAGE INPUTS
-# A stage reruns when the hash of its inputs changes. The hash covers file
-# contents, never dates or paths, and includes the upstream stage's hash.
+# A stage reruns when the hash of its inputs changes: file contents, the
+# sections of flow/config.mk that the stage reads, and the upstream stage's
+# hash. Dates and paths play no part, because the checkout is laid anew.
 
 TOOL_VERSIONS = $(shell yosys -V 2>&1 | head -1; openroad -version 2>&1 | tail -1)
 
-NETLIST_INPUTS   = $(DESIGN_JSON) $(VERILOG_FILES) flow/config.mk flow/synth.tcl scripts/design_files.py
+NETLIST_INPUTS   = $(DESIGN_JSON) $(VERILOG_FILES) flow/synth.tcl scripts/design_files.py
 SYNTH_INPUTS     = $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/icg_bypass.tcl flow/pdn.tcl flow/vss_bridge.tcl flow/region.tcl flow/bumps.tcl
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/channels.tcl flow/scan.tcl flow/icg_bypass.tcl flow/pdn.tcl \
+                   flow/vss_bridge.tcl flow/region.tcl flow/bumps.tcl
 GLOBAL_INPUTS    = flow/region.tcl
 DETAIL_INPUTS    = flow/region.tcl
 
-# $(1) stage, $(2) upstream stage or empty, $(3) input files, $(4) settings text
+NETLIST_SETTINGS   = DESIGN|MACROS|CORNERS|VT PLAN|SYNTHESIS
+FLOORPLAN_SETTINGS = FLOORPLAN|REPAIR
+PLACE_SETTINGS     = PLACEMENT|ROUTING LAYERS|REPORTS
+
+settings = awk -v want='|$(1)|' '/^\# [A-Z ]+$$$$/ { keep = index(want, "|" substr($$$$0, 3) "|") > 0 } keep' flow/config.mk
+
+# $(1) stage, $(2) upstream stage or empty, $(3) input files, $(4) config sections, $(5) other text
 define stage_hash
 $(STAMPS)/$(1).hash: FORCE $(if $(2),$(STAMPS)/$(2).hash)
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(3) | cut -c1-64; echo '$(4)'; cat $(if $(2),$(STAMPS)/$(2).hash,/dev/null); } \
-	  | sha256sum > $$@.new
+	@{ sha256sum $(3) | cut -c1-64; $(call settings,$(4)); echo '$(5)'; \
+	   cat $(if $(2),$(STAMPS)/$(2).hash,/dev/null); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call stage_hash,netlist,,$(NETLIST_INPUTS),$(TOOL_VERSIONS) $(IQC_DONT_USE)))
+$(eval $(call stage_hash,netlist,,$(NETLIST_INPUTS),$(NETLIST_SETTINGS),$(TOOL_VERSIONS) $(IQC_DONT_USE)))
 $(eval $(call stage_hash,synth,netlist,$(SYNTH_INPUTS)))
-$(eval $(call stage_hash,floorplan,synth,$(FLOORPLAN_INPUTS)))
-$(eval $(call stage_hash,global_place,floorplan,$(GLOBAL_INPUTS)))
-$(eval $(call stage_hash,detail_place,global_place,$(DETAIL_INPUTS)))
+$(eval $(call stage_hash,floorplan,synth,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
+$(eval $(call stage_hash,global_place,floorplan,$(GLOBAL_INPUTS),$(PLACE_SETTINGS)))
+$(eval $(call stage_hash,detail_place,global_place,$(DETAIL_INPUTS),$(PLACE_SETTINGS)))
 
 # STAGES
 

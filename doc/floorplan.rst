@@ -12,9 +12,9 @@ swap and domain fence are made by the scripts in ``flow/`` as hooks of
 OpenROAD-flow-scripts, and every size below is derived by
 ``flow/floorplan.tcl`` from the synthesized netlist.
 
-The figures in this note are from the first flow run (``make place`` on the RTL
-of commit 091fbe9, before the hist slice fix described under Slices), unless a table
-says otherwise.
+The figures in this note are from the run place-2 (``make place`` on the RTL
+of commit 9f1b4f1 with the flow scripts of this note), unless a table says
+otherwise.
 
 Die size
 --------
@@ -34,21 +34,21 @@ south edges. The gap and the strips grow with H, so the equation is a
 quadratic in H. The core height is then rounded to an even number of rows
 (0.27 um each), and the width to the 0.054 um site.
 
-===========================================  ============
-quantity                                     first run
-===========================================  ============
+===========================================  ====================
+quantity                                     place-2
+===========================================  ====================
 flops swapped to scan twins                  16,993
 scan area added                              1,238.8 um2
-A, scan-inserted cell area                   20,306.8 um2
+A, scan-inserted cell area                   20,082.5 um2
 F, history band (4 pairs, 106.4 x 43.0 um)   4,575.9 um2
 F, R store with halo                         368.8 um2
-F, domain gap                                206.3 um2
-F, edge margins                              223.9 um2
-F, total                                     5,374.9 um2
-die                                          414.720 x 103.680 um
-core                                         414.720 x 103.140 um
-planned utilization                          53.97%
-===========================================  ============
+F, domain gap                                205.2 um2
+F, edge margins                              222.8 um2
+F, total                                     5,372.7 um2
+die                                          412.560 x 103.140 um
+core                                         412.560 x 102.600 um
+planned utilization                          54.02%
+===========================================  ====================
 
 The margin strips exist because follow-pins on the die edge lose their vias
 to M5 (PDN-0195), which leaves the outer rails floating.
@@ -64,25 +64,24 @@ The history slice is at least as long as its macro band, and the R store
 adds its fixed area to the array slice. The free widths are then scaled so
 that the slices and the gap fill the die.
 
-=========  ========  ===============================================  ======  =========  ================
+=========  ========  ===============================================  ======  =========  ==================
 slice      domain    units                                            cells   area um2   x (um)
-=========  ========  ===============================================  ======  =========  ================
-ctrl       PD_AON    ``u_ring``, ``u_cfg``, ``u_pwr``, ``u_rst*``      6,089      850.6  0.000 to 14.742
-corr0      PD_AON    ``u_corr0``                                      16,268    2,084.7  14.742 to 50.814
-corr1      PD_AON    ``u_corr1``                                      16,835    2,157.5  50.814 to 88.128
-boundary   PD_AON    ``u_iso``, ``u_est_cg``, top-level cells            322       45.0  88.128 to 88.938
-gap                                                                                      88.938 to 90.990
-hist       PD_EST    ``u_est/u_hist*``, ``u_align``, ``u_lb``,        19,633    2,698.5  90.990 to 195.642
+=========  ========  ===============================================  ======  =========  ==================
+ctrl       PD_AON    ``u_ring``, ``u_cfg``, ``u_pwr``, ``u_rst*``     6,120   847.3      0.000 to 14.742
+corr0      PD_AON    ``u_corr0``                                      16,433  2,105.9    14.742 to 51.408
+corr1      PD_AON    ``u_corr1``                                      16,835  2,157.5    51.408 to 88.938
+boundary   PD_AON    ``u_iso``, ``u_est_cg``, top-level cells         322     45.0       88.938 to 89.748
+gap                                                                                      89.748 to 91.800
+hist       PD_EST    ``u_est/u_hist*``, ``u_align``, ``u_lb``,        19,633  2,698.5    91.800 to 198.234
                      ``u_ctrl``
-array      PD_EST    ``u_est/u_qr`` (sequencer, boundary processor,   83,320   10,946.5  195.642 to 388.530
+array      PD_EST    ``u_est/u_qr`` (sequencer, boundary processor,   80,694  10,693.5   198.234 to 387.828
                      rotation units, R store)
-backsub    PD_EST    ``u_est/u_bs`` and the rest of ``u_est``         11,309    1,524.2  388.530 to 414.720
-=========  ========  ===============================================  ======  =========  ================
+backsub    PD_EST    ``u_est/u_bs`` and the rest of ``u_est``         11,455  1,534.8    387.828 to 412.560
+=========  ========  ===============================================  ======  =========  ==================
 
-In the first run the history slice ended 1.2 um short of its macro band, because the
-band was enforced before the widths were scaled. The script now holds the
-slice to the band after scaling, and the back-substitution slice gives up
-the difference.
+The history slice is held to the length of its macro band after the widths
+are scaled, and the back-substitution slice gives up the difference (in
+place-1 the slice ended 1.2 um short of the band).
 
 Only ``PD_EST`` is a fence. It is an exclusive region over the full core
 height from the east edge of the gap to the east edge of the die, made by
@@ -95,8 +94,13 @@ each unit's cells lie in their slice.
 Cells that the tools add later (ties, buffers, timing-driven resizing) join
 no group. ``flow/region.tcl`` runs after global placement and before
 detailed placement. It puts a new cell into ``PD_EST`` when its name lies
-under ``u_est`` or when its nets reach only estimator cells, so that the
-legalizer moves it into the fence and not out of it.
+under ``u_est`` or when its nets reach only estimator cells. It then moves
+each cell that the legalizer could not reach a row from just past the
+nearest edge: new members of ``PD_EST`` into the region, other cells out of
+the region and the gap, and cells over a macro or its halo above the
+history band or beside the R store. Without this, detailed placement failed
+in place-1 with DPL-0017 on a cell at the region's west edge, over the halo
+of the first history macro and 42 um below the nearest free row.
 
 Macros
 ------
@@ -111,19 +115,19 @@ path, placed on the site grid, and fixed. The R store's y is a common
 multiple of the row height and the M4 pitch (2.16 um), so that its pins stay
 on track.
 
-==================================  ======  ===================================
-macro                               orient  box (um)
-==================================  ======  ===================================
-``u_est/u_hist0/u_bank0.u_ram``     MY      92.016, 0.270 to 100.376, 42.270
-``u_est/u_hist0/u_bank1.u_ram``     R0      108.108, 0.270 to 116.468, 42.270
-``u_est/u_hist0/u_bank2.u_ram``     MY      118.476, 0.270 to 126.836, 42.270
-``u_est/u_hist0/u_bank3.u_ram``     R0      134.568, 0.270 to 142.928, 42.270
-``u_est/u_hist1/u_bank0.u_ram``     MY      144.936, 0.270 to 153.296, 42.270
-``u_est/u_hist1/u_bank1.u_ram``     R0      161.028, 0.270 to 169.388, 42.270
-``u_est/u_hist1/u_bank2.u_ram``     MY      171.396, 0.270 to 179.756, 42.270
-``u_est/u_hist1/u_bank3.u_ram``     R0      187.488, 0.270 to 195.848, 42.270
-``u_est/u_qr/u_rstore/u_sram...``   R0      287.928, 36.720 to 296.288, 70.320
-==================================  ======  ===================================
+========================================  ======  ===================================
+macro                                     orient  box (um)
+========================================  ======  ===================================
+``u_est/u_hist0/u_bank0.u_ram``           MY      92.826, 0.270 to 101.186, 42.270
+``u_est/u_hist0/u_bank1.u_ram``           R0      108.918, 0.270 to 117.278, 42.270
+``u_est/u_hist0/u_bank2.u_ram``           MY      119.286, 0.270 to 127.646, 42.270
+``u_est/u_hist0/u_bank3.u_ram``           R0      135.378, 0.270 to 143.738, 42.270
+``u_est/u_hist1/u_bank0.u_ram``           MY      145.746, 0.270 to 154.106, 42.270
+``u_est/u_hist1/u_bank1.u_ram``           R0      161.838, 0.270 to 170.198, 42.270
+``u_est/u_hist1/u_bank2.u_ram``           MY      172.206, 0.270 to 180.566, 42.270
+``u_est/u_hist1/u_bank3.u_ram``           R0      188.298, 0.270 to 196.658, 42.270
+``u_est/u_qr/u_rstore/u_sram.u_macro``    R0      288.900, 36.720 to 297.260, 70.320
+========================================  ======  ===================================
 
 Keep-outs:
 
@@ -133,9 +137,11 @@ Keep-outs:
   blockage with the rows cut on both sides.
 - The pin channels, 7.722 um between facing macros, with a soft blockage
   over their rows, so that global placement leaves them to hold and repair
-  buffers. Each history macro has 42 signal inputs, and five hold buffers
-  for each input of both macros (420 BUFx2 at 54%) need a channel of
-  1.6 um. The channel is wider because an M5 strap pair of the region's
+  buffers. The blockages are added after the tap cells
+  (``flow/channels.tcl``), because ``initialize_floorplan`` removes the rows
+  under any blockage that exists when it runs. Each history macro has 42
+  signal inputs, and five hold buffers for each input of both macros (420
+  BUFx2, 56.7 um2 at 54%) need a channel of 1.35 um. The channel is wider because an M5 strap pair of the region's
   grid must land in every channel: the channel rows are cut off from the
   follow-pins on either side, and pdngen cannot reach them otherwise
   (PDN-0179). The channel is therefore 2 halos plus one M5 pitch (5.4 um)
@@ -196,7 +202,7 @@ M9     vertical   1.600        10.8         1.000       power only, bump landing
   M5 vias.
 - VSS is one net in metal: ``flow/vss_bridge.tcl`` continues each M8 VSS
   strap of the always-on grid across the gap to the region's strap at the
-  same height (10 bridges in the first run).
+  same height (10 bridges in place-2).
 - Cells are put on their domain's supply by group and by place
   (``flow/region.tcl``), because ``add_global_connection -region`` leaves
   them on the first rule's net without an error.
@@ -216,16 +222,16 @@ table goes into the sign-off configuration as it is:
 
    [power]
    sources.VDD = [
-     ["M9", 69.400, 31.840],
+     ["M9", 69.400, 31.570],
      ...
    ]
 
 =========  =====  =============
 net        bumps  source points
 =========  =====  =============
-VDD        2      2
-VDD_EST    8      11
-VSS        10     15
+VDD        2      3
+VDD_EST    8      12
+VSS        10     14
 =========  =====  =============
 
 Clock plan
@@ -242,7 +248,9 @@ clocks.
 
 Synthesis adds 221 clock gates (``ICGx1_ASAP7_75t_R``, enable groups of four
 flops or more) before the flops are mapped. Their SE pin is tied low until
-the chains are stitched.
+the chains are stitched. A gate whose enable synthesis later tied high
+passes no edge in OpenSTA, so ``flow/icg_bypass.tcl`` removes it and moves
+its loads to its input clock (one in place-2).
 
 Vt plan
 -------
@@ -272,33 +280,45 @@ group, on the same nets, because ``swapMaster`` refuses masters with other
 pins and ``scan_replace`` crashes on this platform. The reset synchronizers
 (DFFASRHQNx1, asynchronous reset) have no twin and stay as they are. Until
 the chains are stitched, SE follows ``scan_en`` and SI reads the flop's own
-output, so no tie cell is needed and functional timing is unchanged.
+output. SE is tied low, one tie cell to every 32 flops in name order (532
+tie cells in place-2), so that each tie net stays within one unit. SE on
+``scan_en`` made one net of 17,000 loads, on which the timing-driven global
+placement rebuilt a Steiner tree for each repair and had not finished its
+first repair pass after 40 minutes (a trial before place-1).
+
+Stitching is not done yet. It is planned by location after global
+placement, with chains within one clock and one power domain, at most 600
+flops each, never ending on a synchronizer's first stage. Note that the
+present netlist cannot meet that with the interface's 24 scan ports: 16,993
+flops need at least 29 chains of 600.
 
 Flow
 ----
 
 ``make`` builds everything from a clean checkout. A stage reruns only when
-the hash of its inputs changes (file contents, tool versions and the dont-use
-list, with the upstream stage's hash), so file dates play no part. Each
+the hash of its inputs changes: the contents of its scripts, the sections of
+``flow/config.mk`` that it reads (named by their capital headings), the tool
+versions and dont-use list for synthesis, and the upstream stage's hash.
+File dates play no part. Each
 stage keeps ORFS's numbered databases under ``build/flow/results``. Runs use
 ``NUM_CORES=8`` unless it is given on the command line.
 
-================  =============================================  ==========================
-target            ORFS steps                                     hooks and scripts
-================  =============================================  ==========================
-``synth``         1_1 canonicalize, 1_2 yosys, 1_synth           ``flow/synth.tcl``
-``floorplan``     2_1 floorplan, 2_2 macro (skipped, all         ``floorplan.tcl`` (before
-                  fixed), 2_3 tapcell, 2_4 pdn; bump map         ``initialize_floorplan``),
-                                                                 ``pins.tcl``, ``scan.tcl``,
-                                                                 ``pdn.tcl``,
-                                                                 ``vss_bridge.tcl``,
-                                                                 ``bumps.tcl``
-``global_place``  3_1, 3_2 (skipped, pins fixed), 3_3            ``region.tcl`` after it
-``place``         3_4 resize, 3_5 detailed placement             ``region.tcl`` before 3_5
+================  =========================================  =================================
+target            ORFS steps                                 hooks and scripts
+================  =========================================  =================================
+``synth``         1_1 canonicalize, 1_2 yosys, 1_synth       ``flow/synth.tcl``
+``floorplan``     2_1 floorplan, 2_2 macro (skipped, all     ``floorplan.tcl`` (before
+                  fixed), 2_3 tapcell, 2_4 pdn; bump map     ``initialize_floorplan``),
+                                                             ``pins.tcl``, ``icg_bypass.tcl``,
+                                                             ``scan.tcl``, ``channels.tcl``,
+                                                             ``pdn.tcl``, ``vss_bridge.tcl``,
+                                                             ``bumps.tcl``
+``global_place``  3_1, 3_2 (skipped, pins fixed), 3_3        ``region.tcl`` after 3_3
+``place``         3_4 resize, 3_5 detailed placement         ``region.tcl`` before 3_5
 ``ci-place``      through 3_3, then the checks below
-``timing-place``  slow-corner timing by unit of 3_3 and 3_5      ``report_place_timing.tcl``
+``timing-place``  slow-corner timing by unit of 3_3 and 3_5  ``report_place_timing.tcl``
 ``clean``         removes ``build/flow``
-================  =============================================  ==========================
+================  =========================================  =================================
 
 Settings by stage:
 
@@ -327,8 +347,12 @@ checks on ``3_3_place_gp.odb``. Both can be run on any database with
 ``func_estoff``, ``shift``) and fails on:
 
 - a name in the mode's SDC that matches nothing;
-- anything that ``check_setup`` reports (unconstrained endpoints, unclocked
-  registers, loops, multiple clocks);
+- anything that ``check_setup`` reports in ``func`` and ``func_estoff``
+  (unconstrained endpoints, unclocked registers, loops, multiple clocks).
+  In ``shift``, ``scan_en`` holds the SE pin of the estimator's clock gate
+  high, and OpenSTA passes no edge through a gate held so. Constrained
+  endpoints in ``shift`` are therefore judged by ``signoff run --early``
+  alone;
 - a macro that is not fixed, not R0 or MY, off the site grid, outside the
   core, or over another macro;
 - a supply pin that is not on a supply net, or a cell on the other domain's
@@ -340,8 +364,8 @@ checks on ``3_3_place_gp.odb``. Both can be run on any database with
 to the floorplan and scan targets. It fails on: a utilization outside
 54 +/- 1% (measured cell area over the core less macros with halos,
 channels and gap); a slice denser than 70%; a row that enters a halo or the
-gap, and, once the placement is legal, a cell in a halo or the gap or a
-non-buffer in a channel; a missing or non-exclusive ``PD_EST`` region, an
+gap, and, once the placement is legal, a cell in a halo or the gap; a
+channel with less free row area than its hold buffers need; a missing or non-exclusive ``PD_EST`` region, an
 estimator cell outside its group, more than 1% of the group outside the
 region before legalization (any after); a macro not R0 or MY, off the grid,
 or a history pair that does not face its channel; a port on the wrong edge,
@@ -351,3 +375,25 @@ share over 32%; a flop with a scan twin that was not swapped; and, once the
 chains are stitched, a chain longer than 600 flops, mixing clocks or
 domains, or ending on a synchronizer's first stage. It fails with exit code
 2 when it cannot read the database, the plan or a setting.
+
+In place-2 the checks gave these figures:
+
+============================  ==================  ==================
+figure                        global placement    detailed placement
+============================  ==================  ==================
+utilization (limit 54 +/- 1)  53.81%              55.10% (fails)
+densest slice                 corr0, 61.6%        corr0, 61.8%
+free room, fullest channel    222.4 um2           178.8 um2
+cells of ``u_bs`` in slice    0 of 11,075         0 of 11,105
+SLVT share                    15.5%               15.3%
+flops with an unswapped twin  0                   0
+============================  ==================  ==================
+
+The utilization check holds the global placement, which CI checks. Repair
+and legalization add 2.4% of cell area (mostly buffers), and the same
+formula on the detailed placement gives 55.10%, which the check reports as a
+failure. The always-on slices and the estimator's units are not fenced, and
+the picture of place-2 shows what follows: ``u_corr1`` wraps around
+``u_corr0``, and ``u_bs`` sits at the west end of the region above the
+history band, 200 um from its slice.
+

@@ -80,6 +80,8 @@ export IQC_M5_SPACING = 0.072
 export IQC_M5_PITCH   = 5.4
 export IQC_M5_OFFSET  = 0.3
 
+export POST_TAPCELL_TCL   = $(IQC_ROOT)/flow/channels.tcl
+
 export MACRO_ROWS_HALO_X = $(IQC_MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(IQC_MACRO_HALO)
 

@@ -257,22 +257,14 @@ foreach inst [concat $history_macros $regfile_macros] {
 }
 
 # KEEP-OUTS
-# The domain gap is a hard blockage. The channels carry soft blockages, so
-# that global placement leaves them to hold and repair buffers.
+# The domain gap is a hard blockage, so initialize_floorplan leaves it without
+# rows. The channels' soft blockages come after the rows are cut, because
+# initialize_floorplan would leave the channels without rows too.
 
 odb::dbBlockage_create $block [expr {round($gap_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
   [expr {round($region_x0 * $dbu)}] [expr {round($core_y1 * $dbu)}]
 lappend keepouts [format {{"kind": "gap", "box": [%.3f, %.3f, %.3f, %.3f]}} \
   $gap_x0 $core_y0 $region_x0 $core_y1]
-foreach keepout $keepouts {
-  if { [regexp {"channel", "box": \[([^,]+), ([^,]+), ([^,]+), ([^\]]+)\]} $keepout -> lx ly ux uy] } {
-    set channel_x0 [expr {$lx + $halo}]
-    set channel_x1 [expr {$ux - $halo}]
-    set blockage [odb::dbBlockage_create $block [expr {round($channel_x0 * $dbu)}] \
-      [expr {round($ly * $dbu)}] [expr {round($channel_x1 * $dbu)}] [expr {round($uy * $dbu)}]]
-    $blockage setSoft
-  }
-}
 
 # PLAN
 # Printed for the floorplan notes and written for pins.tcl, the bump map and

@@ -65,6 +65,64 @@ while { $changed } {
   set candidates $remaining
 }
 
+# CELLS TO THE RIGHT SIDE OF THE FENCE
+# Global placement leaves some cells where the legalizer cannot reach a row
+# within its search window (DPL-0017): new members of PD_EST on the always-on
+# side, other cells in the region or the gap, and cells over a macro or its
+# halo, where there are no rows. Each is moved just past the nearest edge:
+# into or out of the region, and above a history macro (they stand on the
+# south edge) or beside the R store.
+
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(IQC_MACRO_HALO) * $dbu)}]
+set step [expr {$dbu / 2}]
+set region_x0 [$region_box xMin]
+set gap_x0 [expr {$region_x0 - round($::env(IQC_DOMAIN_GAP) * $dbu)}]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set core_y0 [[$block getCoreArea] yMin]
+
+set moved 0
+foreach inst [$block getInsts] {
+  if { [$inst isFixed] || ![$inst isPlaced] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set x [$box xMin]
+  set y [$box yMin]
+  set centre_x [expr {($x + [$box xMax]) / 2}]
+  set centre_y [expr {($y + [$box yMax]) / 2}]
+  if { [$inst getGroup] eq $group && $centre_x < $region_x0 } {
+    set x [expr {$region_x0 + $step}]
+  } elseif { [$inst getGroup] ne $group && $centre_x >= $gap_x0 } {
+    set x [expr {$gap_x0 - $width - $step}]
+  }
+  set centre_x [expr {$x + $width / 2}]
+  foreach keepout $keepouts {
+    lassign $keepout lx ly ux uy
+    if { $centre_x > $lx && $centre_x < $ux && $centre_y > $ly && $centre_y < $uy } {
+      if { $ly <= $core_y0 } {
+        set y [expr {$uy + $step}]
+      } elseif { $centre_x - $lx < $ux - $centre_x } {
+        set x [expr {$lx - $width - $step}]
+      } else {
+        set x [expr {$ux + $step}]
+      }
+    }
+  }
+  if { $x != [$box xMin] || $y != [$box yMin] } {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+
 # SUPPLIES BY DOMAIN
 # Members of PD_EST and fixed cells inside the region (macros, taps) are on
 # VDD_EST, every other cell on VDD, and all on VSS. Cells marked dont_touch
@@ -100,4 +158,4 @@ if { $vdd ne "NULL" && $vdd_est ne "NULL" && $vss ne "NULL" } {
 }
 
 utl::info FLW 951 "PD_EST: $joined new cells joined, [llength [$group getInsts]] members,\
-  $on_est cells on VDD_EST, $on_aon on VDD."
+  $moved cells moved to the right side of a boundary, $on_est cells on VDD_EST, $on_aon on VDD."

@@ -11,4 +11,5 @@ run       commit    stage          WNS (ps)   TNS (ns)   hold (ps)   overflow   
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 synth-1   f727586   synthesis      -          -          -           -          -     138,127   synth-1.rst
 place-1   d49d872   global place   -1727.3    -647.8     -           0.249      -     150,357   place-1.rst
+place-2   9f1b4f1   detail place   -1879      -604       -           -          -     151,501   place-2.rst
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============

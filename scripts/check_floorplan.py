@@ -70,6 +70,8 @@ def main():
     plan = json.load(open(os.path.join(os.environ["RESULTS_DIR"], "iqc_floorplan.json")))
     halo = float(os.environ["IQC_MACRO_HALO"])
 
+    if not os.path.isfile(odb_file):
+        raise FileNotFoundError(odb_file)
     db = odb.dbDatabase.create()
     if odb.read_db(db, odb_file) is None:
         raise RuntimeError(f"cannot read {odb_file}")
@@ -145,8 +147,7 @@ def main():
 
     # KEEP-OUTS
     # No row may enter a halo or the gap, so the legalizer keeps cells out of
-    # them. Once the placement is legal, no cell may lie there, and only
-    # buffers in a channel.
+    # them. Once the placement is legal, no cell may lie there.
     for row in block.getRows():
         box = um(row.getBBox())
         for k in halos + gaps:
@@ -156,15 +157,27 @@ def main():
     site_width = list(block.getRows())[0].getSite().getWidth()
     legal = all((c.getBBox().xMin() - block.getCoreArea().xMin()) % site_width == 0 for c in cells)
     in_keepouts = [c for c in cells if any(inside(centres[c.getName()], k) for k in halos + gaps)]
-    in_channels = [c for c in cells if any(inside(centres[c.getName()], k) for k in channels)
-                   and not BUFFER.match(c.getMaster().getName())]
-    note(f"placement {'legal' if legal else 'not legalized'}: {len(in_keepouts)} cells in halos or "
-         f"the gap, {len(in_channels)} cells other than buffers in the channels")
+    note(f"placement {'legal' if legal else 'not legalized'}: {len(in_keepouts)} cells in halos or the gap")
     if legal:
         for c in in_keepouts[:20]:
             fail(f"cell {c.getName()} lies in a macro halo or the domain gap")
-        for c in in_channels[:20]:
-            fail(f"cell {c.getName()} ({c.getMaster().getName()}) lies in a macro channel")
+
+    # Each channel keeps room for five hold buffers on every input of both of
+    # its macros, at the target utilization.
+    ram = db.findMaster("fakeram7_256x32")
+    hold_buffer = db.findMaster(os.environ["HOLD_BUF_CELL"].split()[0])
+    inputs = sum(1 for t in ram.getMTerms() if t.getSigType() == "SIGNAL"
+                 and t.getIoType() == "INPUT" and t.getName() != "clk")
+    room = 2 * inputs * int(os.environ["IQC_HOLD_BUFFERS_PER_PIN"]) * \
+        hold_buffer.getWidth() * hold_buffer.getHeight() / dbu / dbu / TARGET_UTILIZATION
+    for k in channels:
+        used = sum(c.getMaster().getWidth() * c.getMaster().getHeight() for c in cells
+                   if inside(centres[c.getName()], k)) / dbu / dbu
+        free = (k[2] - k[0]) * (k[3] - k[1]) - used
+        note(f"channel x {k[0]:.2f} to {k[2]:.2f}: {used:.1f} um2 of cells, {free:.1f} um2 free, "
+             f"{room:.1f} um2 needed for hold buffers")
+        if free < room:
+            fail(f"channel x {k[0]:.2f} to {k[2]:.2f} has {free:.1f} um2 free, less than {room:.1f} um2")
 
     # ESTIMATOR REGION
     region = block.findRegion("PD_EST")

@@ -8,7 +8,7 @@ transmitted samples, solves for the residual impairment and loads new
 coefficients into the correctors. The block is one flat level in ASAP7 at
 983.04 MHz (1017.2 ps), with nine SRAM macros.
 
-![Placed instances by unit after global placement, run place-1: correctors in blue and green, the QR array in red, back-substitution in yellow, alignment and intake in purple, SRAM macros in black](runs/place-1.png)
+![Placed instances by unit after detailed placement, run place-2: correctors in blue and green, the QR array in red, back-substitution in yellow, alignment and intake in purple, SRAM macros in black](runs/place-2.png)
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`), the RTL in `rtl/`, the reference model in `model/`, the
@@ -29,10 +29,10 @@ records. "Open" means not met or not measured yet.
 | residual LO leakage after calibration | -50 dBFS | -55.3 dBFS (bench); -65 to -70 dBFS (model) | as above | met in simulation |
 | testbench, 12 runs | all pass | 12 of 12 | sign-off bench, b50ee29 | met |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30, control passed | sign-off mutants, b50ee29 | met |
-| utilization as specified | 54% | 53.97% | place-1 | met |
-| die | strip, 4:1 | 414.72 x 103.68 um | place-1 | met |
-| SLVT share | at most 32% of cells | 15.3% | place-1, `scripts/slvt_share.py` | met so far |
-| setup, every mode and corner | no negative slack | WNS -1727 ps, TNS -648 ns (SS, func, global placement) | place-1 | open |
+| utilization as specified | 54 +/- 1% | 53.81% after global placement, 55.10% after detailed placement | place-2 | open |
+| die | strip, 4:1 | 412.56 x 103.14 um | place-2 | met |
+| SLVT share | at most 32% of cells | 15.3% | place-2 | met so far |
+| setup, every mode and corner | no negative slack | WNS -1879 ps, TNS -604 ns (SS, func, detailed placement); correctors within 21 ps | place-2 | open |
 | hold, port skew, clock trees | clean | not measured (no clock tree yet) | - | open |
 | static IR drop, VDD and VDD_EST | 3% at 1.25 x peak (2.4% at peak) | not measured (no routed design) | - | open |
 | clamp simulation on the final netlist | passes | passes on the synthesized netlist; no final netlist yet | `scripts/clamp_sim.sh` | open |
@@ -41,13 +41,13 @@ records. "Open" means not met or not measured yet.
 ## Status
 
 The block is not signed off. The RTL, model, specification and testbench
-are complete at full size, and the flow runs through global placement. The
-estimator misses timing by up to 1.7 ns after global placement (CORDIC
-gain-compensation and forgetting multiplies in one stage, and long wires
-across the estimator region), and detailed placement did not legalize the
-first run. `runs/place-1.rst` gives the paths and the planned fixes. No
-clock tree, routing, GDS or whole sign-off run exists yet, and RTL freeze
-has not been declared.
+are complete at full size, and the flow runs through detailed placement.
+The estimator misses timing by up to 1.9 ns (CORDIC adds and gain
+compensation in one stage, and long wires across the estimator region),
+while the correctors are within 21 ps. `runs/place-1.rst` and
+`runs/place-2.rst` give the paths and the planned fixes. No clock tree,
+routing, GDS or whole sign-off run exists yet, and RTL freeze has not been
+declared.
 
 Known weaknesses are listed where they belong: surviving mutants in
 `doc/verification.rst`, gaps of the specification met by the testbench in
