@@ -42,7 +42,8 @@ module estimator #(
   output logic         coef_swap,
   output logic         coef_swap_chain,
   output logic [10:0]  events,
-  output logic         idle
+  output logic         idle,
+  output logic [22:0]  scan_out         // chain ends, stitched after placement
 );
 
   localparam int U = (N_ROT == 3) ? 40 : 56;
@@ -293,5 +294,8 @@ module estimator #(
       idle <= !(ctrl_busy || qr_busy || bs_busy);
     end
   end
+
+  // SCAN
+  assign scan_out = '0;
 
 endmodule

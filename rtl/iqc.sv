@@ -66,8 +66,10 @@ module iqc #(
   end
 
   // SCAN
-  // The chains are stitched after synthesis.
-  assign scan_out = 32'd0;
+  // The chains are stitched after placement. Chain 0 is the clk_ring chain,
+  // chains 1 to 8 the always-on clk_core chains, and chains 9 to 31 those of
+  // PD_EST, whose ends reach scan_out through the clamps.
+  assign scan_out[8:0] = 9'd0;
 
   // LOOPBACK PORT REGISTERS
   // No reset here. A core reset stops the estimator's clock and asserts its
@@ -142,6 +144,7 @@ module iqc #(
   logic        est_coef_swap_chain;
   logic [10:0] est_events;
   logic        est_idle;
+  logic [22:0] est_scan_out;
   logic        coef_rd_chain;
   logic [2:0]  coef_rd_index;
   logic        coef_wr_valid;
@@ -165,6 +168,7 @@ module iqc #(
     .est_coef_swap_chain(est_coef_swap_chain),
     .est_events(est_events),
     .est_idle(est_idle),
+    .est_scan_out(est_scan_out),
     .coef_rd_chain(coef_rd_chain),
     .coef_rd_index(coef_rd_index),
     .coef_wr_valid(coef_wr_valid),
@@ -174,7 +178,8 @@ module iqc #(
     .coef_swap(coef_swap),
     .coef_swap_chain(coef_swap_chain),
     .events(events),
-    .idle(idle)
+    .idle(idle),
+    .scan_out(scan_out[31:9])
   );
 
   // CORRECTORS
@@ -383,7 +388,8 @@ module iqc #(
     .coef_swap(est_coef_swap),
     .coef_swap_chain(est_coef_swap_chain),
     .events(est_events),
-    .idle(est_idle)
+    .idle(est_idle),
+    .scan_out(est_scan_out)
   );
 
 endmodule

@@ -11,6 +11,7 @@ module iso_clamp (
   input  logic        est_coef_swap_chain,
   input  logic [10:0] est_events,
   input  logic        est_idle,
+  input  logic [22:0] est_scan_out,
   output logic        coef_rd_chain,
   output logic [2:0]  coef_rd_index,
   output logic        coef_wr_valid,
@@ -20,7 +21,8 @@ module iso_clamp (
   output logic        coef_swap,
   output logic        coef_swap_chain,
   output logic [10:0] events,
-  output logic        idle
+  output logic        idle,
+  output logic [22:0] scan_out
 );
 
   logic pass;
@@ -50,6 +52,12 @@ module iso_clamp (
     .data_in(est_events),
     .pass(pass),
     .data_out(events)
+  );
+
+  iso_and #(.WIDTH(23)) u_scan (
+    .data_in(est_scan_out),
+    .pass(pass),
+    .data_out(scan_out)
   );
 
   // CLAMP TO 1

@@ -42,7 +42,8 @@ module estimator #(
   output logic         coef_swap,
   output logic         coef_swap_chain,
   output logic [10:0]  events,
-  output logic         idle
+  output logic         idle,
+  output logic [22:0]  scan_out
 );
 
   // Like the estimator's registers, the flag holds while the clock is stopped.
@@ -64,5 +65,6 @@ module estimator #(
   assign coef_swap_chain = started ? 1'b0 : 'x;
   assign events = started ? 11'd0 : 'x;
   assign idle = started ? 1'b1 : 'x;
+  assign scan_out = started ? 23'd0 : 'x;
 
 endmodule

@@ -57,9 +57,11 @@ module estimator #(parameter int N_ROT = 3) (
   output logic         coef_swap,
   output logic         coef_swap_chain,
   output logic [10:0]  events,
-  output logic         idle
+  output logic         idle,
+  output logic [22:0]  scan_out
 );
   logic [8:0] step;
+  assign scan_out = rst ? '1 : '0;
   always_ff @(posedge clk) begin
     if (rst) begin
       step <= 9'd0;
