@@ -20,8 +20,9 @@ the start, and no output is judged before the resets have acted.
 The bench is built from these parts:
 
 * TX drivers. One per chain, 8 cycles apart, from ``tx_mc0.hex`` and
-  ``tx_mc1.hex`` or zeros. A gap of whole slots, an extra
-  strobe closer than 8 cycles and a one-off longer spacing can be asked for.
+  ``tx_mc1.hex``, zeros or a repeated pair of samples. A gap of whole
+  slots, an extra strobe closer than 8 cycles and a one-off longer spacing
+  can be asked for.
   Chain 1 runs three cycles behind chain 0.
 * Output checker. Every accepted strobe is queued, and each output strobe
   must come exactly 12 cycles after the edge that took its sample. The
@@ -119,7 +120,11 @@ run                what it checks
                    not replayed, registers and counters are at their reset
                    values, both banks read zero, the outputs follow a zero
                    bank and a zero delay line, and ``pwr_ack`` rises again
-                   after the power-up sequence.
+                   after the power-up sequence. Then two short core resets
+                   asserted one and two ring edges after the last byte of a
+                   write was taken. Each write must get an error response,
+                   ``RING_RESET_ERRS`` must count it once, and ``DELAY``
+                   must read its reset value.
 ``reset_ring``     Ring reset while off, while powering up, while on (in mid
                    packet, with the rest of the packet arriving after the
                    release) and while powering down. ``pwr_ack`` and
@@ -165,7 +170,16 @@ run                what it checks
                    ``STICKY`` clears only by writing 1. Two loopback overruns and five
                    wrong-chain samples are counted exactly in ``LB_COUNTS``,
                    and nothing is counted with the intake or the estimator
-                   off.
+                   off. With a zero bank and a single alignment tap, chain 0
+                   then repeats a pair of samples. An alternation of
+                   (20000, 20000) and (-20000, -20000) at tap 1.0 has an
+                   energy of 1.92e10, above 2^34, and must be taken at
+                   ``E_MIN`` = 2^32 - 1 (no low-energy sample, one update per
+                   loopback sample). The pair (20000, -20000) and
+                   (30000, -30000) at tap 2 - 2^-14 saturates the reference
+                   to the same value for both samples, so at ``E_MIN`` = 1
+                   every loopback sample must count as low-energy and
+                   ``UPDATES`` must not move.
 ``converge``       Impaired transmitter (image -24.7 dBc, leakage -28 dBFS),
                    loop gain 0.55 at 140 degrees, D = 1,000, fractional
                    delay, receiver DC and image, B = 32, alpha 1/2. The
@@ -192,7 +206,14 @@ run                what it checks
                    ``C_DC1`` were written. Chain 0 must keep its bank,
                    ``STICKY[5]`` (and not bit 7) must be set, and the first
                    load counted after the switch must be chain 1's, whose
-                   zero c_tap and c_dc bring its bank to zero.
+                   zero c_tap and c_dc bring its bank to zero. Chain 1 is
+                   then restarted from ``coef_a`` at alpha 2^-7, and its
+                   snapshots are spoiled in three ways. ``C_TAP1`` written inside
+                   the copy window and ``C_DC1`` written during the solve
+                   or load must each cost that load and set ``STICKY[7]``
+                   alone. With ``RII_FLOOR`` at 2^26 - 1 no load may happen
+                   for three periods and ``STICKY[4]`` must be set, and a
+                   load must follow once the floor is back at 64.
 ``exact``          The estimator end to end, bit for bit against the model
                    (see below). Chain 1 is calibrated with D = 1,000, B = 32,
                    alpha 1/2, non-zero ``C_TAP1``, ``C_DC1``, ``LB_DC`` and
@@ -262,7 +283,7 @@ Results
 
 Runs on the RTL at the time of writing (``N_ROT`` = 2, U = 56), with
 Verilator 5.046 and the options of sign-off. The twelve runs together take
-3.1 s of simulation wall time:
+5.6 s of simulation wall time (sign-off bench check, run cov_bench):
 
 =============  ======  ==============================================================
 run            result  notes
@@ -270,17 +291,21 @@ run            result  notes
 workload       pass    latency 12, spread 0, 8 cycles per sample, 56 cycles per update,
                        8 loads in 285 updates, all seen at the output
 reset_core     pass    the strobe on the first edge after the release was not taken,
-                       the ring request in the first ring cycle was answered normally
+                       the ring request in the first ring cycle was answered normally,
+                       both late writes answered with an error and counted
 reset_ring     pass
 power          pass    ``pwr_ack`` 210 ns after the rise of ``pwr_req``, 40 ns after
                        its fall, the second placement cut a load
 gaps           pass
 swap           pass
-protocol       pass
+protocol       pass    48 of 48 loopback samples taken at the clipped energy, 48 of 49
+                       counted as low-energy with the saturated reference, no update
 converge       pass    -60.0 dBc and -55.3 dBFS after 320 updates
 registers      pass    forwarding in 2 ring cycles
 silence        pass    390 silent loopback samples, 392 low-energy samples, no load
-chain_ctap     pass
+chain_ctap     pass    ``C_TAP1`` written 1,008 cycles and ``C_DC1`` 158 cycles before the
+                       load that each one cancelled (the second during the solve, so
+                       the shadow bank stayed whole)
 exact          pass    3 loads equal to the model, 97 updates, 3 low-energy samples,
                        first load applied from output 1691, windows end at output 1607
 =============  ======  ==============================================================
@@ -319,8 +344,10 @@ Mutants
 
 ``signoff run signoff/iqc.toml --only lock,design,bench,mutants`` on commit
 b50ee29 caught 26 of the 30 mutants drawn over all modules and passed the
-control draw. Four survive, and each is listed here as a known weakness of
-the bench:
+control draw. With the bench additions of "Coverage" and the RTL of b55d442,
+``signoff run signoff/iqc.toml --only mutants`` (run cov_mut) caught the
+same 26 of 30 and 20 of 20 in the control draw. The same four survive, and
+each is listed here as a known weakness of the bench:
 
 * ``u_hist0`` write index reset to 128 instead of 0. The history is
   addressed relative to the write index, so no port shows the offset.
@@ -335,6 +362,81 @@ the bench:
   is held in reset whenever its clock would be stopped, so a running clock
   changes nothing at the ports.
 
+Coverage
+--------
+
+The sign-off coverage check builds the bench with line coverage and runs
+all twelve runs. Together they must reach 90% of the RTL's lines and of its
+branches (both arms of every if and ?:, every case item). Points in
+constant functions and in code that ``N_ROT`` switches off are not counted
+(44 points). Both runs below are ``signoff run signoff/iqc.toml --only
+coverage`` on the RTL of commit b55d442, which includes the scan outputs of
+the estimator and their clamps:
+
+======  ======================  ======================  ==========================
+run     lines                   branches                bench
+======  ======================  ======================  ==========================
+cov_1   96.91% (1472 of 1519)   96.73% (681 of 704)     as in commit b55d442
+cov_2   98.42% (1495 of 1519)   98.29% (691 of 703)     with the additions below
+======  ======================  ======================  ==========================
+
+The bench missed 23 branches in cov_1. We extended three runs for ten of
+them (see "Runs"):
+
+* ``reset_core``: a core reset while a write is in each of the two
+  handshake states of ``ring_hop`` that wait for the core.
+* ``protocol``: saturation of the aligned reference in ``align`` (the four
+  arms, positive and negative, I and Q) and the 34-bit energy clip in
+  ``lb_in``.
+* ``chain_ctap``: in ``backsub``, a c_tap change seen during the copy, a
+  c_dc change during the solve (the abort), and the discard on the R_ii
+  floor.
+
+One point is excluded in ``signoff/iqc.toml``, with its reason:
+
+================  ==========================  ==============================================
+module            point                       reason
+================  ==========================  ==============================================
+``qr_sched_pkg``  last test of                ``qr_array`` calls ``input_element`` only with
+                  ``input_element``, false    positions below ``columns()`` of each unit, and
+                  arm                         every such ``N_ROT``, unit and position has its
+                                              own line in the table, so the final
+                                              ``return 0`` is never reached
+================  ==========================  ==============================================
+
+Twelve branches (24 lines) are still not reached. We did not exclude them,
+because each can be reached:
+
+* ``backsub``, saturation of the solution, of the normalized numerator and
+  of the loaded coefficient (I and Q), eight arms. They need a solution
+  beyond plus or minus 4 or a load target beyond plus or minus 1, which the
+  analog model does not produce with settings from the interface
+  specification. The unit bench ``tb_backsub`` checks load and solution
+  saturation against the model (chapter "Estimator", section
+  "Verification").
+* ``cordic_bnd``, saturation of a new R_ii at 2^26 - 1 and of the boundary
+  input at 2^25 - 1. By our reading of the RTL they need R_ii near the top
+  of its range (``RII_INIT`` near 2^26 with ``SQRT_LAMBDA`` near 1), which
+  no run sets.
+* ``est_ctrl``, the saturating regularization count. It needs 65,535
+  accepted samples with ``REG_PERIOD`` = 0, which is 3.7 ms at U = 56 and
+  far beyond the watchdog and the time limit of the bench.
+* ``ring_hop``, the wait in the state that holds a request while
+  ``hs_ack`` of a past access is still high. At the specified clocks
+  ``hs_ack`` falls a few ring cycles after ``hs_req``, while the next
+  request needs at least its own eight bytes after an eight-byte response,
+  so only a stopped or much slower ``clk_core`` reaches the wait. The
+  bench keeps ``clk_core`` at its period.
+
+We ran the added checks against copies of the RTL with one change each,
+kept outside the repository. Each change failed its run: the aligned
+reference wrapping instead of saturating at 32767 (``protocol``), the
+energy kept to 34 bits without the clip (``protocol``), the copy-window
+flag for a coefficient change never set and the abort removed
+(``chain_ctap``, one change each), the R_ii floor left out of the check
+(``chain_ctap``), and the core reset ignored in either handshake state of
+``ring_hop`` (``reset_core``, one change each).
+
 Gaps in the specification
 -------------------------
 
@@ -347,8 +449,13 @@ Gaps in the specification
   64 cycles after the release and for a request in the first ring cycle
   after it, and check that what happens is consistent (an error is
   counted, a normal answer took effect).
-* Whether the request that was being executed when the core reset asserted
-  counts in ``RING_RESET_ERRS`` is not stated. We accept both.
+* The interface specification, section "Ring", counts a request that is
+  being executed when the core reset asserts, but the depth of the ring's
+  crossing into ``clk_core`` is not stated. The first reset of
+  ``reset_core`` may therefore find its write done or not yet taken, and we
+  accept the error with or without a count there. The two late resets come
+  one and two ring edges after the last byte, before any acknowledge can
+  have crossed back, and there the count is required.
 * "At least U cycles after the last sample that was taken" leaves open
   whether an overrun sample restarts the U cycles. The overrun case is
   placed so that both readings count one overrun.
@@ -372,5 +479,7 @@ Gaps in the specification
   ``C_DC`` are not stated and are not checked.
 
 Not covered: saturating counters (65,535 events), a ``STICKY`` event in the
-cycle of its clearing write, ``test_mode`` and ``scan_en`` high, and the
-four-state behaviour of the clamps, which the clamp simulation covers.
+cycle of its clearing write, ``test_mode`` and ``scan_en`` high, the
+saturation events of back-substitution (``STICKY[9:8]``, see "Coverage"),
+and the four-state behaviour of the clamps, which the clamp simulation
+covers.

@@ -44,13 +44,13 @@ step() {
     fi
 }
 
-# SIGN-OFF: LOCK, DESIGN, BENCH, MUTANTS
+# SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
 # The function run starts first, in the background, because mutants repeat
 # the bench many times and need none of the flow.
 signoff_function() {
     signoff run signoff/iqc.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_function
 }
-SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,mutants}
+SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}
 export SIGNOFF_FUNCTION
 signoff_function > "$LOGS/signoff_function.log" 2>&1 &
 function_pid=$!

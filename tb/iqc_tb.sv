@@ -47,6 +47,7 @@ module iqc_tb;
 
   localparam int SOURCE_VECTOR = 0;
   localparam int SOURCE_ZERO = 1;
+  localparam int SOURCE_PAIR = 2;            // tx_pair[c][0], tx_pair[c][1], repeated
 
   typedef logic [287:0] bank_t;              // {I[17:0], Q[17:0]} of coefficient k at [36*k +: 36]
   typedef logic [223:0] line_t;              // x[n-k] at [32*k +: 32]
@@ -296,6 +297,7 @@ module iqc_tb;
 
   bit     tx_run [2];
   int     tx_source [2];
+  logic [31:0] tx_pair [2][2];
   longint tx_index [2];
   longint tx_next [2];                       // edge that takes the next regular strobe
   int     tx_gap [2];                        // slots left out before the next strobe
@@ -316,7 +318,10 @@ module iqc_tb;
 
   function automatic logic [31:0] next_sample(input int c);
     logic [31:0] x;
-    x = (tx_source[c] == SOURCE_ZERO) ? 32'h0 : tx_vector(c, tx_index[c]);
+    if (tx_source[c] == SOURCE_PAIR)
+      x = tx_pair[c][tx_index[c] % 2];
+    else
+      x = (tx_source[c] == SOURCE_ZERO) ? 32'h0 : tx_vector(c, tx_index[c]);
     tx_index[c]++;
     return x;
   endfunction
@@ -1452,6 +1457,32 @@ module iqc_tb;
     install_banks(bank_a[0], bank_a[1]);
     wait_outputs(0, out_count[0] + 100, 2000);
     stop_traffic();
+
+    // core reset one and two ring edges after the last byte of a write was taken, while the
+    // write is still crossing into clk_core
+    for (int lag = 1; lag <= 2; lag++) begin
+      read_field(ADDR_RING_RESET_ERRS, 0, 16, errors_before);
+      ring_lock();
+      ring_put(request(1'b1, ADDR_DELAY, 32'd321), 8, 1'b0);
+      ring_cycles(lag);
+      @(posedge clk_core);
+      #0.3 rst_core_n = 1'b0;
+      rst_assert_edge = cyc + 1;
+      core_reset_asserted();
+      ring_take(got, length, clock_edge, RING_TIMEOUT, taken);
+      ring_unlock();
+      check(taken && length == 8 && got == {8'h00, 8'hC1, 4'h0, ADDR_DELAY, 32'h0},
+            $sformatf("write cut by a core reset at lag %0d answered %h", lag, got));
+      core_cycles(40);
+      @(posedge clk_core);
+      #0.3 rst_core_n = 1'b1;
+      rst_release_edge = cyc + 1;
+      wait_ack(1'b1, 200);
+      read_field(ADDR_RING_RESET_ERRS, 0, 16, value);
+      check(value == errors_before + 1, $sformatf("RING_RESET_ERRS from %0d to %0d for a write cut at lag %0d",
+                                                 errors_before, value, lag));
+      reg_expect(ADDR_DELAY, 32'd64, 32'hffffffff, $sformatf("DELAY after a write cut at lag %0d", lag));
+    end
   endtask
 
   // RUN: RING RESET ALONE
@@ -1952,8 +1983,24 @@ module iqc_tb;
 
   // RUN: PROTOCOL ERRORS
 
+  // Low-energy samples, updates and loopback samples over 40 frames, once the regressor window
+  // holds only samples sent after the last change.
+  task automatic intake_stretch(output longint low, output longint updates, output longint sent);
+    longint low_0, low_1, updates_0, updates_1, sent_0;
+    core_cycles(SLOT * (delay_now + 24));
+    read_field(ADDR_EST_COUNTS, 0, 16, low_0);
+    sent_0 = lb_sent;
+    read_field(ADDR_UPDATES, 0, 32, updates_0);
+    core_cycles(40 * frame);
+    read_field(ADDR_EST_COUNTS, 0, 16, low_1);
+    sent = lb_sent - sent_0;
+    read_field(ADDR_UPDATES, 0, 32, updates_1);
+    low = low_1 - low_0;
+    updates = updates_1 - updates_0;
+  endtask
+
   task automatic test_protocol();
-    longint sticky, counts, drop_edge, sent;
+    longint sticky, counts, drop_edge, sent, low, updates;
     bring_up();
     install_banks(bank_a[0], bank_a[1]);
     set_analog(0, 0.6, 35.0, -28.0, 50.0, -30.0, -120.0);
@@ -2017,6 +2064,33 @@ module iqc_tb;
     core_cycles(2 * FRAME);
     read_field(ADDR_LB_COUNTS, 0, 32, counts);
     check(counts == ((overruns_base + 2) << 16 | 5), $sformatf("LB_COUNTS %h after five wrong-chain samples", counts));
+
+    // energy of a full-scale alternation, 48 * 20000^2, lies above 2^34 and is clipped, so it
+    // passes the largest E_MIN; kept to 34 bits it would wrap to 2.0e9 and freeze
+    install_banks(bank_zero, bank_a[1]);
+    tx_pair[0] = '{32'h4e20_4e20, 32'hb1e0_b1e0};
+    tx_source[0] = SOURCE_PAIR;
+    for (int j = 0; j < 16; j++)
+      reg_write(ADDR_ALIGN + 12'(j), j == 0 ? 32'd16384 : 32'd0);
+    reg_write(ADDR_E_MIN, 32'hffff_ffff);
+    intake_stretch(low, updates, sent);
+    $display("INFO clipped energy: %0d loopback samples, %0d updates, %0d low-energy", sent, updates, low);
+    check(low == 0, $sformatf("%0d low-energy samples for an energy above 2^34 and E_MIN 2^32 - 1", low));
+    check(sent > 30 && updates >= sent - 3 && updates <= sent + 3,
+          $sformatf("%0d updates for %0d loopback samples above E_MIN", updates, sent));
+
+    // a tap of 2 - 2^-14 drives r to (32767, -32768) for both samples of the pair, so the window
+    // is constant and every sample is frozen even at E_MIN = 1; unsaturated, r would alternate
+    tx_pair[0] = '{32'h4e20_b1e0, 32'h7530_8ad0};
+    reg_write(ADDR_ALIGN, 32'h7fff);
+    reg_write(ADDR_E_MIN, 32'd1);
+    intake_stretch(low, updates, sent);
+    $display("INFO saturated reference: %0d loopback samples, %0d updates, %0d low-energy", sent, updates, low);
+    check(updates == 0, $sformatf("%0d updates with a saturated, constant reference", updates));
+    check(sent > 30 && low >= sent - 2 && low <= sent + 2,
+          $sformatf("%0d low-energy samples for %0d loopback samples with a constant reference", low, sent));
+    reg_write(ADDR_E_MIN, 32'd8192);
+    tx_source[0] = SOURCE_VECTOR;
 
     // nothing counted with the intake off, nor with the estimator off
     reg_write(ADDR_CAL_CTRL, 32'h0);
@@ -2478,7 +2552,8 @@ module iqc_tb;
   // RUN: CHAIN SWITCH WITH A LOAD PENDING
 
   task automatic test_chain_ctap();
-    longint cal_cycle, pilot, loads_0, loads_1, sticky;
+    longint cal_cycle, pilot, loads_0, loads_1, sticky, period, target, due, seen;
+    logic [31:0] status;
     bring_up();
     install_banks(bank_a[0], bank_a[1]);
     set_analog(0, 0.6, 35.0, -28.0, 50.0, -30.0, -120.0);
@@ -2528,6 +2603,66 @@ module iqc_tb;
     check(sticky[5] == 1'b1 && sticky[7] == 1'b0,
           $sformatf("STICKY %h: the pending chain 0 snapshot was not discarded as a reference break", sticky));
     check(loads_1 - loads_0 == 1, $sformatf("%0d loads counted up to the first chain 1 load", loads_1 - loads_0));
+
+    // chain 1 restarted from coef_a at alpha 2^-7, so that every load shows at the output
+    reg_write(ADDR_CAL_CTRL, 32'h3);
+    core_cycles(2000);
+    install_banks(bank_a[0], bank_a[1]);
+    reg_write(ADDR_BS_ALPHA, 32'd7);
+    decay[1] = 7;
+    reg_write(ADDR_CAL_CTRL, 32'h7);
+    // The first load after the restart comes late, so the period is taken from the next two.
+    wait_switch(1, switches[1] + 3, 30000, "three chain 1 loads before the c_tap write");
+    period = switch_edge[1] - prior_switch_edge[1];
+
+    // C_TAP1 written inside the copy window: that snapshot is discarded
+    reg_write(ADDR_STICKY, 32'h3ff);
+    seen = switches[1];
+    due = switch_edge[1] + period;
+    target = break_target(1);
+    while (cyc < target - 90)
+      @(negedge clk_core);
+    reg_write(ADDR_C_TAP1, 32'h0);
+    $display("INFO C_TAP1 written %0d cycles before the load due at %0d", due - access_cycle_low, due);
+    while (cyc < due + 300)
+      @(negedge clk_core);
+    check(switches[1] == seen, "chain 1 loaded from a snapshot whose c_tap was written");
+    read_field(ADDR_STICKY, 0, 32, sticky);
+    check(sticky[7] == 1'b1 && sticky[5:4] == 2'b00,
+          $sformatf("STICKY %h after a C_TAP1 write in the copy window", sticky));
+
+    // C_DC1 written after the copy, while the snapshot is solved or loaded
+    reg_write(ADDR_STICKY, 32'h3ff);
+    due = due + period;
+    while (cyc < due - 150 - 90)
+      @(negedge clk_core);
+    reg_write(ADDR_C_DC1, 32'h0);
+    $display("INFO C_DC1 written %0d cycles before the load due at %0d", due - access_cycle_low, due);
+    while (cyc < due + 300)
+      @(negedge clk_core);
+    check(switches[1] == seen, "chain 1 swapped after a C_DC1 write during the solve or load");
+    read_field(ADDR_STICKY, 0, 32, sticky);
+    check(sticky[7] == 1'b1 && sticky[5:4] == 2'b00,
+          $sformatf("STICKY %h after a C_DC1 write during the solve or load", sticky));
+    reg_read(ADDR_STATUS, status);
+    $display("INFO shadow bank of chain 1 %0s after the cut", status[7] ? "partial" : "whole");
+    wait_switch(1, seen + 1, 2 * period, "first load after the C_DC1 write");
+
+    // RII_FLOOR above every R_ii: no load until it is lowered again
+    reg_write(ADDR_RII_FLOOR, 32'h3ff_ffff);
+    core_cycles(period + 400);
+    reg_write(ADDR_STICKY, 32'h3ff);
+    read_field(ADDR_EST_COUNTS, 16, 16, loads_0);
+    seen = switches[1];
+    core_cycles(3 * period);
+    read_field(ADDR_EST_COUNTS, 16, 16, loads_1);
+    read_field(ADDR_STICKY, 0, 32, sticky);
+    check(switches[1] == seen && loads_1 == loads_0,
+          $sformatf("%0d loads with RII_FLOOR above every R_ii", loads_1 - loads_0));
+    check(sticky[4] == 1'b1 && sticky[7:5] == 3'b000,
+          $sformatf("STICKY %h with RII_FLOOR above every R_ii", sticky));
+    reg_write(ADDR_RII_FLOOR, 32'd64);
+    wait_switch(1, seen + 1, 3 * period, "first load after RII_FLOOR was lowered");
     stop_traffic();
   endtask
 
