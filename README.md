@@ -29,7 +29,7 @@ records. "Open" means not met or not measured yet.
 | residual LO leakage after calibration | -50 dBFS | -55.3 dBFS (bench); -65 to -70 dBFS (model) | as above | met in simulation |
 | testbench, 12 runs | all pass | 12 of 12 | sign-off bench, b50ee29 | met |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30, control passed | sign-off mutants, b50ee29 | met |
-| RTL coverage, all bench runs | 90% of lines and of branches | 98.4% of lines, 98.3% of branches, one point excluded | sign-off coverage, run cov_2 (working tree on b55d442) | met |
+| RTL coverage, all bench runs | 90% of lines and of branches | 98.4% of lines, 98.3% of branches, one point excluded | sign-off coverage, run cov_2, 1d8c029 | met |
 | utilization as specified | 54 +/- 1% | 53.81% after global placement, 55.10% after detailed placement | place-2 | open |
 | die | strip, 4:1 | 412.56 x 103.14 um | place-2 | met |
 | SLVT share | at most 32% of cells | 15.3% | place-2 | met so far |
