@@ -9,23 +9,31 @@ which run from the repository root and write under ``build/checks/``.
 Own checks
 ----------
 
-==========================  ===============================================  ================================
-script                      passes when                                      input
-==========================  ===============================================  ================================
-``scripts/xprop_reset.sh``  no output of ``iqc`` is unknown once the         RTL (``design.json``), or a
-                            resets have acted                                netlist given as the argument
-``scripts/clamp_sim.sh``    with every estimator output forced unknown       RTL, or a netlist
-                            while the clamps are on, no output goes
-                            unknown and the TX outputs equal those of a run
-                            without the force
-``scripts/slvt_share.py``   SLVT cells are at most 32% of the standard       Verilog netlist or ``.odb``
-                            cells
-==========================  ===============================================  ================================
+=============================  ===============================================  ================================
+script                         passes when                                      input
+=============================  ===============================================  ================================
+``scripts/xprop_reset.sh``     no output of ``iqc`` is unknown once the         RTL (``design.json``), or a
+                               resets have acted                                netlist given as the argument
+``scripts/clamp_sim.sh``       with every estimator output forced unknown       RTL, or a netlist
+                               while the clamps are on, no output goes
+                               unknown and the TX outputs equal those of a run
+                               without the force
+``scripts/slvt_share.py``      SLVT cells are at most 32% of the standard       Verilog netlist or ``.odb``
+                               cells
+``scripts/scan_shift_sim.sh``  every chain of the listing shifts from           flat netlist and the flow's
+                               ``scan_in[k]`` to ``scan_out[k]`` with its       chain listing
+                               listed length and polarity
+``scripts/branch_skew.sh``     at SS, TT and FF the ``clk_core`` branches       ``.odb`` with a clock tree,
+                               differ by at most 40 ps and every port register  SPEF if there is one
+                               lies within 50.9 ps of the mean arrival
+``scripts/ir_maps.py``         the static drop of ``VDD``, ``VDD_EST`` and      ``NET.voltage.csv`` of a whole
+                               ``VSS`` is at most 2.4% of 0.7 V                 sign-off run
+=============================  ===============================================  ================================
 
 Each script exits non-zero on a failure, and also when a tool, a model or its
-input is missing. The two simulations need Icarus Verilog 13 or later,
+input is missing. The simulations need Icarus Verilog 13 or later,
 because Icarus 12 leaves the delayed clock and data nets of the kit flop
-models undriven. Both read the kit cell models from
+models undriven. They read the kit cell models from
 ``$FLOW_HOME/platforms/asap7/verilog/stdcell/`` and the SRAM models from
 ``rtl/macros/`` in place. The kit has RVT models only, so a netlist is copied
 to ``build/checks/`` with its LVT and SLVT masters renamed to RVT before it
@@ -40,8 +48,9 @@ elaborate in Icarus. At present Icarus 13 rejects the schedule tables of
 member names in their assignment patterns, so the RTL runs check the
 always-on side alone. The netlist runs are not affected.
 
-Both benches run ``clk_ring`` at 250 MHz instead of 100 MHz. Ring accesses
-take most of a run, and the gate-level runs would otherwise exceed a minute.
+The X-propagation and clamp benches run ``clk_ring`` at 250 MHz instead of
+100 MHz. Ring accesses take most of a run, and the gate-level runs would
+otherwise exceed a minute.
 Both crossings into ``clk_core`` are handshakes through synchronizers, so the
 ratio of the clocks does not change what the checks see. On a trial netlist
 of the always-on side (about 30,000 cells) the X-propagation run took 25 to
@@ -117,6 +126,192 @@ counted through its instances, and an ``.odb`` is read with a small Tcl run
 of ``openroad``. The script exits with 1 above the limit and with 2 when it
 cannot read its input. It counts cells, not area or leakage.
 
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift_sim.sh NETLIST CHAINS`` takes a flat netlist written
+from the database and the chain listing that the flow writes with it
+(``scan_chains.txt``). The listing has one block per chain, a header
+``chain <index> <domain> <length>`` followed by the flop instances in shift
+order, from ``scan_in`` to ``scan_out``.
+
+==========  ==========  ==================================  ===================================
+chains      domain      clock                               chain end
+==========  ==========  ==================================  ===================================
+0           ``RING``    ``clk_ring``                        ``scan_out[0]``
+1 to 8      ``AON``     ``clk_core``                        ``scan_out[1]`` to ``scan_out[8]``
+9 to 31     ``PD_EST``  ``clk_core`` through ``u_est_cg``   AND2 clamp of ``u_iso``, then
+                                                            ``scan_out[9]`` to ``scan_out[31]``
+==========  ==========  ==================================  ===================================
+
+Before anything is simulated, the listing is checked against the netlist. The
+check fails when:
+
+* a line of the listing is not understood, a chain of 0 to 31 is missing or
+  listed twice, or a header's length differs from the flops listed under it;
+* a chain holds more than 600 flops;
+* a header's domain does not match its index;
+* a listed flop is not in the netlist, is not an ``SDFH`` scan flop, or is
+  listed in two chains;
+* a flop of a ``PD_EST`` chain lies outside ``u_est``, or a flop of another
+  chain inside it;
+* a flop's clock does not lead back, through buffers, inverters and clock
+  gates, to ``clk_ring`` for chain 0 and to ``clk_core`` for the others;
+* a scan flop of the netlist is in no chain.
+
+The bench ``tests/scan/scan_tb.sv`` then holds ``scan_en`` and ``test_mode``
+high and shifts a pseudo-random word (seed 1) into ``scan_in`` for the length
+of the longest chain plus 64 cycles. Both clocks run at 100 MHz, ``clk_ring``
+a quarter period behind ``clk_core``. Each chain's input changes and its
+output is recorded on the falling edge of its own clock. An ``SDFH`` flop has
+only ``QN``, so a chain of L flops must return its stream delayed by L
+cycles, inverted when L is odd. Every bit from cycle L on is compared. A
+failing chain is reported with the delay and polarity that it does show, or
+as stuck when its output keeps one value (0, 1 or x).
+
+The resets are held asserted through the whole shift. ``test_mode`` keeps the
+estimator reset off and the clamps and the estimator clock gate open, and the
+scan flops have no reset, so the resets do not reach the chains. Held resets
+keep the reset synchronizers, which are in no chain, at a known value.
+
+Only the shift cone is simulated, which is every cell that reaches a scan
+output other than through the ``D`` pin of a scan flop. Those ``D`` pins are
+left undriven. With ``SE`` high the kit model ignores ``D``, and with ``SE``
+low or unknown the flop turns unknown, so the cut can make a chain fail but
+never pass. On the trial netlist below the cone holds 18,339
+of 157,828 cells. The shift took 77 to 85 s instead of about 4 minutes for
+the whole netlist, and the traces of the two runs were identical.
+
+No stitched netlist exists yet, because the flow step that stitches the
+chains after placement is still being written. For a trial we wrote a
+netlist from the detailed-placement database of run place-2, in which every
+scan flop reads its own ``QN`` on ``SI`` and ``SE`` is tied low, and stitched
+it with ``tests/checks_bad/scan_stitch.py``. That script serves this trial
+alone. It takes the flops of each domain in name order, not in placement
+order, and adds the chain-end buffers and clamps.
+
+===================  ==================================================
+item                 trial result
+===================  ==================================================
+flops per domain     235 ``RING``, 3,895 ``AON``, 12,863 ``PD_EST``
+chain lengths        235, 486 to 487, 559 to 560
+shift                624 cycles
+run time             1 min 39 s to 1 min 44 s, of which 10 to 14 s
+                     compile and 77 to 85 s shift
+result               32 of 32 chains shift as listed, ``SCAN PASS``
+===================  ==================================================
+
+The first trial stitch left ``SE`` of the synthesis clock gates tied low, as
+synthesis writes it. In shift such a gate passes the clock only when its
+functional enable is known and high. 24 of the 32 chains failed, 23 of them
+stuck at x. The stitching step must connect ``SE`` of every clock gate (220
+from synthesis, besides ``u_est_cg``) to ``scan_en``.
+
+It does not cover:
+
+* capture (``scan_en`` low with ``test_mode`` high) and the paths into ``D``;
+* shift timing, because the simulation has no delays, so hold on the chain
+  links is left to the timing sign-off of ``shift`` mode;
+* chain order and wire length;
+* the flow's own netlist and listing, which do not exist yet.
+
+Clock branch skew
+~~~~~~~~~~~~~~~~~
+
+``clk_core`` runs from its port to the domain boundary and splits there into
+the always-on branch and the estimator branch below ``u_est_cg``.
+``scripts/branch_skew.tcl`` runs in ``openroad`` on a database with a clock
+tree, one corner per session, with the database, the corner (``slow``,
+``typical`` or ``fast``) and an optional SPEF file given in ``IQC_ODB``,
+``IQC_CORNER`` and ``IQC_SPEF``. ``scripts/branch_skew.sh ODB [SPEF |
+SPEF_DIR]`` runs the three corners and prints one table. A SPEF folder holds
+``slow.spef``, ``typical.spef`` and ``fast.spef``.
+
+Each session reads the platform's NLDM Liberty of its corner (slow: the WC
+set at SS, typical: TC at TT, fast: BC at FF) in LVT, RVT and SLVT, and the
+typical views of the two SRAM macros. It reads ``constraints/iqc_func.sdc``
+with ``::clock_tree_built`` set and makes every clock propagated. Without
+SPEF, wires are estimated from placement with the platform's layer RC.
+
+For every ``clk_core`` register, SRAM macros included, the script takes the
+late arrival of the rising edge at its clock pin, with the SDC's derates.
+Registers under ``u_est/`` form the estimator branch, all others the
+always-on branch. Port registers are those that a TX or loopback input
+reaches, or that reach a TX output, through logic alone (166 in the trial).
+The check fails when the two branch means differ by more than 40 ps, or when
+a port register lies more than 50.9 ps from the mean over all ``clk_core``
+registers.
+
+The flow has no clock tree yet. For a trial we ran ``clock_tree_synthesis``
+on the place-2 database in ``build/checks/`` (SS Liberty, ``BUFx4`` and ``BUFx8``, sink
+clustering, no legalization or repair afterwards), so the figures below
+describe that tree, not the flow's. The difference is estimator mean less
+always-on mean.
+
+=========  =========  =========  ==========  =========  =========  ==========  ==================
+corner     always-on  estimator  difference  min        max        worst port  verdict
+           (ps)       (ps)       (ps)        (ps)       (ps)       (ps)
+=========  =========  =========  ==========  =========  =========  ==========  ==================
+slow       1105.5     1031.7     -73.8       904.7      1173.3     68.1        fails both limits
+typical    759.1      740.5      -18.6       649.0      805.9      20.1        passes
+fast       562.8      573.2      10.4        501.0      604.1      20.4        passes
+=========  =========  =========  ==========  =========  =========  ==========  ==================
+
+The difference changes sign between the slow and the fast corner, so a tree
+balanced at one corner can miss the limit at another. Each session took 1.5
+to 2 minutes, 5 min 32 s for the three. On the place-2 database without a
+tree, the typical arrivals spread from 2.3 to 40.1 ns (the estimator gate
+drives 7,549 flops unbuffered) and the check fails as it should.
+
+It has not been run on the flow's ``4_1_cts.odb`` or ``6_final.odb`` or with
+SPEF, because none exists yet. The hold and setup effects of the skew are
+left to the timing sign-off.
+
+IR-drop maps
+~~~~~~~~~~~~
+
+A whole sign-off run writes the static drop of each supply net to
+``build/signoff/iqc/ir/NET.voltage.csv``, one row for each segment and pin.
+``scripts/ir_maps.py [FOLDER]`` reads ``VDD``, ``VDD_EST`` and ``VSS`` from
+that folder, prints the worst drop of each as a share of 0.7 V, and draws a
+map of each rail to ``build/checks/ir/NET.png``.
+
+The specification allows 3% at 1.25 times the peak workload. Static drop is
+linear in current, so at the peak workload, which the sign-off run uses, the
+limit is 2.4% (16.8 mV). The drop of a power rail is 0.7 V less the node
+voltage, and that of ``VSS`` is the node voltage. A node more than 1 mV
+above the supply or below ground fails the check, because it points to
+another corner or a wrong file.
+
+The sign-off command's help names the files but not their columns. The
+script accepts a header with one voltage column (``Voltage`` or ``V``) and
+either ``X`` and ``Y`` (also ``X location``, ``Y location``) for a node or
+``X0``, ``Y0``, ``X1``, ``Y1`` for a segment, whose midpoint is then used.
+Units in parentheses may be um, V or mV, and other columns (instance,
+terminal, layer) are ignored. Any other header, a row that does not parse,
+an empty file and a missing rail fail the check. The list must be compared
+with the real header after the first whole run.
+
+Each map spans the extent of the nodes of all three rails, 1200 pixels wide.
+A pixel shows the worst drop of the nodes in it, spread up to 30 um into
+empty pixels. The colour scale is fixed, from blue at no drop through green
+and yellow to red at the limit, with white above the limit and grey where
+there is no node.
+
+The script was run on the files of ``tests/cases/ir/`` (nodes about 41 by
+20 um apart, ``VSS`` written as segments with its voltage in mV) in 7 s:
+
+=========  =====  ==========  =====  ================
+rail       nodes  worst (mV)  share  at (um)
+=========  =====  ==========  =====  ================
+VDD        66     10.68       1.53%  124.40, 41.40
+VDD_EST    36     13.46       1.92%  328.40, 61.60
+VSS        55     10.28       1.47%  246.80, 51.50
+=========  =====  ==========  =====  ================
+
+No routed design exists, so the script has not read a sign-off run's files
+yet. Current density (``NET.current.csv``) is not checked.
+
 Seen to fail
 ~~~~~~~~~~~~
 
@@ -139,3 +334,43 @@ Icarus 12 first on ``PATH``             both             "Icarus Verilog 13 or l
 ``FLOW_HOME`` unset, missing netlist    both             FAIL, exit 1
 ``openroad`` missing, damaged ``.odb``  slvt_share.py    exit 2
 ======================================  ===============  ==============================================
+
+The scan, skew and IR checks were run on bad inputs of their own. The scan
+patches apply to ``tests/cases/scan_small.v`` and its listing, and the IR
+patches to ``tests/cases/ir/``, in a copy of the repository. The generators run on the
+trial inputs described above, ``scan_stitch.py`` on the netlist written from
+the place-2 database and ``skew_est_delay.tcl`` (with ``IQC_ODB`` and
+``IQC_OUT``) on the trial clock tree.
+
+=======================================  ==================  ==============================================
+bad input                                script              result
+=======================================  ==================  ==============================================
+``scan_link_skipped.patch``              scan_shift_sim.sh   ``chain 11: scan_out[11] matches the stream
+                                                             delayed by 3 cycles, inverted`` (listed 4),
+                                                             SCAN FAIL
+``scan_clamp_closed.patch``              scan_shift_sim.sh   ``scan_out[9]`` to ``scan_out[31]`` stay 0,
+                                                             SCAN FAIL
+``scan_in_open.patch``                   scan_shift_sim.sh   ``chain 5: scan_out[5] stays x after cycle 2``,
+                                                             SCAN FAIL
+``scan_listing_missing_flop.patch``      scan_shift_sim.sh   ``u_corr0/s6_9_reg is not in the netlist`` and
+                                                             ``u_corr0/s6_1_reg`` in no chain, SCAN FAIL
+``scan_listing_wrong_domain.patch``      scan_shift_sim.sh   ``chain 9 is listed as AON, but chain 9 belongs
+                                                             to PD_EST``, SCAN FAIL
+``scan_stitch.py --long``                scan_shift_sim.sh   ``chain 9: 601 flops, the limit is 1 to 600``,
+                                                             SCAN FAIL
+``scan_stitch.py --gates-tied``          scan_shift_sim.sh   23 chains stay x and chain 5 differs, 8 of 32
+                                                             shift as listed, SCAN FAIL
+``skew_est_delay.tcl``                   branch_skew.sh      six ``BUFx4`` after ``u_est_cg``: difference
+                                                             107.0 to 109.7 ps and a port register up to
+                                                             98.4 ps from the mean, so typical and fast
+                                                             fail too, SKEW FAIL
+``ir_over_limit.patch``                  ir_maps.py          ``VDD_EST`` 18.50 mV, 2.64%, IR FAIL
+``ir_unparsed_line.patch``               ir_maps.py          ``VSS.voltage.csv:12: line not understood``,
+                                                             IR FAIL
+``ir_unknown_header.patch``              ir_maps.py          ``unknown header`` for ``VDD``, IR FAIL
+empty, header-only or missing ``VSS``    ir_maps.py          ``is empty``, ``has no rows``, ``cannot read``,
+file                                                         IR FAIL
+truncated netlist, missing listing or    scan_shift_sim.sh   "module body not found", "missing chain
+``FLOW_HOME`` unset                                          listing", "FLOW_HOME is not set", exit 1
+missing database                         branch_skew.sh      ``missing database``, exit 1
+=======================================  ==================  ==============================================
