@@ -35,12 +35,18 @@ NETLIST_INPUTS   = $(DESIGN_JSON) $(VERILOG_FILES) flow/synth.tcl scripts/design
 SYNTH_INPUTS     = $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/channels.tcl flow/scan.tcl flow/icg_bypass.tcl flow/pdn.tcl \
                    flow/vss_bridge.tcl flow/region.tcl flow/bumps.tcl
-GLOBAL_INPUTS    = flow/region.tcl
+GLOBAL_INPUTS    = flow/region.tcl flow/global_place_post.tcl flow/scan_stitch.tcl
 DETAIL_INPUTS    = flow/region.tcl
+CTS_INPUTS       = flow/cts.tcl flow/cts_balance.tcl flow/region.tcl $(wildcard constraints/*.sdc)
+ROUTE_INPUTS     = flow/route_pre.tcl flow/region.tcl
+FINISH_INPUTS    = flow/final_pre.tcl
 
 NETLIST_SETTINGS   = DESIGN|MACROS|CORNERS|VT PLAN|SYNTHESIS
 FLOORPLAN_SETTINGS = FLOORPLAN|REPAIR
 PLACE_SETTINGS     = PLACEMENT|ROUTING LAYERS|REPORTS
+CTS_SETTINGS       = CLOCK TREE
+ROUTE_SETTINGS     = ROUTING
+FINISH_SETTINGS    = FINISH
 
 settings = awk -v want='|$(1)|' '/^\# [A-Z ]+$$$$/ { keep = index(want, "|" substr($$$$0, 3) "|") > 0 } keep' flow/config.mk
 
@@ -58,18 +64,24 @@ $(eval $(call stage_hash,synth,netlist,$(SYNTH_INPUTS)))
 $(eval $(call stage_hash,floorplan,synth,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage_hash,global_place,floorplan,$(GLOBAL_INPUTS),$(PLACE_SETTINGS)))
 $(eval $(call stage_hash,detail_place,global_place,$(DETAIL_INPUTS),$(PLACE_SETTINGS)))
+$(eval $(call stage_hash,cts,detail_place,$(CTS_INPUTS),$(CTS_SETTINGS)))
+$(eval $(call stage_hash,route,cts,$(ROUTE_INPUTS),$(ROUTE_SETTINGS)))
+$(eval $(call stage_hash,finish,route,$(FINISH_INPUTS),$(FINISH_SETTINGS)))
 
 # STAGES
 
-.PHONY: all synth floorplan global_place place clean FORCE
+.PHONY: all synth floorplan global_place place cts route finish clean FORCE
 FORCE:
 
-all: place
+all: finish
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 global_place: $(STAMPS)/global_place.done
 place: $(STAMPS)/detail_place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+finish: $(STAMPS)/finish.done
 
 $(STAMPS)/netlist.done: $(STAMPS)/netlist.hash
 	$(ORFS) clean_synth
@@ -97,6 +109,24 @@ $(STAMPS)/detail_place.done: $(STAMPS)/detail_place.hash $(STAMPS)/global_place.
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+# The clock tree stage is the project's own script, run in place of the
+# flow's, so that new buffers join their power domain before legalization.
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/detail_place.done
+	$(ORFS) clean_cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS) do-4_cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
 # CHECKS
 # CI runs the flow through global placement, then the flow checks in each
 # mode and the floorplan check on that database.
@@ -118,6 +148,9 @@ check-floorplan:
 
 # Slow-corner timing by unit after global and after detailed placement.
 timing-place: $(STAMPS)/detail_place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+finish: $(STAMPS)/finish.done
 	$(foreach stage,3_3_place_gp 3_5_place_dp,$(ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/report_place_timing.tcl IQC_ODB=$(RESULTS)/$(stage).odb \
 	  RUN_LOG_NAME_STEM=timing_$(stage);)
@@ -135,6 +168,33 @@ picture:
 	  openroad -no_splash -exit flow/layout_instances.tcl
 	python3 flow/layout_picture.py $(WORK_HOME)/layout_instances.txt $(WORK_HOME)/layout.png
 
+# SIGN-OFF
+# Rebuilds every result, runs the sign-off command whole, then the project's
+# own checks on the final netlist and database. Every check runs even when
+# one before it fails, and the target fails if any did.
+
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_V   = $(RESULTS)/6_final.v
+SIGNOFF_OUT = $(CURDIR)/build/signoff/iqc
+
+.PHONY: signoff own-checks
+signoff: finish
+	status=0; \
+	signoff run signoff/iqc.toml -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	bash scripts/scan_shift_sim.sh $(FINAL_V) $(REPORTS)/scan_chains.txt || status=1; \
+	bash scripts/clamp_sim.sh $(FINAL_V) || status=1; \
+	bash scripts/xprop_reset.sh $(FINAL_V) || status=1; \
+	python3 scripts/slvt_share.py $(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECKED_ODB=$(FINAL_ODB) || status=1; \
+	bash scripts/branch_skew.sh $(FINAL_ODB) $(SIGNOFF_OUT)/parasitics || status=1; \
+	python3 scripts/ir_maps.py $(SIGNOFF_OUT)/ir || status=1; \
+	exit $$status
+
 # CI
 # The landing checks: model and unit tests, the flow through global
 # placement with its checks, early sign-off, own netlist checks, and the
@@ -143,3 +203,8 @@ picture:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Any target of the flow's own Makefile, with this design's settings, for
+# work on one step (for example make orfs-gui_4_cts).
+orfs-%:
+	$(ORFS) $*

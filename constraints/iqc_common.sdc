@@ -50,8 +50,18 @@ set tx_outputs [get_ports {tx0_out_* tx1_out_*}]
 set lb_inputs [get_ports {lb_iq* lb_stb lb_chain}]
 set ring_inputs [get_ports {ring_in_* pwr_req}]
 set ring_outputs [get_ports {ring_out_* pwr_ack}]
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set test_outputs [get_ports {scan_out*}]
+
+# Chain 0 holds the clk_ring flops, so its two ports are timed against
+# clk_ring and the other chains' ports against clk_core.
+set ring_scan_inputs [get_ports {scan_in[0]}]
+set ring_scan_outputs [get_ports {scan_out[0]}]
+set scan_inputs {}
+set test_outputs {}
+for {set chain 1} {$chain < 32} {incr chain} {
+  lappend scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend test_outputs [get_ports "scan_out\[$chain\]"]
+}
+set test_inputs [concat [get_ports {scan_en test_mode}] $scan_inputs]
 
 # PORT DRIVERS AND LOADS
 # Every input, clocks and resets included, is driven by the SoC's buffer.
@@ -81,11 +91,12 @@ if {$iqc_mode eq "shift"} {
   set_output_delay {*}$core_ref -min 0 $tx_outputs
   set_output_delay {*}$core_ref -max 460 $tx_outputs
 
-  # The chains carry test data only in shift, where these ports are timed.
-  # The SoC holds scan_en low and reads no scan output in the functional
-  # modes, so the stitched paths from scan_in and to scan_out are not timed.
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to $test_outputs
+  # The chains carry test data only in shift, where these ports have their
+  # budgets. In the functional modes the SoC holds scan_in and reads no scan
+  # output, so they get zero delays: the stitched paths stay timed within
+  # the period, with their hold checks, and ask nothing of the SoC.
+  set_input_delay {*}$core_ref 0 $scan_inputs
+  set_output_delay {*}$core_ref 0 $test_outputs
 }
 
 # RING AND POWER HANDSHAKE (clk_ring)
@@ -94,6 +105,14 @@ set_input_delay {*}$ring_ref -min 0 $ring_inputs
 set_input_delay {*}$ring_ref -max 4000 $ring_inputs
 set_output_delay {*}$ring_ref -min 0 $ring_outputs
 set_output_delay {*}$ring_ref -max 4000 $ring_outputs
+
+# The clk_ring chain's ports, with the shift budget in shift and zero delays
+# in the functional modes, as for the other chains.
+set ring_scan_budget [expr {$iqc_mode eq "shift" ? 4000 : 0}]
+set_input_delay {*}$ring_ref -min 0 $ring_scan_inputs
+set_input_delay {*}$ring_ref -max $ring_scan_budget $ring_scan_inputs
+set_output_delay {*}$ring_ref -min 0 $ring_scan_outputs
+set_output_delay {*}$ring_ref -max $ring_scan_budget $ring_scan_outputs
 
 # RESETS
 # rst_core_n and rst_ring_n are asserted asynchronously and released through

@@ -242,9 +242,29 @@ the domain boundary, where the tree splits: the always-on branch serves the
 port registers, correctors and control, and the estimator's branch starts at
 its own clock gate ``u_est_cg`` (an ICGx2 kit cell in the clamp band) and is
 built of PD_EST buffers. The two branches are to be balanced within 40 ps at
-SS, TT and FF. ``clk_ring`` has a small tree in the west. Clock tree
-synthesis is not yet part of the flow, so the figures here are with ideal
-clocks.
+SS, TT and FF. ``clk_ring`` has a small tree in the west.
+
+The tree is built by ``flow/cts.tcl``, which runs in place of the flow's own
+clock tree step:
+
+* The nine SRAM clock pins are taken off their nets first, because the tree
+  builder would give them a macro tree of their own and clock them well
+  before the registers.
+* Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) instead
+  of the platform's average, and the tree is built of LVT BUFx8 and
+  BUFx12f with a BUFx24 root, leaf clusters of 16 sinks within 20 um. The
+  tree builder treats every clock gate as a sink with the insertion delay
+  of its own subtree and balances the two branches through it.
+* ``flow/region.tcl`` then puts each new buffer in the domain that it drives
+  (a buffer joins PD_EST when everything that it drives is in PD_EST and it
+  stands east of the always-on cells) and moves strays across the fence.
+* Each SRAM clock pin gets a buffer of its own beside the macro, driven from
+  the net above the leaf buffer of the nearest register of the same clock.
+  The SRAM then sees the latency of a register leaf, and its 25 fF pin loads
+  no leaf net.
+* The constraints are read again with ``::clock_tree_built`` set, so that
+  the port budgets count from the tree's mean arrival, and setup and hold are
+  repaired with both corners loaded.
 
 Synthesis adds 221 clock gates (``ICGx1_ASAP7_75t_R``, enable groups of four
 flops or more) before the flops are mapped. Their SE pin is tied low until
@@ -286,11 +306,31 @@ tie cells in place-2), so that each tie net stays within one unit. SE on
 placement rebuilt a Steiner tree for each repair and had not finished its
 first repair pass after 40 minutes (a trial before place-1).
 
-Stitching is not done yet. It is planned by location after global
-placement, with chains within one clock and one power domain, at most 600
-flops each, never ending on a synchronizer's first stage. Note that the
-present netlist cannot meet that with the interface's 24 scan ports: 16,993
-flops need at least 29 chains of 600.
+Chains are stitched by ``flow/scan_stitch.tcl`` at the end of global
+placement, once every flop has a place. Flops are sorted into three domains
+by the clock port behind them (through clock gates) and by the PD_EST
+group: the ``clk_ring`` flops, the always-on ``clk_core`` flops and those of
+PD_EST. Each domain has fixed ports:
+
+=========  ================  ==========================================
+chains     domain            scan output
+=========  ================  ==========================================
+0          ``clk_ring``      the port itself
+1 to 8     always-on         the port itself
+9 to 31    PD_EST            an AND clamp in ``u_iso`` (``iso_en`` low
+                             in shift, because ``test_mode`` holds it)
+=========  ================  ==========================================
+
+Each domain is cut into as many slices across the strip as it has chains,
+with an equal share of flops in each, and inside a slice the chain runs
+east and west in turn in bands of 10 um. SI of each flop reads the QN net
+of the flop before it, so the chains invert at every flop (SDFH has QN
+only). A synchronizer's first stage is moved to stand just before its
+second stage, so that no chain ends on it and it drives no other flop's SI.
+Every scan flop and every clock gate then takes ``scan_en`` on SE, and the
+tie cells that held SE low and the constant drivers of the scan outputs
+are removed. The script writes the chain listing ``scan_chains.txt`` to the
+flow's reports, which ``scripts/scan_shift_sim.sh`` reads.
 
 Flow
 ----

@@ -92,12 +92,19 @@ export MACRO_ROWS_HALO_Y = $(IQC_MACRO_HALO)
 
 export SKIP_PIN_SWAP = 1
 
+# Setup repair works on the worst tenth of the failing endpoints. The
+# estimator still misses by far more than sizing can recover, and a full
+# pass over every endpoint took hours at this size.
+export TNS_END_PERCENT = 10
+export SKIP_LAST_GASP  = 1
+
 # PLACEMENT
 
 export PLACE_DENSITY      = 0.62
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(IQC_ROOT)/flow/region.tcl
+# Chains are stitched by location once the cells have their places.
+export POST_GLOBAL_PLACE_TCL = $(IQC_ROOT)/flow/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL  = $(IQC_ROOT)/flow/region.tcl
 
 # ROUTING LAYERS
@@ -105,6 +112,32 @@ export PRE_DETAIL_PLACE_TCL  = $(IQC_ROOT)/flow/region.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# CLOCK TREE
+# Buffers are LVT, like the flops. The leaf clusters are kept small, because
+# the clock slew limit at the registers is 60 ps.
+
+export IQC_EST_CLOCK_GATE  = u_est_cg/u_icg
+export IQC_CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export IQC_CTS_BUFFERS     = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export IQC_CTS_CLUSTER_SIZE     = 16
+export IQC_CTS_CLUSTER_DIAMETER = 20
+export SKIP_CTS_REPAIR_TIMING   = 0
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+
+export PRE_GLOBAL_ROUTE_TCL = $(IQC_ROOT)/flow/route_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# FINISH
+# Sign-off analyses the grid with the bumps as sources, so the flow's own
+# drop analysis is left out.
+
+export PRE_FINAL_REPORT_TCL = $(IQC_ROOT)/flow/final_pre.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # REPORTS
 

@@ -5,18 +5,61 @@ if { $group eq "NULL" || $region eq "NULL" } {
   utl::error FLW 950 "The PD_EST region or group is missing."
 }
 set region_box [lindex [$region getBoundaries] 0]
+set ::iqc_region_x0 [$region_box xMin]
+set ::iqc_gap_x0 [expr {$::iqc_region_x0 - round($::env(IQC_DOMAIN_GAP) * [$block getDbUnitsPerMicron])}]
+
+# NETLIST CELLS
+# The first call marks every cell that is there, so that later calls judge
+# only the cells that the tools have added since. A netlist cell keeps the
+# domain that the UPF gives its scope.
+
+if { [odb::dbBoolProperty_find $block iqc_marked] eq "NULL" } {
+  foreach inst [$block getInsts] {
+    odb::dbBoolProperty_create $inst iqc_netlist 1
+  }
+  odb::dbBoolProperty_create $block iqc_marked 1
+}
 
 # NEW CELLS INTO THE ESTIMATOR REGION
 # Buffers and ties that the tools add join no group, and the legalizer would
 # move them out of the fence. A new cell joins PD_EST when its name lies under
-# u_est, or when its signal nets reach only estimator cells. The second test
-# is repeated until nothing changes, so that chains of buffers join too.
+# u_est, or when it stands east of the always-on cells and everything that it
+# drives is in PD_EST. The second test is repeated until nothing changes, so
+# that buffer trees join from the leaves up. A cell that drives a port or any
+# always-on cell stays always-on, and so does a buffer on the always-on side
+# of a net that runs from a west port into the region (scan_in, for one), so
+# that the buffers of such a net are not all pulled to the region's edge.
+
+# A dummy load (a clock tree's balancing inverter) drives nothing, and it
+# follows the cell that drives it.
+proc drives_nothing { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+         && [llength [[$iterm getNet] getITerms]] > 1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Macros and taps inside the region are fixed and in no group.
+proc fixed_in_region { inst } {
+  if { ![$inst isFixed] } {
+    return 0
+  }
+  set box [$inst getBBox]
+  return [expr {[$box xMin] >= $::iqc_region_x0}]
+}
 
 proc only_estimator_loads { inst group } {
+  set box [$inst getBBox]
+  if { [$inst isPlaced] && ([$box xMin] + [$box xMax]) / 2 < $::iqc_gap_x0 } {
+    return 0
+  }
   set inside 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
       continue
     }
     if { [llength [$net getBTerms]] } {
@@ -24,10 +67,10 @@ proc only_estimator_loads { inst group } {
     }
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
-      if { $other_inst eq $inst } {
+      if { $other_inst eq $inst || [drives_nothing $other_inst] } {
         continue
       }
-      if { [$other_inst getGroup] ne $group } {
+      if { [$other_inst getGroup] ne $group && ![fixed_in_region $other_inst] } {
         return 0
       }
       set inside 1
@@ -39,7 +82,8 @@ proc only_estimator_loads { inst group } {
 set joined 0
 set candidates {}
 foreach inst [$block getInsts] {
-  if { [$inst getGroup] ne "NULL" || [$inst isFixed] } {
+  if { [$inst getGroup] ne "NULL" || [$inst isFixed]
+       || [odb::dbBoolProperty_find $inst iqc_netlist] ne "NULL" } {
     continue
   }
   if { [string match u_est/* [$inst getName]] } {
@@ -63,6 +107,25 @@ while { $changed } {
     }
   }
   set candidates $remaining
+}
+foreach inst $candidates {
+  if { ![drives_nothing $inst] } {
+    continue
+  }
+  set driven_from_estimator 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      foreach other [[$iterm getNet] getITerms] {
+        if { [$other isOutputSignal] && [[$other getInst] getGroup] eq $group } {
+          set driven_from_estimator 1
+        }
+      }
+    }
+  }
+  if { $driven_from_estimator } {
+    $group addInst $inst
+    incr joined
+  }
 }
 
 # CELLS TO THE RIGHT SIDE OF THE FENCE
@@ -88,8 +151,9 @@ foreach inst [$block getInsts] {
 }
 set core_y0 [[$block getCoreArea] yMin]
 
+# After routing, cells keep their places.
 set moved 0
-foreach inst [$block getInsts] {
+foreach inst [expr {[info exists ::iqc_keep_places] ? {} : [$block getInsts]}] {
   if { [$inst isFixed] || ![$inst isPlaced] } {
     continue
   }
@@ -124,9 +188,10 @@ foreach inst [$block getInsts] {
 }
 
 # SUPPLIES BY DOMAIN
-# Members of PD_EST and fixed cells inside the region (macros, taps) are on
-# VDD_EST, every other cell on VDD, and all on VSS. Cells marked dont_touch
-# refuse new connections, so their mark is lifted while they are connected.
+# Members of PD_EST, and fixed or physical-only cells inside the region
+# (macros, taps, fill), are on VDD_EST, every other cell on VDD, and all on
+# VSS. Cells marked dont_touch refuse new connections, so their mark is
+# lifted while they are connected.
 
 set vdd [$block findNet VDD]
 set vdd_est [$block findNet VDD_EST]
@@ -141,7 +206,14 @@ if { $vdd ne "NULL" && $vdd_est ne "NULL" && $vss ne "NULL" } {
       continue
     }
     set box [$inst getBBox]
-    set in_region [expr {[$inst isFixed] && [$box xMin] >= [$region_box xMin]
+    set physical 1
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if { [$mterm getSigType] ni {POWER GROUND} } {
+        set physical 0
+        break
+      }
+    }
+    set in_region [expr {([$inst isFixed] || $physical) && [$box xMin] >= [$region_box xMin]
       && [$box xMax] <= [$region_box xMax]}]
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0

@@ -1,4 +1,4 @@
-include = "signoff/iqc.limits.toml"
+include = ["signoff/iqc.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
