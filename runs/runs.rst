@@ -12,4 +12,10 @@ run       commit    stage          WNS (ps)   TNS (ns)   hold (ps)   overflow   
 synth-1   f727586   synthesis      -          -          -           -          -     138,127   synth-1.rst
 place-1   d49d872   global place   -1727.3    -647.8     -           0.249      -     150,357   place-1.rst
 place-2   9f1b4f1   detail place   -1879      -604       -           -          -     151,501   place-2.rst
+abc-d     b55d442*  synthesis      -          -          -           -          -     151,647   place-3.rst
+stages    b55d442*  global place   -1523.5    -537.8     -           -          -     169,557   place-3.rst
+run5      b55d442*  global place   -582.4     -86.7      -           -          -     151,647   place-3.rst
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
+
+Commits marked * ran with flow scripts or RTL of the working tree; the
+record says which.
