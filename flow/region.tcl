@@ -13,10 +13,21 @@ set ::iqc_gap_x0 [expr {$::iqc_region_x0 - round($::env(IQC_DOMAIN_GAP) * [$bloc
 # only the cells that the tools have added since. A netlist cell keeps the
 # domain that the UPF gives its scope.
 
+# The standard-cell area of that netlist, scan flops included, is kept with
+# the database, because it is the area that the specification's utilization
+# counts and later repair changes the netlist.
 if { [odb::dbBoolProperty_find $block iqc_marked] eq "NULL" } {
+  set scan_area 0.0
   foreach inst [$block getInsts] {
     odb::dbBoolProperty_create $inst iqc_netlist 1
+    set master [$inst getMaster]
+    if { [$master getType] ni {CORE CORE_TIELOW CORE_TIEHIGH} } {
+      continue
+    }
+    set scan_area [expr {$scan_area + double([$master getWidth]) * [$master getHeight]}]
   }
+  set dbu [$block getDbUnitsPerMicron]
+  odb::dbDoubleProperty_create $block iqc_scan_area_um2 [expr {$scan_area / $dbu / $dbu}]
   odb::dbBoolProperty_create $block iqc_marked 1
 }
 
@@ -82,14 +93,13 @@ proc only_estimator_loads { inst group } {
 set joined 0
 set candidates {}
 foreach inst [$block getInsts] {
-  if { [$inst getGroup] ne "NULL" || [$inst isFixed]
-       || [odb::dbBoolProperty_find $inst iqc_netlist] ne "NULL" } {
+  if { [$inst getGroup] ne "NULL" || [$inst isFixed] } {
     continue
   }
   if { [string match u_est/* [$inst getName]] } {
     $group addInst $inst
     incr joined
-  } else {
+  } elseif { [odb::dbBoolProperty_find $inst iqc_netlist] eq "NULL" } {
     lappend candidates $inst
   }
 }

@@ -115,12 +115,24 @@ def main():
     free_area = core_area - rectangle_union_area(keepouts)
 
     # UTILIZATION
-    cell_area = sum(c.getMaster().getWidth() * c.getMaster().getHeight() for c in cells) / dbu / dbu
-    utilization = cell_area / free_area
+    # The specification's figure is the scan-inserted cell area over the free
+    # area. flow/region.tcl stores that area with the database at the
+    # floorplan, after the scan swap, because repair later replaces buffers
+    # of the netlist. The area of every cell now placed is reported beside it.
+    def area_of(group):
+        return sum(c.getMaster().getWidth() * c.getMaster().getHeight() for c in group) / dbu / dbu
+
+    stored = odb.dbDoubleProperty.find(block, "iqc_scan_area_um2")
+    if not stored:
+        raise RuntimeError("the database has no scan-inserted area from flow/region.tcl")
+    scan_area = stored.getValue()
+    cell_area = area_of(cells)
+    utilization = scan_area / free_area
     note(f"core {core_area:.1f} um2, keep-outs {core_area - free_area:.1f} um2, "
-         f"free {free_area:.1f} um2, cells {cell_area:.1f} um2")
-    note(f"utilization {100 * utilization:.2f}% (plan {100 * plan['utilization_planned']:.2f}%, "
-         f"synthesized scan area {plan['cell_area']:.1f} um2)")
+         f"free {free_area:.1f} um2")
+    note(f"scan-inserted cells {scan_area:.1f} um2: utilization {100 * utilization:.2f}% "
+         f"(plan {100 * plan['utilization_planned']:.2f}%)")
+    note(f"cells now placed {cell_area:.1f} um2 in {len(cells)} cells: {100 * cell_area / free_area:.2f}%")
     if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"utilization {100 * utilization:.2f}% is outside "
              f"{100 * TARGET_UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f}%")

@@ -73,8 +73,14 @@ placed database, the project's own netlist checks, and
 one `N passed, N failed` line.
 
 Other targets: `make synth`, `make floorplan`, `make place` (global and
-detailed placement), `make clean`. Results go to `build/`, which should be a
-link to a folder outside the checkout.
+detailed placement, with the scan chains stitched), `make cts`, `make route`,
+`make finish` (final database, netlist, DEF and GDS), `make signoff`
+(everything from a clean checkout, then `signoff run signoff/iqc.toml` whole
+and the project's own checks on the final netlist: scan shift, clamp and
+reset simulations, SLVT share, floorplan, clock branch skew and IR maps) and
+`make clean`. Each stage reruns only when the content of its inputs changes.
+Results go to `build/`, which should be a link to a folder outside the
+checkout.
 
 ## Tools
 
