@@ -48,6 +48,25 @@ the largest I or Q component at 0.97 of full scale. The outputs assume that
 ``coef_a`` is the active bank from the first sample and that the delay line
 is zero at the start. Both chains saturate on some samples
 (chain 0: SAT0 samples, chain 1: SAT1 samples).
+
+Inputs of the own checks
+------------------------
+
+These files were made once as inputs of the own checks (Checks, section
+"Own checks"), and no script rewrites them.
+
+================================  ============================================
+file                              contents
+================================  ============================================
+``scan_small.v``                  flat netlist of ``iqc`` with 82 ``SDFH``
+                                  flops in 32 chains of 1 to 4 flops, the
+                                  estimator clock gate and the AND2 clamps of
+                                  chains 9 to 31
+``scan_small_chains.txt``         chain listing of ``scan_small.v``
+``ir/VDD.voltage.csv``,           node voltages of each rail, worst drop
+``ir/VDD_EST.voltage.csv``        1.53%, 1.92% and 1.47% of 0.7 V (``VSS`` as
+``ir/VSS.voltage.csv``            segments, in mV)
+================================  ============================================
 """
 
 
