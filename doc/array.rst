@@ -135,18 +135,20 @@ Compensation. Every output that is used is compensated and rounded once::
 
     out = saturate_26( (v * 159188 + 2^19) >>> 20 )
 
-The multiply is split as 310 * 512 + 468 over two stages. R_ii saturates to
-the unsigned range instead, and abs(x_i) is limited to 2^25 - 1 where it
-enters pass 2. A vectored x never falls below zero, so these two need no
-lower limit.
+The multiply is built from 159188 = 5 * 2^15 - 9 * 2^9 - 3 * 2^4 + 2^2 in
+three stages: the multiples 5v, 9v, 3v and 4v + 2^19, then two partial sums,
+then their sum. R_ii saturates to the unsigned range instead, and abs(x_i)
+is limited to 2^25 - 1 where it enters pass 2. A vectored x never falls
+below zero, so these two need no lower limit.
 
 Forgetting. A stored operand is scaled before its pass::
 
     scaled = (v * cfg_sqrt_lambda + 2^17) >>> 18
 
 R_ii is scaled in ``u_bnd`` and both halves of r_ij on the read path in
-``u_rstore``. The result never exceeds the operand, so it needs no
-saturation.
+``u_rstore``. The multiply takes three stages: v times each 6-bit slice of
+``cfg_sqrt_lambda``, then two partial sums, then their sum. The result never
+exceeds the operand, so it needs no saturation.
 
 Row i of an update, with x the row data that reaches it:
 
@@ -177,8 +179,9 @@ stage  contents
 1      quadrant step
 2-19   micro-rotations 0 to 17; the directions of a vectoring pass are
        complete in stage 19 and stored at the end of that cycle
-20     compensation, the two partial products
-21     compensation sum, rounding and saturation: output register
+20     compensation, the four multiples
+21     compensation, the two partial sums
+22     compensation sum, rounding and saturation: output register
 =====  =====================================================================
 
 The other delays follow from it:
@@ -186,24 +189,27 @@ The other delays follow from it:
 =================================================  ==========================
 step                                               cycles
 =================================================  ==========================
-pass issue to output register                      21
-pass A to pass B of the same cell (B takes A's     22
-output straight from the output register)
-pass B to pass C                                   2 (U = 40), 3 (U = 56)
-R store read (address at the macro) to pass B      5: macro, read data
-                                                   register, two multiply
+pass issue to output register                      22
+pass A to pass B of the same cell                  23 (U = 40), 26 (U = 56)
+pass B to pass C (C_GAP)                           3 (U = 40), 1 (U = 56)
+R store read (address at the macro) to pass B      6: macro, read data
+                                                   register, three multiply
                                                    stages, unit input
 pass C output to the macro write                   1 (write register)
-cell read to write of the same word                29 (U = 40), 30 (U = 56)
-R_ii sampled to new R_ii written                   25
-pass 1 to pass 2 of the same row                   22
-update entry to its last R store write             573 (U = 40), 618 (U = 56)
+cell read to write of the same word                32 (U = 40), 30 (U = 56)
+R_ii sampled to new R_ii written                   27
+pass 1 to pass 2 of the same row                   23
+update entry to its last R store write             600 (U = 40), 666 (U = 56)
 =================================================  ==========================
 
-Pass C leaves the unit two or three cycles after pass B, so each unit keeps
-its last outputs in a short delay line. The stored word and the row data are
-put together from it when pass C comes out. Pass A needs no buffer because
-pass B takes its result in the cycle it appears.
+Each unit keeps its last outputs in a short delay line (``delayed``). At
+U = 40 pass B takes the output of pass A from the output register in the
+cycle it appears. At U = 56 it takes it three cycles later from the delay
+line (``B_DELAY`` = 3), because with pass B 23 cycles after pass A no set of
+18 slots a, a + 23 and a + 23 + C_GAP tiles 54 of the 56 frame cycles, for
+any C_GAP from 1 to 5. Pass C takes the second output of pass A from the
+same line, and the stored word and the row data are put together from it
+when pass C comes out.
 
 Frame schedule
 --------------
@@ -216,24 +222,26 @@ at U = 56) come from the same table, each at its own offset.
 
 Times below count cycles from cycle 0 of the frame in which the update
 enters row 1, and the frame cycle is in parentheses. A unit takes passes A,
-B and C of a cell in slots a, a + 22 and a + 22 + C_GAP of the frame (C_GAP
-= 2 or 3). The slots of passes A form one residue template per unit that
-this pattern tiles without overlap, and the three templates share no
-residue. With 36 distinct residues the R store read (a + 17) and write
-(a + 44 + C_GAP) of every cell fall in distinct cycles. Among the
-templates, the search takes those that spread the idle read slots most
-evenly, and then places each row as early as its data allow.
+B and C of a cell in slots a, a + F and a + F + C_GAP of the frame, where F
+is the delay from pass A to pass B (23 at U = 40, 26 at U = 56). The slots
+of passes A form one residue template per unit that this pattern tiles
+without overlap, and the three templates share no residue. With 36 distinct
+residues the R store read (a + F - 6) and write (a + F + C_GAP + 23) of
+every cell fall in distinct cycles. Among the templates, the search takes
+those that spread the idle read slots most evenly, and then places each row
+as early as its data allow.
 
 Rows do not take two frames each, as the plan first had it. Each cell keeps
 one row-data register, so the next row must take the value within one frame
 of its writing, and a row's directions are likewise held for one frame.
 With two frames per row at U = 56, row i + 1 would have to start each pass A
-at least 9 cycles earlier within its own frames than row i did in its own,
+at least 6 cycles earlier within its own frames than row i did in its own,
 which the eight rows of the z column cannot do inside their frames. At
-U = 40 all 36 passes A would have to start within 35 cycles of one another
+U = 40 all 36 passes A would have to start within 32 cycles of one another
 and still use 36 distinct slots. Rows therefore follow one another as soon
-as their data are ready, 68 to 85 cycles apart, and an update spends 15
-frames (U = 40) or 12 frames (U = 56) in the array.
+as their data are ready, 72 to 79 cycles apart at U = 40 and 72 to 107 at
+U = 56, and an update spends 15 frames (U = 40) or 12 frames (U = 56) in
+the array.
 
 N_ROT = 3
 ~~~~~~~~~
@@ -241,55 +249,55 @@ N_ROT = 3
 =====  ============  ============
 row    pass 1        pass 2
 =====  ============  ============
-1         2 ( 2)       24 (24)
-2        70 (30)       92 (12)
-3       138 (18)      160 ( 0)
-4       210 (10)      232 (32)
-5       279 (39)      301 (21)
-6       349 (29)      371 (11)
-7       419 (19)      441 ( 1)
-8       495 (15)      517 (37)
+1         2 ( 2)       25 (25)
+2        74 (34)       97 (17)
+3       146 (26)      169 ( 9)
+4       223 (23)      246 ( 6)
+5       300 (20)      323 ( 3)
+6       373 (13)      396 (36)
+7       452 (12)      475 (35)
+8       527 ( 7)      550 (30)
 =====  ============  ============
 
 ======  ======  ============  ====  ====  ====  =====
 cell    unit    pass A        B     C     read  write
 ======  ======  ============  ====  ====  ====  =====
-(1,2)   u_rot2    23 (23)     5     7     0     29   
-(1,3)   u_rot2    24 (24)     6     8     1     30   
-(1,4)   u_rot2    30 (30)     12    14    7     36   
-(1,5)   u_rot0    26 (26)     8     10    3     32   
-(1,6)   u_rot1    25 (25)     7     9     2     31   
-(1,7)   u_rot2    31 (31)     13    15    8     37   
-(1,8)   u_rot1    28 (28)     10    12    5     34   
-(1,z)   u_rot0    27 (27)     9     11    4     33   
-(2,3)   u_rot2    91 (11)     33    35    28    17   
-(2,4)   u_rot2    96 (16)     38    0     33    22   
-(2,5)   u_rot0    92 (12)     34    36    29    18   
-(2,6)   u_rot1    93 (13)     35    37    30    19   
-(2,7)   u_rot2    97 (17)     39    1     34    23   
-(2,8)   u_rot1    94 (14)     36    38    31    20   
-(2,z)   u_rot0    95 (15)     37    39    32    21   
-(3,4)   u_rot2   163 ( 3)     25    27    20    9    
-(3,5)   u_rot0   160 ( 0)     22    24    17    6    
-(3,6)   u_rot1   159 (39)     21    23    16    5    
-(3,7)   u_rot2   164 ( 4)     26    28    21    10   
-(3,8)   u_rot1   162 ( 2)     24    26    19    8    
-(3,z)   u_rot0   161 ( 1)     23    25    18    7    
-(4,5)   u_rot0   232 (32)     14    16    9     38   
-(4,6)   u_rot1   233 (33)     15    17    10    39   
-(4,7)   u_rot2   236 (36)     18    20    13    2    
-(4,8)   u_rot1   245 ( 5)     27    29    22    11   
-(4,z)   u_rot0   235 (35)     17    19    12    1    
-(5,6)   u_rot1   302 (22)     4     6     39    28   
-(5,7)   u_rot2   317 (37)     19    21    14    3    
-(5,8)   u_rot1   314 (34)     16    18    11    0    
-(5,z)   u_rot0   300 (20)     2     4     37    26   
-(6,7)   u_rot2   370 (10)     32    34    27    16   
-(6,8)   u_rot1   379 (19)     1     3     36    25   
-(6,z)   u_rot0   381 (21)     3     5     38    27   
-(7,8)   u_rot1   448 ( 8)     30    32    25    14   
-(7,z)   u_rot0   446 ( 6)     28    30    23    12   
-(8,z)   u_rot0   527 ( 7)     29    31    24    13   
+(1,2)   u_rot2    24 (24)     7     10    1     33
+(1,3)   u_rot2    26 (26)     9     12    3     35
+(1,4)   u_rot2    33 (33)     16    19    10    2
+(1,5)   u_rot0    29 (29)     12    15    6     38
+(1,6)   u_rot1    23 (23)     6     9     0     32
+(1,7)   u_rot2    35 (35)     18    21    12    4
+(1,8)   u_rot1    25 (25)     8     11    2     34
+(1,z)   u_rot0    30 (30)     13    16    7     39
+(2,3)   u_rot2    95 (15)     38    1     32    24
+(2,4)   u_rot2    97 (17)     0     3     34    26
+(2,5)   u_rot0    99 (19)     2     5     36    28
+(2,6)   u_rot1    96 (16)     39    2     33    25
+(2,7)   u_rot2   117 (37)     20    23    14    6
+(2,8)   u_rot1   107 (27)     10    13    4     36
+(2,z)   u_rot0   100 (20)     3     6     37    29
+(3,4)   u_rot2   173 (13)     36    39    30    22
+(3,5)   u_rot0   169 ( 9)     32    35    26    18
+(3,6)   u_rot1   167 ( 7)     30    33    24    16
+(3,7)   u_rot2   182 (22)     5     8     39    31
+(3,8)   u_rot1   192 (32)     15    18    9     1
+(3,z)   u_rot0   181 (21)     4     7     38    30
+(4,5)   u_rot0   250 (10)     33    36    27    19
+(4,6)   u_rot1   245 ( 5)     28    31    22    14
+(4,7)   u_rot2   244 ( 4)     27    30    21    13
+(4,8)   u_rot1   252 (12)     35    38    29    21
+(4,z)   u_rot0   251 (11)     34    37    28    20
+(5,6)   u_rot1   323 ( 3)     26    29    20    12
+(5,7)   u_rot2   326 ( 6)     29    32    23    15
+(5,8)   u_rot1   334 (14)     37    0     31    23
+(5,z)   u_rot0   321 ( 1)     24    27    18    10
+(6,7)   u_rot2   402 ( 2)     25    28    19    11
+(6,8)   u_rot1   394 (34)     17    20    11    3
+(6,z)   u_rot0   399 (39)     22    25    16    8
+(7,8)   u_rot1   476 (36)     19    22    13    5
+(7,z)   u_rot0   480 ( 0)     23    26    17    9
+(8,z)   u_rot0   551 (31)     14    17    8     0
 ======  ======  ============  ====  ====  ====  =====
 
 N_ROT = 2
@@ -298,55 +306,55 @@ N_ROT = 2
 =====  ============  ============
 row    pass 1        pass 2
 =====  ============  ============
-1         2 ( 2)       24 (24)
-2        76 (20)       98 (42)
-3       145 (33)      167 (55)
-4       216 (48)      238 (14)
-5       285 ( 5)      307 (27)
-6       364 (28)      386 (50)
-7       449 ( 1)      471 (23)
-8       519 (15)      541 (37)
+1         2 ( 2)       25 (25)
+2        75 (19)       98 (42)
+3       148 (36)      171 ( 3)
+4       222 (54)      245 (21)
+5       294 (14)      317 (37)
+6       384 (48)      407 (15)
+7       458 (10)      481 (33)
+8       565 ( 5)      588 (28)
 =====  ============  ============
 
 ======  ======  ============  ====  ====  ====  =====
 cell    unit    pass A        B     C     read  write
 ======  ======  ============  ====  ====  ====  =====
-(1,2)   u_rot0    28 (28)     50    53    45    19   
-(1,3)   u_rot1    23 (23)     45    48    40    14   
-(1,4)   u_rot0    29 (29)     51    54    46    20   
-(1,5)   u_rot1    24 (24)     46    49    41    15   
-(1,6)   u_rot1    32 (32)     54    1     49    23   
-(1,7)   u_rot0    30 (30)     52    55    47    21   
-(1,8)   u_rot1    33 (33)     55    2     50    24   
-(1,z)   u_rot0    37 (37)     3     6     54    28   
-(2,3)   u_rot1    97 (41)     7     10    2     32   
-(2,4)   u_rot0   102 (46)     12    15    7     37   
-(2,5)   u_rot1    98 (42)     8     11    3     33   
-(2,6)   u_rot1    99 (43)     9     12    4     34   
-(2,7)   u_rot0   103 (47)     13    16    8     38   
-(2,8)   u_rot1   106 (50)     16    19    11    41   
-(2,z)   u_rot0   104 (48)     14    17    9     39   
-(3,4)   u_rot0   168 ( 0)     22    25    17    47   
-(3,5)   u_rot1   172 ( 4)     26    29    21    51   
-(3,6)   u_rot1   173 ( 5)     27    30    22    52   
-(3,7)   u_rot0   169 ( 1)     23    26    18    48   
-(3,8)   u_rot1   174 ( 6)     28    31    23    53   
-(3,z)   u_rot0   170 ( 2)     24    27    19    49   
-(4,5)   u_rot1   237 (13)     35    38    30    4    
-(4,6)   u_rot1   238 (14)     36    39    31    5    
-(4,7)   u_rot0   242 (18)     40    43    35    9    
-(4,8)   u_rot1   239 (15)     37    40    32    6    
-(4,z)   u_rot0   243 (19)     41    44    36    10   
-(5,6)   u_rot1   314 (34)     0     3     51    25   
-(5,7)   u_rot0   318 (38)     4     7     55    29   
-(5,8)   u_rot1   331 (51)     17    20    12    42   
-(5,z)   u_rot0   319 (39)     5     8     0     30   
-(6,7)   u_rot0   401 ( 9)     31    34    26    0    
-(6,8)   u_rot1   388 (52)     18    21    13    43   
-(6,z)   u_rot0   412 (20)     42    45    37    11   
-(7,8)   u_rot1   470 (22)     44    47    39    13   
-(7,z)   u_rot0   514 (10)     32    35    27    1    
-(8,z)   u_rot0   571 (11)     33    36    28    2    
+(1,2)   u_rot0    24 (24)     50    51    44    18
+(1,3)   u_rot1    25 (25)     51    52    45    19
+(1,4)   u_rot0    28 (28)     54    55    48    22
+(1,5)   u_rot1    29 (29)     55    0     49    23
+(1,6)   u_rot1    32 (32)     2     3     52    26
+(1,7)   u_rot0    31 (31)     1     2     51    25
+(1,8)   u_rot1    35 (35)     5     6     55    29
+(1,z)   u_rot0    34 (34)     4     5     54    28
+(2,3)   u_rot1    97 (41)     11    12    5     35
+(2,4)   u_rot0    96 (40)     10    11    4     34
+(2,5)   u_rot1   100 (44)     14    15    8     38
+(2,6)   u_rot1   103 (47)     17    18    11    41
+(2,7)   u_rot0    99 (43)     13    14    7     37
+(2,8)   u_rot1   106 (50)     20    21    14    44
+(2,z)   u_rot0   102 (46)     16    17    10    40
+(3,4)   u_rot0   171 ( 3)     29    30    23    53
+(3,5)   u_rot1   169 ( 1)     27    28    21    51
+(3,6)   u_rot1   172 ( 4)     30    31    24    54
+(3,7)   u_rot0   174 ( 6)     32    33    26    0
+(3,8)   u_rot1   175 ( 7)     33    34    27    1
+(3,z)   u_rot0   177 ( 9)     35    36    29    3
+(4,5)   u_rot1   243 (19)     45    46    39    13
+(4,6)   u_rot1   246 (22)     48    49    42    16
+(4,7)   u_rot0   245 (21)     47    48    41    15
+(4,8)   u_rot1   262 (38)     8     9     2     32
+(4,z)   u_rot0   261 (37)     7     8     1     31
+(5,6)   u_rot1   333 (53)     23    24    17    47
+(5,7)   u_rot0   329 (49)     19    20    13    43
+(5,8)   u_rot1   349 (13)     39    40    33    7
+(5,z)   u_rot0   332 (52)     22    23    16    46
+(6,7)   u_rot0   407 (15)     41    42    35    9
+(6,8)   u_rot1   408 (16)     42    43    36    10
+(6,z)   u_rot0   410 (18)     44    45    38    12
+(7,8)   u_rot1   514 (10)     36    37    30    4
+(7,z)   u_rot0   516 (12)     38    39    32    6
+(8,z)   u_rot0   616 ( 0)     26    27    20    50
 ======  ======  ============  ====  ====  ====  =====
 
 Slot usage per frame:
@@ -358,8 +366,8 @@ resource                           U = 40           U = 56
 each rotation unit, pass issues    36 of 40         54 of 56
 R store reads for updates          36 of 40         36 of 56
 R store writes for updates         36 of 40         36 of 56
-idle read slots (frame cycle)      6, 15, 26, 35    20, from 1 to 53
-idle write slots (frame cycle)     4, 15, 24, 35    20, from 3 to 55
+idle read slots (frame cycle)      5, 15, 25, 35    20, from 0 to 53
+idle write slots (frame cycle)     7, 17, 27, 37    20, from 2 to 55
 =================================  ===============  ===============
 
 Hazards
@@ -377,11 +385,11 @@ rules it proves:
 * Ports. ``u_bnd`` and each rotation unit start at most one pass per cycle,
   and the R store sees at most one read and one write per cycle, from the
   template construction above.
-* R store words. A cell reads its word 17 cycles after pass A and writes it
-  back 44 + C_GAP cycles after pass A. The next update reads the same slot
-  U cycles later, and U exceeds 27 + C_GAP, so the write lands first.
-* R_ii. It is sampled 4 cycles before pass 2 and written 21 cycles after
-  it, 25 cycles in all.
+* R store words. A cell reads its word F - 6 cycles after pass A and writes
+  it back F + C_GAP + 23 cycles after pass A. The next update reads the same
+  slot U cycles later, and U exceeds 29 + C_GAP, so the write lands first.
+* R_ii. It is sampled 5 cycles before pass 2 and written 22 cycles after
+  it, 27 cycles in all.
 * Directions. d1 and d2 are stored at the end of stage 19 of their pass,
   and every pass that uses them registers them within the following U
   cycles, before the next update overwrites them.
@@ -424,17 +432,17 @@ Interface timing
   the frame-start cycle that starts one, is ignored. Only one snapshot is
   live, in words 36 to 63 and 100 to 107 for either chain.
 * The captured update pushes each new r_ij and z_i into the snapshot FIFO
-  (depth 8 at U = 40, 5 at U = 56) as it writes its live word, and the FIFO
+  (depth 7 at U = 40, 4 at U = 56) as it writes its live word, and the FIFO
   drains into idle write slots. ``snap_ready`` is high for one cycle when
-  the last copy is written, 575 (U = 40) or 619 (U = 56) cycles after the
+  the last copy is written, 607 (U = 40) or 668 (U = 56) cycles after the
   start of the frame in which the update entered. ``snap_rii`` is complete
   by then and holds until the captured rows of the next capture are
   written.
 * ``snap_rd_req`` takes ``snap_rd_index`` (s = 0 to 35). The read goes to
   the next idle read slot at least two cycles later, and ``snap_rd_valid``
   is high with ``snap_rd_data`` three cycles after that. The data holds
-  until the next read returns. The latency is at most 15 cycles at
-  U = 40 and 8 at U = 56. A request while one is pending replaces
+  until the next read returns. The latency is at most 14 cycles at
+  U = 40 and 7 at U = 56. A request while one is pending replaces
   it, and a new request may come in the cycle of ``snap_rd_valid``.
 * ``busy`` is high while an update is in the array, a capture is in
   progress or a snapshot read is pending. An armed request alone does not

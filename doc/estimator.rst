@@ -308,9 +308,10 @@ fast the load follows them.
 Timing of one snapshot
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From the request, K enters within one frame. Row 8 of K runs in its 15th
-and 16th frames, so the copy cannot end earlier than 16 frames after K
-enters, and we take that figure for the array. The solve then takes about 36 reads plus
+From the request, K enters within one frame. Row 8 of K runs in its 14th to
+16th frames at U = 40, and the copy ends 607 cycles after the start of the
+frame in which K entered (668 at U = 56), so we take 16 frames for the
+array. The solve then takes about 36 reads plus
 the reciprocal of the first rows, and the load 89 cycles. The smallest B is
 32, so all of this must fit in 32 frames when every frame carries an
 update (1280 cycles at U = 40, 1792 at U = 56). We measured it with a

@@ -474,7 +474,7 @@ Gaps in the specification
   into the interface specification, section "Ring".
 * A load lasts 89 cycles, less than one ring access, so ``STATUS[3]`` is not
   read during a load alone. It is checked at 0 while updates are in flight,
-  which keeps the estimator busy for 618 cycles after each one.
+  which keeps the estimator busy for 666 cycles after each one.
 * Reset values of ``ALIGN_TAP``, ``LB_DC``, ``LB_IMAGE``, ``C_TAP`` and
   ``C_DC`` are not stated and are not checked.
 

@@ -7,12 +7,11 @@ import sys
 # Times count cycles from cycle 0 of the frame in which an update enters row 1.
 # A pass issues in the cycle in which its operands sit in the input register
 # of its unit.
-PASS_LATENCY = 21          # issue to output register
-FEEDBACK = 22              # pass B issues this long after pass A of the same cell
-BOUNDARY_FEEDBACK = 22     # pass 2 issues this long after pass 1 of the same row
-READ_LEAD = 5              # R store read (address at the macro) before pass B
+PASS_LATENCY = 22          # issue to output register
+BOUNDARY_FEEDBACK = 23     # pass 2 issues this long after pass 1 of the same row
+READ_LEAD = 6              # R store read (address at the macro) before pass B
 DIRECTIONS_DONE = 19       # directions are stored at the end of this cycle of a boundary pass
-RII_READ_LEAD = 4          # R_ii sampled for the forgetting multiply before pass 2
+RII_READ_LEAD = 5          # R_ii sampled for the forgetting multiply before pass 2
 ROWS = 8
 CELLS = 36
 Z_COLUMN = 9
@@ -24,7 +23,11 @@ OWNERS = {
     2: [[9, 7, 4, 2], [8, 6, 5, 3]],
 }
 FRAME = {3: 40, 2: 56}
-C_GAP = {3: 2, 2: 3}       # pass C issues this long after pass B
+C_GAP = {3: 3, 2: 1}       # pass C issues this long after pass B
+
+# Pass B takes the output of pass A B_DELAY cycles after it appears. With
+# U = 56 no set of passes tiles the frame when pass B follows at once.
+B_DELAY = {3: 0, 2: 3}
 
 
 def cell_list():
@@ -57,6 +60,7 @@ class Timing:
         self.n_rot = n_rot
         self.frame = FRAME[n_rot]
         self.c_gap = C_GAP[n_rot]
+        self.feedback = PASS_LATENCY + 1 + B_DELAY[n_rot]
         self.owners = OWNERS[n_rot]
         self.unit_of = {}
         for unit, columns in enumerate(self.owners):
@@ -64,13 +68,13 @@ class Timing:
                 self.unit_of[column] = unit
 
     def pass_b(self, a):
-        return a + FEEDBACK
+        return a + self.feedback
 
     def pass_c(self, a):
-        return a + FEEDBACK + self.c_gap
+        return a + self.feedback + self.c_gap
 
     def read(self, a):
-        return a + FEEDBACK - READ_LEAD
+        return a + self.feedback - READ_LEAD
 
     def result(self, a):
         # pass C output register, pass B output is c_gap cycles older
@@ -100,15 +104,15 @@ class Schedule:
 
 
 # SEARCH
-# A unit takes passes A, B and C of a cell in slots a, a + FEEDBACK and
-# a + FEEDBACK + C_GAP of the frame, so the residues of its passes A form a
+# A unit takes passes A, B and C of a cell in slots a, a + feedback and
+# a + feedback + C_GAP of the frame, so the residues of its passes A form a
 # template that this pattern tiles without overlap. The search takes one
 # template per unit, with no residue shared between units because there is
 # one R store read per cycle, and places the rows one after another as early
 # as their data allows.
 
-def templates(frame, c_gap, count):
-    pattern = [0, FEEDBACK, FEEDBACK + c_gap]
+def templates(frame, feedback, c_gap, count):
+    pattern = [0, feedback, feedback + c_gap]
     forbidden = {(p - q) % frame for p in pattern for q in pattern}
     full = (1 << frame) - 1
     blocks = []
@@ -145,7 +149,7 @@ def solve(n_rot, budget=20000):
     sizes = {sum(1 for cell in CELL_LIST if timing.unit_of[cell[1]] == unit) for unit in range(n_rot)}
     if len(sizes) != 1:
         raise RuntimeError('units must own equal numbers of cells')
-    choices = templates(timing.frame, timing.c_gap, sizes.pop())
+    choices = templates(timing.frame, timing.feedback, timing.c_gap, sizes.pop())
 
     def combinations(unit, used):
         if unit == n_rot:
@@ -187,7 +191,11 @@ def consumer_window(timing, producer):
 
 def pass_a_window(timing, t1):
     # directions d1 and d2 of the row are held for one frame each
-    return t1 + PASS_LATENCY, t1 + DIRECTIONS_DONE + 1 + timing.frame - timing.c_gap
+    t2 = timing.pass_2(t1)
+    low = max(t1, t2 - timing.feedback) + DIRECTIONS_DONE + 2
+    high = min(t1 + DIRECTIONS_DONE + 1 + timing.frame,
+               t2 + DIRECTIONS_DONE + 1 + timing.frame - timing.feedback - timing.c_gap)
+    return low, high
 
 
 def place_rows(timing, free, budget):
@@ -651,6 +659,8 @@ def write_package(path, schedules, proofs):
 
     function('frame_cycles(input int n_rot)',
              ['return n_rot == 3 ? %d : %d;' % (schedules[3].frame, schedules[2].frame)])
+    function('b_delay(input int n_rot)',
+             ['return n_rot == 3 ? %d : %d;' % (B_DELAY[3], B_DELAY[2])])
     function('c_gap(input int n_rot)',
              ['return n_rot == 3 ? %d : %d;' % (schedules[3].timing.c_gap, schedules[2].timing.c_gap)])
     function('tag_depth(input int n_rot)',

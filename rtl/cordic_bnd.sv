@@ -26,15 +26,16 @@ module cordic_bnd #(
 
   localparam int W = 30;
   localparam int STAGES = 18;
-  localparam logic [8:0] KINV_HIGH = 9'd310;
-  localparam logic [8:0] KINV_LOW = 9'd468;
 
   // R_II AND FORGETTING
   logic [25:0]  rii [2][8];
   logic [25:0]  rii_selected;
-  logic [34:0]  forget_high;
-  logic [34:0]  forget_low;
-  logic [44:0]  forget_sum;
+  logic [31:0]  forget_high;    // times cfg_sqrt_lambda[17:12]
+  logic [31:0]  forget_middle;  // times cfg_sqrt_lambda[11:6]
+  logic [31:0]  forget_low;     // times cfg_sqrt_lambda[5:0]
+  logic [37:0]  forget_upper;
+  logic [32:0]  forget_lower;   // with the rounding term
+  logic [43:0]  forget_sum;
   logic [25:0]  rii_scaled;
   logic [27:0]  magnitude;
   logic [25:0]  rii_new;
@@ -69,12 +70,15 @@ module cordic_bnd #(
 
   always_ff @(posedge clk) begin
     rii_selected <= rii[rii_read_chain][rii_read_row];
-    forget_high <= rii_selected * cfg_sqrt_lambda[17:9];
-    forget_low <= rii_selected * cfg_sqrt_lambda[8:0];
+    forget_high <= rii_selected * cfg_sqrt_lambda[17:12];
+    forget_middle <= rii_selected * cfg_sqrt_lambda[11:6];
+    forget_low <= rii_selected * cfg_sqrt_lambda[5:0];
+    forget_upper <= {forget_high, 6'd0} + 38'(forget_middle);
+    forget_lower <= 33'(forget_low) + 33'(1 << 17);
     rii_scaled <= forget_sum[43:18];
   end
 
-  assign forget_sum = {forget_high, 9'd0} + 45'(forget_low) + 45'(1 << 17);
+  assign forget_sum = {forget_upper, 6'd0} + 44'(forget_lower);
 
   // INPUT REGISTER
   logic signed [26:0] in_x;
@@ -161,18 +165,29 @@ module cordic_bnd #(
   end
 
   // GAIN COMPENSATION
-  // The vectored x is never negative, so only the top end saturates, and it
-  // does so where it is used.
-  logic signed [W+9:0]  high_x;
-  logic signed [W+9:0]  low_x;
-  logic signed [W+19:0] sum_x;
+  // KINV = 159188 = 5 * 2^15 - 9 * 2^9 - 3 * 2^4 + 2^2, so the product is
+  // built from four small multiples and two partial sums before the last
+  // add. The rounding term 2^19 rides on the multiple of 4. The vectored x
+  // is never negative, so only the top end saturates, and it does so where
+  // it is used.
+  logic signed [W+2:0]  times5_x;
+  logic signed [W+3:0]  times9_x;
+  logic signed [W+1:0]  times3_x;
+  logic signed [W+2:0]  times4_x;
+  logic signed [W+17:0] upper_x;
+  logic signed [W+6:0]  lower_x;
+  logic signed [W+17:0] sum_x;
 
   always_ff @(posedge clk) begin
-    high_x <= cx[STAGES] * $signed({1'b0, KINV_HIGH});
-    low_x <= cx[STAGES] * $signed({1'b0, KINV_LOW});
+    times5_x <= (W+3)'(cx[STAGES]) * 4 + (W+3)'(cx[STAGES]);
+    times9_x <= (W+4)'(cx[STAGES]) * 8 + (W+4)'(cx[STAGES]);
+    times3_x <= (W+2)'(cx[STAGES]) * 2 + (W+2)'(cx[STAGES]);
+    times4_x <= (W+3)'(cx[STAGES]) * 4 + (W+3)'(1 << 19);
+    upper_x <= (W+18)'(times5_x) * 32768 - (W+18)'(times9_x) * 512;
+    lower_x <= (W+7)'(times4_x) - (W+7)'(times3_x) * 16;
   end
 
-  assign sum_x = (W+20)'(high_x) * 512 + (W+20)'(low_x) + (W+20)'(1 << 19);
+  assign sum_x = upper_x + (W+18)'(lower_x);
 
   always_ff @(posedge clk) begin
     magnitude <= 28'(sum_x >>> 20);

@@ -187,6 +187,7 @@ module qr_array
   rot_unit #(
     .ENTRIES(entries(N_ROT, 0)),
     .COLUMNS(COLUMNS0),
+    .B_DELAY(b_delay(N_ROT)),
     .C_GAP(C_GAP)
   ) u_rot0 (
     .clk(clk),
@@ -206,6 +207,7 @@ module qr_array
   rot_unit #(
     .ENTRIES(entries(N_ROT, 1)),
     .COLUMNS(COLUMNS1),
+    .B_DELAY(b_delay(N_ROT)),
     .C_GAP(C_GAP)
   ) u_rot1 (
     .clk(clk),
@@ -234,6 +236,7 @@ module qr_array
     rot_unit #(
       .ENTRIES(entries(N_ROT, 2)),
       .COLUMNS(COLUMNS2),
+      .B_DELAY(b_delay(N_ROT)),
       .C_GAP(C_GAP)
     ) u_rot2 (
       .clk(clk),

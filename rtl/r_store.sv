@@ -114,23 +114,40 @@ module r_store #(
   end
 
   // FORGETTING PRE-SCALE
-  logic signed [35:0] high_re;
-  logic signed [35:0] low_re;
-  logic signed [35:0] high_im;
-  logic signed [35:0] low_im;
-  logic signed [45:0] sum_re;
-  logic signed [45:0] sum_im;
+  // The multiply is split into three 6-bit slices of cfg_sqrt_lambda and
+  // summed over two more stages, one adder per stage.
+  logic signed [32:0] high_re;    // times cfg_sqrt_lambda[17:12]
+  logic signed [32:0] middle_re;  // times cfg_sqrt_lambda[11:6]
+  logic signed [32:0] low_re;     // times cfg_sqrt_lambda[5:0]
+  logic signed [32:0] high_im;
+  logic signed [32:0] middle_im;
+  logic signed [32:0] low_im;
+  logic signed [38:0] upper_re;
+  logic signed [33:0] lower_re;   // with the rounding term
+  logic signed [38:0] upper_im;
+  logic signed [33:0] lower_im;
+  logic signed [44:0] sum_re;
+  logic signed [44:0] sum_im;
   logic [25:0]        scaled_im_early [C_GAP + 1];
 
   always_ff @(posedge clk) begin
-    high_re <= $signed(read_data[51:26]) * $signed({1'b0, cfg_sqrt_lambda[17:9]});
-    low_re <= $signed(read_data[51:26]) * $signed({1'b0, cfg_sqrt_lambda[8:0]});
-    high_im <= $signed(read_data[25:0]) * $signed({1'b0, cfg_sqrt_lambda[17:9]});
-    low_im <= $signed(read_data[25:0]) * $signed({1'b0, cfg_sqrt_lambda[8:0]});
+    high_re <= $signed(read_data[51:26]) * $signed({1'b0, cfg_sqrt_lambda[17:12]});
+    middle_re <= $signed(read_data[51:26]) * $signed({1'b0, cfg_sqrt_lambda[11:6]});
+    low_re <= $signed(read_data[51:26]) * $signed({1'b0, cfg_sqrt_lambda[5:0]});
+    high_im <= $signed(read_data[25:0]) * $signed({1'b0, cfg_sqrt_lambda[17:12]});
+    middle_im <= $signed(read_data[25:0]) * $signed({1'b0, cfg_sqrt_lambda[11:6]});
+    low_im <= $signed(read_data[25:0]) * $signed({1'b0, cfg_sqrt_lambda[5:0]});
   end
 
-  assign sum_re = 46'(high_re) * 512 + 46'(low_re) + 46'(1 << 17);
-  assign sum_im = 46'(high_im) * 512 + 46'(low_im) + 46'(1 << 17);
+  always_ff @(posedge clk) begin
+    upper_re <= 39'(high_re) * 64 + 39'(middle_re);
+    lower_re <= 34'(low_re) + 34'(1 << 17);
+    upper_im <= 39'(high_im) * 64 + 39'(middle_im);
+    lower_im <= 34'(low_im) + 34'(1 << 17);
+  end
+
+  assign sum_re = 45'(upper_re) * 64 + 45'(lower_re);
+  assign sum_im = 45'(upper_im) * 64 + 45'(lower_im);
 
   always_ff @(posedge clk) begin
     scaled_re <= sum_re[43:18];

@@ -2,6 +2,7 @@
 module rot_unit #(
   parameter int ENTRIES = 12,
   parameter int COLUMNS = 2,
+  parameter int B_DELAY = 0,
   parameter int C_GAP = 2
 ) (
   input  logic                   clk,
@@ -21,15 +22,14 @@ module rot_unit #(
   localparam int W = 30;
   localparam int INDEX = $clog2(ENTRIES);
   localparam int STAGES = 18;
-  localparam logic [8:0] KINV_HIGH = 9'd310;    // 159188 = 310 * 512 + 468
-  localparam logic [8:0] KINV_LOW = 9'd468;
+  localparam int DELAYS = B_DELAY + C_GAP;
 
   // ROW DATA
   logic [51:0] buffer [ENTRIES];
   logic [51:0] operand;
   logic [25:0] out_x;
   logic [25:0] out_y;
-  logic [51:0] delayed [C_GAP + 1];
+  logic [51:0] delayed [DELAYS + 1];
 
   always_comb begin
     operand = '0;
@@ -61,11 +61,11 @@ module rot_unit #(
     case (kind)
       2'd2: begin
         in_x <= scaled_re;
-        in_y <= out_x;
+        in_y <= delayed[B_DELAY][51:26];
       end
       2'd3: begin
         in_x <= scaled_im;
-        in_y <= delayed[C_GAP][25:0];
+        in_y <= delayed[DELAYS][25:0];
       end
       default: begin
         in_x <= operand[51:26];
@@ -117,24 +117,46 @@ module rot_unit #(
   end
 
   // GAIN COMPENSATION
-  logic signed [W+9:0] high_x;
-  logic signed [W+9:0] low_x;
-  logic signed [W+9:0] high_y;
-  logic signed [W+9:0] low_y;
-  logic signed [W+19:0] sum_x;
-  logic signed [W+19:0] sum_y;
-  logic signed [W-1:0] round_x;
-  logic signed [W-1:0] round_y;
+  // KINV = 159188 = 5 * 2^15 - 9 * 2^9 - 3 * 2^4 + 2^2, built from four
+  // small multiples and two partial sums before the last add. The rounding
+  // term 2^19 rides on the multiple of 4.
+  logic signed [W+2:0]  times5_x;
+  logic signed [W+3:0]  times9_x;
+  logic signed [W+1:0]  times3_x;
+  logic signed [W+2:0]  times4_x;
+  logic signed [W+2:0]  times5_y;
+  logic signed [W+3:0]  times9_y;
+  logic signed [W+1:0]  times3_y;
+  logic signed [W+2:0]  times4_y;
+  logic signed [W+17:0] upper_x;
+  logic signed [W+6:0]  lower_x;
+  logic signed [W+17:0] upper_y;
+  logic signed [W+6:0]  lower_y;
+  logic signed [W+17:0] sum_x;
+  logic signed [W+17:0] sum_y;
+  logic signed [W-1:0]  round_x;
+  logic signed [W-1:0]  round_y;
 
   always_ff @(posedge clk) begin
-    high_x <= cx[STAGES] * $signed({1'b0, KINV_HIGH});
-    low_x <= cx[STAGES] * $signed({1'b0, KINV_LOW});
-    high_y <= cy[STAGES] * $signed({1'b0, KINV_HIGH});
-    low_y <= cy[STAGES] * $signed({1'b0, KINV_LOW});
+    times5_x <= (W+3)'(cx[STAGES]) * 4 + (W+3)'(cx[STAGES]);
+    times9_x <= (W+4)'(cx[STAGES]) * 8 + (W+4)'(cx[STAGES]);
+    times3_x <= (W+2)'(cx[STAGES]) * 2 + (W+2)'(cx[STAGES]);
+    times4_x <= (W+3)'(cx[STAGES]) * 4 + (W+3)'(1 << 19);
+    times5_y <= (W+3)'(cy[STAGES]) * 4 + (W+3)'(cy[STAGES]);
+    times9_y <= (W+4)'(cy[STAGES]) * 8 + (W+4)'(cy[STAGES]);
+    times3_y <= (W+2)'(cy[STAGES]) * 2 + (W+2)'(cy[STAGES]);
+    times4_y <= (W+3)'(cy[STAGES]) * 4 + (W+3)'(1 << 19);
   end
 
-  assign sum_x = (W+20)'(high_x) * 512 + (W+20)'(low_x) + (W+20)'(1 << 19);
-  assign sum_y = (W+20)'(high_y) * 512 + (W+20)'(low_y) + (W+20)'(1 << 19);
+  always_ff @(posedge clk) begin
+    upper_x <= (W+18)'(times5_x) * 32768 - (W+18)'(times9_x) * 512;
+    lower_x <= (W+7)'(times4_x) - (W+7)'(times3_x) * 16;
+    upper_y <= (W+18)'(times5_y) * 32768 - (W+18)'(times9_y) * 512;
+    lower_y <= (W+7)'(times4_y) - (W+7)'(times3_y) * 16;
+  end
+
+  assign sum_x = upper_x + (W+18)'(lower_x);
+  assign sum_y = upper_y + (W+18)'(lower_y);
   assign round_x = W'(sum_x >>> 20);
   assign round_y = W'(sum_y >>> 20);
 
@@ -144,11 +166,12 @@ module rot_unit #(
   end
 
   // OUTPUT DELAY
-  // Pass C leaves C_GAP cycles after pass B, so the B outputs wait here to
-  // form the stored word and the row data with it.
+  // Pass B may issue B_DELAY cycles after the output of pass A appears, and
+  // pass C leaves C_GAP cycles after pass B, so the outputs wait here to
+  // feed passes B and C and to form the stored word and the row data.
   assign delayed[0] = {out_x, out_y};
 
-  for (genvar k = 1; k <= C_GAP; k++) begin : g_delay
+  for (genvar k = 1; k <= DELAYS; k++) begin : g_delay
     always_ff @(posedge clk) begin
       delayed[k] <= delayed[k-1];
     end

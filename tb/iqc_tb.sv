@@ -1797,7 +1797,7 @@ module iqc_tb;
 
   // A cycle inside the copy window of the snapshot that is live, from the last two swaps of the
   // chain. When the snapshot fits in B updates its swap comes 1006 to 1400 cycles (U = 40) or 1278
-  // to 1600 cycles (U = 56) after the request, and the copy ends 575 or 619 cycles after the frame
+  // to 1600 cycles (U = 56) after the request, and the copy ends 607 or 668 cycles after the frame
   // in which K entered. Otherwise the next request follows the swap.
   function automatic longint break_target(input int c);
     longint period = switch_edge[c] - prior_switch_edge[c];
