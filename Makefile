@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOOL_VERSIONS = $(shell yosys -V 2>&1 | head -1; openroad -version 2>&1 | tail -1)
 
-NETLIST_INPUTS   = $(DESIGN_JSON) $(VERILOG_FILES) flow/synth.tcl scripts/design_files.py
+NETLIST_INPUTS   = $(DESIGN_JSON) $(VERILOG_FILES) flow/synth.tcl flow/abc.script scripts/design_files.py
 SYNTH_INPUTS     = $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/channels.tcl flow/scan.tcl flow/icg_bypass.tcl flow/pdn.tcl \
                    flow/vss_bridge.tcl flow/region.tcl flow/bumps.tcl

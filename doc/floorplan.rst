@@ -402,8 +402,8 @@ checks on ``3_3_place_gp.odb``. Both can be run on any database with
 
 ``scripts/check_floorplan.py`` holds the database and the flow's settings
 to the floorplan and scan targets. It fails on: a utilization outside
-54 +/- 1% (measured cell area over the core less macros with halos,
-channels and gap); a slice denser than 70%; a row that enters a halo or the
+54 +/- 1% (the scan-inserted cell area over the core less macros with
+halos, channels and gap); a slice denser than 70%; a row that enters a halo or the
 gap, and, once the placement is legal, a cell in a halo or the gap; a
 channel with less free row area than its hold buffers need; a missing or non-exclusive ``PD_EST`` region, an
 estimator cell outside its group, more than 1% of the group outside the
@@ -429,10 +429,16 @@ SLVT share                    15.5%               15.3%
 flops with an unswapped twin  0                   0
 ============================  ==================  ==================
 
-The utilization check holds the global placement, which CI checks. Repair
-and legalization add 2.4% of cell area (mostly buffers), and the same
-formula on the detailed placement gives 55.10%, which the check reports as a
-failure. The always-on slices and the estimator's units are not fenced, and
+Until place-2 the check took the area of every placed cell, which
+repair and legalization raise by 2.4% (mostly buffers), so the detailed
+placement read 55.10%. The specification counts the scan-inserted cell
+area, the area at which the floorplan starts. Placement removes the
+netlist's buffers and adds its own, so that area can no longer be summed
+from a placed database: ``flow/region.tcl`` stores it with the database at
+the floorplan, after the scan swap, and the check divides it by the free
+area that it measures itself. The area of all cells now placed is
+reported beside it (56.19% of the free area after global placement of
+commit 33f5e4d, with 19,394 cells added by the tools). The always-on slices and the estimator's units are not fenced, and
 the picture of place-2 shows what follows: ``u_corr1`` wraps around
 ``u_corr0``, and ``u_bs`` sits at the west end of the region above the
 history band, 200 um from its slice.

@@ -88,7 +88,11 @@ set constr [open $::env(OBJECTS_DIR)/abc.constr w]
 puts $constr "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constr "set_load $::env(ABC_LOAD_IN_FF)"
 close $constr
-abc -script $::env(SCRIPTS_DIR)/abc_speed.script {*}$lib_args {*}$dont_use_args \
+# One mapping pass. The flow's speed script repeats restructuring and mapping
+# five times, and each round left large modules slower: 30-bit CORDIC stages
+# timed 740 ps unloaded in a 14-stage module after five rounds and 363 ps
+# after one.
+abc -script [file join [file dirname [info script]] abc.script] {*}$lib_args {*}$dont_use_args \
   -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
 
 splitnets
