@@ -93,10 +93,12 @@ if {$iqc_mode eq "shift"} {
 
   # The chains carry test data only in shift, where these ports have their
   # budgets. In the functional modes the SoC holds scan_in and reads no scan
-  # output, so they get zero delays: the stitched paths stay timed within
-  # the period, with their hold checks, and ask nothing of the SoC.
-  set_input_delay {*}$core_ref 0 $scan_inputs
-  set_output_delay {*}$core_ref 0 $test_outputs
+  # output, so they get a nominal 100 ps: the stitched paths stay timed
+  # within the period, with their hold checks.
+  set_input_delay {*}$core_ref -min 0 $scan_inputs
+  set_input_delay {*}$core_ref -max 100 $scan_inputs
+  set_output_delay {*}$core_ref -min 0 $test_outputs
+  set_output_delay {*}$core_ref -max 100 $test_outputs
 }
 
 # RING AND POWER HANDSHAKE (clk_ring)
@@ -106,9 +108,9 @@ set_input_delay {*}$ring_ref -max 4000 $ring_inputs
 set_output_delay {*}$ring_ref -min 0 $ring_outputs
 set_output_delay {*}$ring_ref -max 4000 $ring_outputs
 
-# The clk_ring chain's ports, with the shift budget in shift and zero delays
-# in the functional modes, as for the other chains.
-set ring_scan_budget [expr {$iqc_mode eq "shift" ? 4000 : 0}]
+# The clk_ring chain's ports, with the shift budget in shift and the nominal
+# 100 ps in the functional modes, as for the other chains.
+set ring_scan_budget [expr {$iqc_mode eq "shift" ? 4000 : 100}]
 set_input_delay {*}$ring_ref -min 0 $ring_scan_inputs
 set_input_delay {*}$ring_ref -max $ring_scan_budget $ring_scan_inputs
 set_output_delay {*}$ring_ref -min 0 $ring_scan_outputs

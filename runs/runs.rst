@@ -15,6 +15,8 @@ place-2   9f1b4f1   detail place   -1879      -604       -           -          
 abc-d     b55d442*  synthesis      -          -          -           -          -     151,647   place-3.rst
 stages    b55d442*  global place   -1523.5    -537.8     -           -          -     169,557   place-3.rst
 run5      b55d442*  global place   -582.4     -86.7      -           -          -     151,647   place-3.rst
+run6      33f5e4d   clock tree     -675.7     -115.3     -           -          -     151,647   cts-1.rst
+abc1      ee83ecb*  global place   -42.7      -0.071     -           -          -     140,851   place-4.rst
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the

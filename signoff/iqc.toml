@@ -38,19 +38,19 @@ load_ff = 5
 
 # SCAN PORTS IN THE FUNCTIONAL MODES
 # The SoC holds scan_in and reads no scan_out outside shift. The SDC gives
-# them zero delays there, so that the stitched paths stay timed.
+# them a nominal 100 ps there, so that the stitched paths stay timed.
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "func_estoff"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "func_estoff"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
