@@ -8,7 +8,7 @@ transmitted samples, solves for the residual impairment and loads new
 coefficients into the correctors. The block is one flat level in ASAP7 at
 983.04 MHz (1017.2 ps), with nine SRAM macros.
 
-![Placed instances by unit after detailed placement, run place-2: correctors in blue and green, the QR array in red, back-substitution in yellow, alignment and intake in purple, SRAM macros in black](runs/place-2.png)
+![Placed instances by unit after global placement, trial abc1: correctors in blue and green, the QR array in red, back-substitution in yellow, alignment and intake in purple, always-on control in grey, SRAM macros in black](runs/place-4.png)
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`), the RTL in `rtl/`, the reference model in `model/`, the
@@ -22,33 +22,37 @@ records. "Open" means not met or not measured yet.
 
 | target (specification) | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| corrector latency, port register to port register | at most 14 cycles, constant | 12 cycles, spread 0 | sign-off bench, b50ee29 | met |
-| TX throughput, per chain | 8 cycles a sample | 8 | sign-off bench, b50ee29 | met |
-| array update interval | at most 56 cycles | 56 (two rotation units) | sign-off bench, b50ee29 | met |
-| residual image after calibration | -50 dBc | -60.0 dBc (bench, 320 updates); -65 to -74 dBc (model studies) | sign-off bench b50ee29; `model/studies.py` c3ee4e7 | met in simulation |
+| corrector latency, port register to port register | at most 14 cycles, constant | 12 cycles, spread 0 | sign-off bench, 38a1d53 | met |
+| TX throughput, per chain | 8 cycles a sample | 8 | sign-off bench, 38a1d53 | met |
+| array update interval | at most 56 cycles | 56 (two rotation units) | sign-off bench, 38a1d53 | met |
+| residual image after calibration | -50 dBc | -60.0 dBc (bench, 320 updates); -65 to -74 dBc (model studies) | sign-off bench 38a1d53; `model/studies.py` c3ee4e7 | met in simulation |
 | residual LO leakage after calibration | -50 dBFS | -55.3 dBFS (bench); -65 to -70 dBFS (model) | as above | met in simulation |
-| testbench, 12 runs | all pass | 12 of 12 | sign-off bench, b50ee29 | met |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, control passed | sign-off mutants, b50ee29 | met |
-| RTL coverage, all bench runs | 90% of lines and of branches | 98.4% of lines, 98.3% of branches, one point excluded | sign-off coverage, run cov_2, 1d8c029 | met |
-| utilization as specified | 54 +/- 1% | 53.81% after global placement, 55.10% after detailed placement | place-2 | open |
-| die | strip, 4:1 | 412.56 x 103.14 um | place-2 | met |
-| SLVT share | at most 32% of cells | 15.3% | place-2 | met so far |
-| setup, every mode and corner | no negative slack | WNS -1879 ps, TNS -604 ns (SS, func, detailed placement); correctors within 21 ps | place-2 | open |
-| hold, port skew, clock trees | clean | not measured (no clock tree yet) | - | open |
+| testbench, 12 runs | all pass | 12 of 12 | sign-off bench, 38a1d53 | met |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30; control 20 of 22 (two proved equivalent) | sign-off mutants, 38a1d53 | met |
+| RTL coverage, all bench runs | 90% of lines and of branches | 98.4% of lines, 98.3% of branches, one point excluded | sign-off coverage, 38a1d53 | met |
+| utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.34% (53.32% with every placed cell, after global placement) | abc1, ee83ecb | met |
+| die | strip, 4:1 | 408.24 x 102.06 um | abc1, ee83ecb | met; outline not yet fixed |
+| SLVT share | at most 32% of cells | 26.5% | abc1, ee83ecb | met so far |
+| scan chains | one domain each, at most 600 flops | 32 chains of 235 to 596 flops (1 clk_ring, 8 always-on, 23 PD_EST) | abc1, ee83ecb | met at placement; not simulated on a final netlist |
+| setup at SS in func, placed | WNS no worse than -51 ps | -42.7 ps after global placement, 3 failing endpoints (scan outputs before repair) | abc1, ee83ecb | met at global placement; detailed placement not yet confirmed |
+| setup, every mode and corner | no negative slack | not measured on a routed design | - | open |
+| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | 685.1 and 697.8 ps branch means at SS after the tree (previous RTL) | run6, 33f5e4d | open: one corner, no routed tree |
+| hold, port skew | clean | not measured | - | open |
 | static IR drop, VDD and VDD_EST | 3% at 1.25 x peak (2.4% at peak) | not measured (no routed design) | - | open |
 | clamp simulation on the final netlist | passes | passes on the synthesized netlist; no final netlist yet | `scripts/clamp_sim.sh` | open |
-| cells | about 50,000 planned | 138,127 at synthesis (N_ROT = 2) | synth-1 | planned figure corrected |
+| cells | about 50,000 planned | 140,851 at synthesis (N_ROT = 2) | abc1, ee83ecb | planned figure corrected |
 
 ## Status
 
 The block is not signed off. The RTL, model, specification and testbench
-are complete at full size, and the flow runs through detailed placement.
-The estimator misses timing by up to 1.9 ns (CORDIC adds and gain
-compensation in one stage, and long wires across the estimator region),
-while the correctors are within 21 ps. `runs/place-1.rst` and
-`runs/place-2.rst` give the paths and the planned fixes. No clock tree,
-routing, GDS or whole sign-off run exists yet, and RTL freeze has not been
-declared.
+are complete at full size, with 98% line and branch coverage. The array was
+pipelined one stage deeper and synthesis now maps with one ABC pass, and
+with both the estimator meets the timing bar after global placement (-42.7
+ps at SS, `runs/place-4.rst`). The flow stitches 32 scan chains at
+placement and has its own clock tree stage, which builds, balances and
+repairs the tree (`runs/cts-1.rst`). Detailed placement of the new netlist,
+routing, GDS and a whole sign-off run have not been reached, and RTL freeze
+has not been declared. `signoff/pending` lists every open item.
 
 Known weaknesses are listed where they belong: surviving mutants in
 `doc/verification.rst`, gaps of the specification met by the testbench in
