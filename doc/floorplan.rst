@@ -34,21 +34,21 @@ south edges. The gap and the strips grow with H, so the equation is a
 quadratic in H. The core height is then rounded to an even number of rows
 (0.27 um each), and the width to the 0.054 um site.
 
-===========================================  ====================
-quantity                                     place-2
-===========================================  ====================
-flops swapped to scan twins                  16,993
-scan area added                              1,238.8 um2
-A, scan-inserted cell area                   20,082.5 um2
-F, history band (4 pairs, 106.4 x 43.0 um)   4,575.9 um2
-F, R store with halo                         368.8 um2
-F, domain gap                                205.2 um2
-F, edge margins                              222.8 um2
-F, total                                     5,372.7 um2
-die                                          412.560 x 103.140 um
-core                                         412.560 x 102.600 um
-planned utilization                          54.02%
-===========================================  ====================
+===========================================  ====================  ====================
+quantity                                     place-2               abc1 (ee83ecb)
+===========================================  ====================  ====================
+flops swapped to scan twins                  16,993                17,818
+scan area added                              1,238.8 um2           1,298.9 um2
+A, scan-inserted cell area                   20,082.5 um2          19,705.4 um2
+F, total                                     5,372.7 um2           5,368.2 um2
+die                                          412.560 x 103.140 um  408.240 x 102.060 um
+core                                         412.560 x 102.600 um  408.240 x 101.520 um
+planned utilization                          54.02%                54.29%
+===========================================  ====================  ====================
+
+Of F in place-2, the history band (4 pairs, 106.4 x 43.0 um) took
+4,575.9 um2, the R store with its halo 368.8 um2, the domain gap 205.2 um2
+and the edge margins 222.8 um2.
 
 The margin strips exist because follow-pins on the die edge lose their vias
 to M5 (PDN-0195), which leaves the outer rails floating.

@@ -112,6 +112,10 @@ the estimator's complex multipliers account for the difference, and we take
 the measured figure as the planned size. Scan, clock and repair buffers come
 on top.
 
+The array was later pipelined one stage deeper and synthesis changed to one
+ABC mapping pass (run record "Place 4"). That netlist has 140,851 cells and
+17,818 flops, and its cell area is 21,433 um2 against 21,890 um2 before.
+
 Domain boundary
 ---------------
 
