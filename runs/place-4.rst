@@ -53,5 +53,20 @@ No functional path fails. ``check_place`` is clean in ``func``,
 ``func_estoff`` and ``shift``, ``check_floorplan`` is clean, and
 ``signoff run --early`` passed placement.
 
-Not run here: detailed placement (run8 takes it on), the clock tree, the
-fast corner, hold.
+Run8 (commit ee83ecb, seven threads) repeated the flow from synthesis. Its
+global placement matched abc1 (the same chains: 32 of 235 to 596 flops,
+18,037 SE pins on ``scan_en``), but detailed placement failed::
+
+    [INFO FLW-0951] PD_EST: 52 new cells joined, 103285 members, 82 cells moved to the right side of a boundary
+    [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+    [ERROR DPL-0017] cannot place instance u_est/u_qr/u_rot1/_22457_.
+
+The cell stood at (363.4, 93.0) um, inside the region, where placement
+density is near 60% in every 10 um bin, so the cause is not a local pile
+of cells as in run5. We have not found it yet. A second try with a 60 um
+window (``DETAIL_PLACEMENT_ARGS``) had run for over an hour without
+finishing when this record was written, against about five minutes for the
+failure.
+
+Not run here: a legal detailed placement of the new netlist, the clock
+tree, the fast corner, hold.

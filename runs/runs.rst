@@ -1,10 +1,10 @@
 Runs
 ====
 
-One row per flow run that decided something. Timing is at the slow corner
-in ``func`` unless a row says otherwise, and "-" means that the stage was
-not reached or the figure not measured. Overflow is the placer's density
-overflow. The cell count is that of synthesis.
+One row per flow run that decided something. Timing is at the slow corner in
+``func`` unless a row says otherwise, and "-" means that the stage was not
+reached or the figure not measured. Run8 failed in the stage given. Overflow
+is the placer's density overflow. The cell count is that of synthesis.
 
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 run       commit    stage          WNS (ps)   TNS (ns)   hold (ps)   overflow   DRC   cells     record
@@ -17,6 +17,7 @@ stages    b55d442*  global place   -1523.5    -537.8     -           -          
 run5      b55d442*  global place   -582.4     -86.7      -           -          -     151,647   place-3.rst
 run6      33f5e4d   clock tree     -675.7     -115.3     -           -          -     151,647   cts-1.rst
 abc1      ee83ecb*  global place   -42.7      -0.071     -           -          -     140,851   place-4.rst
+run8      ee83ecb   detail place   -          -          -           -          -     140,851   place-4.rst
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the

@@ -34,7 +34,7 @@ records. "Open" means not met or not measured yet.
 | die | strip, 4:1 | 408.24 x 102.06 um | abc1, ee83ecb | met; outline not yet fixed |
 | SLVT share | at most 32% of cells | 26.5% | abc1, ee83ecb | met so far |
 | scan chains | one domain each, at most 600 flops | 32 chains of 235 to 596 flops (1 clk_ring, 8 always-on, 23 PD_EST) | abc1, ee83ecb | met at placement; not simulated on a final netlist |
-| setup at SS in func, placed | WNS no worse than -51 ps | -42.7 ps after global placement, 3 failing endpoints (scan outputs before repair) | abc1, ee83ecb | met at global placement; detailed placement not yet confirmed |
+| setup at SS in func, placed | WNS no worse than -51 ps | -42.7 ps after global placement, 3 failing endpoints (scan outputs before repair) | abc1, ee83ecb | met at global placement; detailed placement failed (DPL-0017, run8) |
 | setup, every mode and corner | no negative slack | not measured on a routed design | - | open |
 | clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | 685.1 and 697.8 ps branch means at SS after the tree (previous RTL) | run6, 33f5e4d | open: one corner, no routed tree |
 | hold, port skew | clean | not measured | - | open |
@@ -48,11 +48,13 @@ The block is not signed off. The RTL, model, specification and testbench
 are complete at full size, with 98% line and branch coverage. The array was
 pipelined one stage deeper and synthesis now maps with one ABC pass, and
 with both the estimator meets the timing bar after global placement (-42.7
-ps at SS, `runs/place-4.rst`). The flow stitches 32 scan chains at
-placement and has its own clock tree stage, which builds, balances and
-repairs the tree (`runs/cts-1.rst`). Detailed placement of the new netlist,
-routing, GDS and a whole sign-off run have not been reached, and RTL freeze
-has not been declared. `signoff/pending` lists every open item.
+ps at SS, `runs/place-4.rst`). Detailed placement of that netlist failed
+to legalize one cell (DPL-0017), and the cause is not yet found. The flow
+stitches 32 scan chains at placement and has its own clock tree stage,
+which builds, balances and repairs the tree (`runs/cts-1.rst`, on the
+previous netlist). Routing, GDS and a whole sign-off run have not been
+reached, and RTL freeze has not been declared. `signoff/pending` lists
+every open item.
 
 Known weaknesses are listed where they belong: surviving mutants in
 `doc/verification.rst`, gaps of the specification met by the testbench in
