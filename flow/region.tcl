@@ -241,3 +241,6 @@ if { $vdd ne "NULL" && $vdd_est ne "NULL" && $vss ne "NULL" } {
 
 utl::info FLW 951 "PD_EST: $joined new cells joined, [llength [$group getInsts]] members,\
   $moved cells moved to the right side of a boundary, $on_est cells on VDD_EST, $on_aon on VDD."
+
+# Every later legalization in this session works one domain at a time.
+source [file join [file dirname [file normalize [info script]]] legalize.tcl]

@@ -1,3 +1,7 @@
+# Repair buffers added at global route get their domain before each
+# legalization (flow/legalize.tcl).
+source [file join [file dirname [file normalize [info script]]] region.tcl]
+
 # ROUTING RESOURCES
 # Signals use M2 to M7. M2 and M3 lose more to the cells' pins and the rails'
 # vias, so the router sees less of them.
