@@ -102,6 +102,17 @@ history band or beside the R store. Without this, detailed placement failed
 in place-1 with DPL-0017 on a cell at the region's west edge, over the halo
 of the first history macro and 42 um below the nearest free row.
 
+Legalization itself runs one domain at a time (``flow/legalize.tcl``, which
+wraps ``detailed_placement`` and ``improve_placement`` wherever the flow
+calls them). The legalizer places the cells of a voltage-domain group by a
+search of its own that took about 40 minutes on this design and failed with
+DPL-0017 on the pipelined netlist, and the region's rows refuse every other
+cell. So the wrapper first gives new cells their domain (``region.tcl``),
+takes the region and group down, legalizes the estimator with the always-on
+cells held FIRM under a temporary hard blockage over their side, then the
+always-on cells with the estimator held and its side blocked, and puts the
+region, group and statuses back (runs/place-4.rst, run8).
+
 Macros
 ------
 
@@ -354,7 +365,8 @@ target            ORFS steps                                 hooks and scripts
                                                              ``pdn.tcl``, ``vss_bridge.tcl``,
                                                              ``bumps.tcl``
 ``global_place``  3_1, 3_2 (skipped, pins fixed), 3_3        ``region.tcl`` after 3_3
-``place``         3_4 resize, 3_5 detailed placement         ``region.tcl`` before 3_5
+``place``         3_4 resize, 3_5 detailed placement         ``region.tcl`` before 3_5,
+                                                             ``legalize.tcl``
 ``ci-place``      through 3_3, then the checks below
 ``timing-place``  slow-corner timing by unit of 3_3 and 3_5  ``report_place_timing.tcl``
 ``clean``         removes ``build/flow``

@@ -63,10 +63,29 @@ global placement matched abc1 (the same chains: 32 of 235 to 596 flops,
 
 The cell stood at (363.4, 93.0) um, inside the region, where placement
 density is near 60% in every 10 um bin, so the cause is not a local pile
-of cells as in run5. We have not found it yet. A second try with a 60 um
-window (``DETAIL_PLACEMENT_ARGS``) had run for over an hour without
-finishing when this record was written, against about five minutes for the
-failure.
+of cells as in run5. A second try with a 60 um window
+(``DETAIL_PLACEMENT_ARGS``) ran for over an hour without finishing.
+
+Diagnosis, on run8's resized database (``3_4_place_resized.odb``):
+
+- With a 20 x 5 um window the legalizer stopped in 5 s with DPL-0017 on
+  another rotation-unit cell (``u_rot0/_22461_``), so the failure is not
+  tied to one cell or spot.
+- With the estimator's cells taken out of the group but the group and its
+  region left in place, a 1 um window placed none of the 103,276 estimator
+  cells (``Diamond Move Failure: 103276``): the rows of a voltage-domain
+  region refuse every cell outside the group, and the group's own search
+  is the slow path that both failed and took the 40 minutes of earlier
+  passing runs.
+- With the group and region taken down, the same 1 um window placed 99.0%
+  of all cells.
+
+Fix (``flow/legalize.tcl``, commit 4c9d50c): each domain is legalized alone,
+the other held FIRM under a temporary hard blockage, with the group and
+region put back afterwards. On the same database: legal in 28 s, with
+``improve_placement`` and mirroring in 201 s (against about 40 minutes and a
+failure), ``check_placement`` clean with the group restored, macros
+unmoved, and ``region.tcl`` run afterwards found no cell on the wrong side.
 
 Not run here: a legal detailed placement of the new netlist, the clock
 tree, the fast corner, hold.
