@@ -70,6 +70,11 @@ export PDN_TCL            = $(IQC_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL       = $(IQC_ROOT)/flow/vss_bridge.tcl
 
 export IQC_UTILIZATION  = 0.54
+# The outline and slices are fixed at RTL freeze, from the floorplan that
+# the frozen netlist solved to at 54% (run9: 54.29% planned, 54.34% with the
+# scan flops as placed). Left empty, floorplan.tcl solves them again.
+export IQC_DIE_SIZE    = 408.240 102.060
+export IQC_SLICE_EDGES = 14.580 49.140 83.916 84.726 193.212 383.184
 export IQC_ASPECT       = 4
 export IQC_DOMAIN_GAP   = 2.0
 export IQC_MACRO_HALO   = 1.0

@@ -141,14 +141,27 @@ set fixed_regfile [expr {($regfile_width + 2 * $halo) * ($regfile_height + 2 * $
 # is rounded to an even number of rows. The core spans the die's width and
 # keeps one row height clear at the north and south edges, because rails on
 # the die edge lose their vias (PDN-0195).
+#
+# Since RTL freeze the outline is fixed: IQC_DIE_SIZE gives the die that this
+# solution gave for the frozen netlist, and the floorplan check then judges
+# the utilization that results.
 
 set fixed_macros [expr {$fixed_history + $fixed_regfile}]
-set demand [expr {$cell_total / $utilization + $fixed_macros}]
-set linear [expr {$gap + 2 * $aspect * $margin}]
-set height [expr {($linear + sqrt($linear * $linear + 4 * $aspect * $demand)) / (2 * $aspect)}]
-set core_height [expr {round(($height - 2 * $margin) / (2 * $row_height)) * 2 * $row_height}]
-set height [expr {$core_height + 2 * $margin}]
-set width [snap [expr {$aspect * $height}] $site_width]
+if { [info exists ::env(IQC_DIE_SIZE)] && $::env(IQC_DIE_SIZE) ne "" } {
+  lassign $::env(IQC_DIE_SIZE) width height
+  set core_height [expr {$height - 2 * $margin}]
+  set rows [expr {$core_height / $row_height}]
+  if { abs($rows - 2 * round($rows / 2)) > 1e-6 } {
+    utl::error FLW 903 "IQC_DIE_SIZE leaves a core of $rows rows, not an even number."
+  }
+} else {
+  set demand [expr {$cell_total / $utilization + $fixed_macros}]
+  set linear [expr {$gap + 2 * $aspect * $margin}]
+  set height [expr {($linear + sqrt($linear * $linear + 4 * $aspect * $demand)) / (2 * $aspect)}]
+  set core_height [expr {round(($height - 2 * $margin) / (2 * $row_height)) * 2 * $row_height}]
+  set height [expr {$core_height + 2 * $margin}]
+  set width [snap [expr {$aspect * $height}] $site_width]
+}
 set core_y0 $margin
 set core_y1 [expr {$height - $margin}]
 set fixed_total [expr {$fixed_macros + $gap * $core_height + 2 * $margin * $width}]
@@ -160,7 +173,9 @@ set ::env(CORE_AREA) "0 $core_y0 $width $core_y1"
 # SLICE WIDTHS
 # Each slice gets its cells' area over the utilization, plus the macros it
 # holds. The history slice is at least as wide as its macro band. Free widths
-# are then scaled so that the slices and the gap fill the die exactly.
+# are then scaled so that the slices and the gap fill the die exactly. Since
+# RTL freeze IQC_SLICE_EDGES gives the east edge of each slice but the last,
+# as this computation placed them for the frozen netlist.
 
 set free_total 0.0
 foreach {slice domain patterns} $slices {
@@ -179,6 +194,15 @@ foreach {slice domain patterns} $slices {
 }
 set scale [expr {($width - $fixed_sum) / $free_total}]
 
+set fixed_edges {}
+if { [info exists ::env(IQC_SLICE_EDGES)] } {
+  set fixed_edges $::env(IQC_SLICE_EDGES)
+}
+if { [llength $fixed_edges] && [llength $fixed_edges] != [llength $slices] / 3 - 1 } {
+  utl::error FLW 904 "IQC_SLICE_EDGES names [llength $fixed_edges] edges,\
+    not one less than the [expr {[llength $slices] / 3}] slices."
+}
+set edge 0
 set x 0.0
 set plan_slices {}
 foreach {slice domain patterns} $slices {
@@ -188,11 +212,16 @@ foreach {slice domain patterns} $slices {
     set region_x0 $x
   }
   set x0 $x
-  set x [expr {$x + $fixed_width($slice) + $scale * $free_width($slice)}]
-  if { $slice eq "hist" } {
-    set x [expr {max($x, $x0 + $ram_band_width)}]
+  if { [llength $fixed_edges] } {
+    set x [expr {$slice eq "backsub" ? $width : [lindex $fixed_edges $edge]}]
+    incr edge
+  } else {
+    set x [expr {$x + $fixed_width($slice) + $scale * $free_width($slice)}]
+    if { $slice eq "hist" } {
+      set x [expr {max($x, $x0 + $ram_band_width)}]
+    }
+    set x [expr {$slice eq "backsub" ? $width : [snap $x $site_width]}]
   }
-  set x [expr {$slice eq "backsub" ? $width : [snap $x $site_width]}]
   set slice_x0($slice) $x0
   set slice_x1($slice) $x
   lappend plan_slices [format {{"name": "%s", "domain": "%s", "box": [%.3f, %.3f, %.3f, %.3f],\
