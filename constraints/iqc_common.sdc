@@ -10,6 +10,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {$iqc_mode eq "shift"} {
   # Scan shift: scan_en and test_mode are held high by the tester.
   set_case_analysis 1 [get_ports {scan_en test_mode}]
+} elseif {[info exists iqc_scan_en_free] && $iqc_scan_en_free} {
+  # The flow's constraints (iqc_flow.sdc): test_mode low, scan_en left free,
+  # so that the flow buffers the scan enable net and repairs hold on the
+  # shift paths. Sign-off's modes hold both.
+  set_case_analysis 0 [get_ports test_mode]
 } else {
   # Functional modes: the SoC holds scan_en and test_mode low.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -99,6 +104,13 @@ if {$iqc_mode eq "shift"} {
   set_input_delay {*}$core_ref -max 100 $scan_inputs
   set_output_delay {*}$core_ref -min 0 $test_outputs
   set_output_delay {*}$core_ref -max 100 $test_outputs
+
+  # In the flow's constraints scan_en is free, and gets the same nominal
+  # budget, so that its buffer tree is timed.
+  if {[info exists iqc_scan_en_free] && $iqc_scan_en_free} {
+    set_input_delay {*}$core_ref -min 0 [get_ports scan_en]
+    set_input_delay {*}$core_ref -max 100 [get_ports scan_en]
+  }
 }
 
 # RING AND POWER HANDSHAKE (clk_ring)

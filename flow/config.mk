@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = iqc
 export PLATFORM        = asap7
 
 export VERILOG_FILES := $(shell python3 $(IQC_ROOT)/scripts/design_files.py $(DESIGN_JSON))
-export SDC_FILE       = $(IQC_ROOT)/constraints/iqc_func.sdc
+export SDC_FILE       = $(IQC_ROOT)/constraints/iqc_flow.sdc
 export IQC_SDC_FILE   = $(SDC_FILE)
 
 # ORFS reads the period from SDC_FILE with a regular expression, which misses

@@ -118,6 +118,49 @@ while { $changed } {
   }
   set candidates $remaining
 }
+
+# A new buffer or inverter that stands east of the gap and is driven from
+# PD_EST joins it too, again from the driver down. Such cells repeat the
+# estimator's outputs on their way to the isolation clamps of u_iso (the
+# PD_EST scan chain ends, for one); as always-on cells they would be moved
+# out of the region and leave the wire inside it unbuffered.
+proc estimator_repeater { inst group } {
+  if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || ![$inst isPlaced] } {
+    return 0
+  }
+  set box [$inst getBBox]
+  if { ([$box xMin] + [$box xMax]) / 2 < $::iqc_gap_x0 } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] && [[$other getInst] getGroup] eq $group } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set changed 1
+while { $changed } {
+  set changed 0
+  set remaining {}
+  foreach inst $candidates {
+    if { [estimator_repeater $inst $group] } {
+      $group addInst $inst
+      incr joined
+      set changed 1
+    } else {
+      lappend remaining $inst
+    }
+  }
+  set candidates $remaining
+}
+
 foreach inst $candidates {
   if { ![drives_nothing $inst] } {
     continue

@@ -11,6 +11,7 @@ estimate_parasitics -placement
 puts "Timing of [file tail $::env(IQC_ODB)] at the slow corner, [file tail $::env(IQC_SDC_FILE)]"
 report_wns
 report_tns
+report_worst_slack -max -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # WORST PATHS BY UNIT
