@@ -36,7 +36,7 @@ SYNTH_INPUTS     = $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/channels.tcl flow/scan.tcl flow/icg_bypass.tcl flow/pdn.tcl \
                    flow/vss_bridge.tcl flow/region.tcl flow/bumps.tcl
 GLOBAL_INPUTS    = flow/region.tcl flow/global_place_post.tcl flow/scan_stitch.tcl
-DETAIL_INPUTS    = flow/region.tcl flow/legalize.tcl
+DETAIL_INPUTS    = flow/region.tcl flow/legalize.tcl flow/scan_enable_tree.tcl
 CTS_INPUTS       = flow/cts.tcl flow/cts_balance.tcl flow/region.tcl flow/legalize.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS     = flow/route_pre.tcl flow/region.tcl flow/legalize.tcl
 FINISH_INPUTS    = flow/final_pre.tcl
@@ -44,6 +44,7 @@ FINISH_INPUTS    = flow/final_pre.tcl
 NETLIST_SETTINGS   = DESIGN|MACROS|CORNERS|VT PLAN|SYNTHESIS
 FLOORPLAN_SETTINGS = FLOORPLAN|REPAIR
 PLACE_SETTINGS     = PLACEMENT|ROUTING LAYERS|REPORTS
+DETAIL_SETTINGS    = PLACEMENT|RESIZE|ROUTING LAYERS|REPORTS
 CTS_SETTINGS       = CLOCK TREE
 ROUTE_SETTINGS     = ROUTING
 FINISH_SETTINGS    = FINISH
@@ -63,7 +64,7 @@ $(eval $(call stage_hash,netlist,,$(NETLIST_INPUTS),$(NETLIST_SETTINGS),$(TOOL_V
 $(eval $(call stage_hash,synth,netlist,$(SYNTH_INPUTS)))
 $(eval $(call stage_hash,floorplan,synth,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage_hash,global_place,floorplan,$(GLOBAL_INPUTS),$(PLACE_SETTINGS)))
-$(eval $(call stage_hash,detail_place,global_place,$(DETAIL_INPUTS),$(PLACE_SETTINGS)))
+$(eval $(call stage_hash,detail_place,global_place,$(DETAIL_INPUTS),$(DETAIL_SETTINGS)))
 $(eval $(call stage_hash,cts,detail_place,$(CTS_INPUTS),$(CTS_SETTINGS)))
 $(eval $(call stage_hash,route,cts,$(ROUTE_INPUTS),$(ROUTE_SETTINGS)))
 $(eval $(call stage_hash,finish,route,$(FINISH_INPUTS),$(FINISH_SETTINGS)))

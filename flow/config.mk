@@ -112,6 +112,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(IQC_ROOT)/flow/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL  = $(IQC_ROOT)/flow/region.tcl
 
+# RESIZE
+# The scan enable net gets a buffer tree before repair_design, which would
+# buffer it as a daisy chain (flow/scan_enable_tree.tcl).
+
+export PRE_RESIZE_TCL     = $(IQC_ROOT)/flow/scan_enable_tree.tcl
+export IQC_SE_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
+export IQC_SE_BUFFER      = BUFx12f_ASAP7_75t_L
+export IQC_SE_LEAF_FANOUT = 24
+export IQC_SE_FANOUT      = 12
+
 # ROUTING LAYERS
 
 export MIN_ROUTING_LAYER     = M2
