@@ -145,6 +145,7 @@ export SETUP_SLACK_MARGIN = 0
 
 export PRE_GLOBAL_ROUTE_TCL = $(IQC_ROOT)/flow/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
+export IQC_ROUTE_REPAIR_ITERATIONS = 1100
 
 # FINISH
 # Sign-off analyses the grid with the bumps as sources, so the flow's own

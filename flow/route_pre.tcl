@@ -10,3 +10,17 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# REPAIR LIMIT
+# In run11 the hold repair at global route brought the worst hold from
+# -52.1 to -17.0 ps within 280 iterations and the total from -10,980 to
+# -290 ps within 1,000; over the next 320 iterations it added 339 buffers
+# and the total stayed at -284.2 ps. repair_timing in this stage therefore
+# stops after IQC_ROUTE_REPAIR_ITERATIONS iterations; what it leaves is for
+# the ECO stage on the routed database.
+if { [info commands ::iqc_repair_timing_whole] eq "" } {
+  rename ::repair_timing ::iqc_repair_timing_whole
+  proc ::repair_timing { args } {
+    ::iqc_repair_timing_whole -max_iterations $::env(IQC_ROUTE_REPAIR_ITERATIONS) {*}$args
+  }
+}
