@@ -3,8 +3,11 @@ Runs
 
 One row per flow run that decided something. Timing is at the slow corner in
 ``func`` unless a row says otherwise, and "-" means that the stage was not
-reached or the figure not measured. Run8 failed in the stage given. Overflow
-is the placer's density overflow. The cell count is that of synthesis.
+reached or the figure not measured. Run8 failed in the stage given; run9
+and run10 were stopped after it. Overflow is the placer's density overflow,
+or the global router's at the global route stage. Run9 read ``iqc_func.sdc``,
+later runs the flow's ``iqc_flow.sdc`` (scan enable free); figures after the
+clock tree are the repair's own, at the worse of SS and FF. The cell count is that of synthesis.
 
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 run       commit    stage          WNS (ps)   TNS (ns)   hold (ps)   overflow   DRC   cells     record
@@ -18,6 +21,9 @@ run5      b55d442*  global place   -582.4     -86.7      -           -          
 run6      33f5e4d   clock tree     -675.7     -115.3     -           -          -     151,647   cts-1.rst
 abc1      ee83ecb*  global place   -42.7      -0.071     -           -          -     140,851   place-4.rst
 run8      ee83ecb   detail place   -          -          -           -          -     140,851   place-4.rst
+run9      4c9d50c   clock tree     +0.95      0.0        +9.8        -          -     140,851   cts-2.rst
+run10     9caba6a   detail place   -3896.5    -29840     -           -          -     140,851   cts-2.rst
+run11     eef96bc   global route   -149.2     -36.3      -17.0       0          -     140,851   cts-2.rst
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the

@@ -8,7 +8,7 @@ transmitted samples, solves for the residual impairment and loads new
 coefficients into the correctors. The block is one flat level in ASAP7 at
 983.04 MHz (1017.2 ps), with nine SRAM macros.
 
-![Placed instances by unit after global placement, trial abc1: correctors in blue and green, the QR array in red, back-substitution in yellow, alignment and intake in purple, always-on control in grey, SRAM macros in black](runs/place-4.png)
+![Placed instances by unit after the clock tree, run11: correctors in blue and green, the QR array in red, back-substitution in yellow, alignment and intake in purple, always-on control in grey, SRAM macros in black](runs/cts-2.png)
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`), the RTL in `rtl/`, the reference model in `model/`, the
@@ -30,13 +30,13 @@ records. "Open" means not met or not measured yet.
 | testbench, 12 runs | all pass | 12 of 12 | sign-off bench, 38a1d53 | met |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30; control 20 of 22 (two proved equivalent) | sign-off mutants, 38a1d53 | met |
 | RTL coverage, all bench runs | 90% of lines and of branches | 98.4% of lines, 98.3% of branches, one point excluded | sign-off coverage, 38a1d53 | met |
-| utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.34% (53.32% with every placed cell, after global placement) | abc1, ee83ecb | met |
-| die | strip, 4:1 | 408.24 x 102.06 um | abc1, ee83ecb | met; outline not yet fixed |
-| SLVT share | at most 32% of cells | 26.5% | abc1, ee83ecb | met so far |
-| scan chains | one domain each, at most 600 flops | 32 chains of 235 to 596 flops (1 clk_ring, 8 always-on, 23 PD_EST) | abc1, ee83ecb | met at placement; not simulated on a final netlist |
-| setup at SS in func, placed | WNS no worse than -51 ps | -42.7 ps after global placement, 3 failing endpoints (scan outputs before repair) | abc1, ee83ecb | met at global placement; detailed placement failed (DPL-0017, run8) |
+| utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.34% (53.99% with every placed cell, after detailed placement) | run11, eef96bc | met |
+| die | strip, 4:1 | 408.24 x 102.06 um, fixed with the slice edges in `flow/config.mk` | run9, 48d7be8 | met; outline fixed |
+| SLVT share | at most 32% of cells | 26.2% after detailed placement | run11, eef96bc | met so far |
+| scan chains | one domain each, at most 600 flops | 32 chains of 235 to 596 flops (1 clk_ring, 8 always-on, 23 PD_EST); scan enable on a buffer tree | run11, eef96bc | met at placement; not simulated on a final netlist |
+| setup at SS in func, placed | WNS no worse than -51 ps | +50.3 ps worst slack after detailed placement, no failing endpoint (func constraints); +60.9 ps with the flow's constraints | run9 4c9d50c; run11 eef96bc | met |
 | setup, every mode and corner | no negative slack | not measured on a routed design | - | open |
-| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | 685.1 and 697.8 ps branch means at SS after the tree (previous RTL) | run6, 33f5e4d | open: one corner, no routed tree |
+| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch means 755.6 (always-on) and 771.0 ps (estimator) at SS after the tree, placement parasitics | run11, eef96bc | open: one corner, no routed tree |
 | hold, port skew | clean | not measured | - | open |
 | static IR drop, VDD and VDD_EST | 3% at 1.25 x peak (2.4% at peak) | not measured (no routed design) | - | open |
 | clamp simulation on the final netlist | passes | passes on the synthesized netlist; no final netlist yet | `scripts/clamp_sim.sh` | open |
@@ -45,16 +45,15 @@ records. "Open" means not met or not measured yet.
 ## Status
 
 The block is not signed off. The RTL, model, specification and testbench
-are complete at full size, with 98% line and branch coverage. The array was
-pipelined one stage deeper and synthesis now maps with one ABC pass, and
-with both the estimator meets the timing bar after global placement (-42.7
-ps at SS, `runs/place-4.rst`). Detailed placement of that netlist failed
-to legalize one cell (DPL-0017), and the cause is not yet found. The flow
-stitches 32 scan chains at placement and has its own clock tree stage,
-which builds, balances and repairs the tree (`runs/cts-1.rst`, on the
-previous netlist). Routing, GDS and a whole sign-off run have not been
-reached, and RTL freeze has not been declared. `signoff/pending` lists
-every open item.
+are complete at full size, with 98% line and branch coverage. The pipelined
+netlist meets the placement bar after detailed placement (+50.3 ps worst
+slack at SS in func, run9). Detailed placement legalizes each power domain
+alone (`flow/legalize.tcl`), which cured run8's DPL-0017 and takes 3 to 4
+minutes instead of about 40. The die outline and slices are fixed. Run11
+has a buffered scan enable, a clock tree with both branches at SS and a
+global route without overflow; detailed routing, GDS and a whole sign-off
+run have not been reached (`runs/cts-2.rst`), and RTL freeze has not been
+declared. `signoff/pending` lists every open item.
 
 Known weaknesses are listed where they belong: surviving mutants in
 `doc/verification.rst`, gaps of the specification met by the testbench in
