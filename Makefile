@@ -36,7 +36,7 @@ SYNTH_INPUTS     = $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/channels.tcl flow/scan.tcl flow/icg_bypass.tcl flow/pdn.tcl \
                    flow/vss_bridge.tcl flow/region.tcl flow/bumps.tcl
 GLOBAL_INPUTS    = flow/region.tcl flow/global_place_post.tcl flow/scan_stitch.tcl
-DETAIL_INPUTS    = flow/region.tcl flow/legalize.tcl flow/scan_enable_tree.tcl
+DETAIL_INPUTS    = flow/region.tcl flow/legalize.tcl flow/resize_pre.tcl flow/constants.tcl flow/scan_enable_tree.tcl
 CTS_INPUTS       = flow/cts.tcl flow/cts_balance.tcl flow/region.tcl flow/legalize.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS     = flow/route_pre.tcl flow/region.tcl flow/legalize.tcl
 FINISH_INPUTS    = flow/final_pre.tcl

@@ -165,3 +165,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 # Core to ring: no hold check, because the ring samples held data only after
 # the synchronized acknowledge.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# Flow constraints only (scan_en free): the scan enable reaches the clk_ring
+# scan flops too. It is no part of the register handshake that the 1000 ps
+# core-to-ring bound serves; the tester changes it only between shift and
+# capture, so it gets the 4000 ps budget of the test ports in shift. Sign-off
+# holds scan_en in every mode and never times this path.
+if {[info exists iqc_scan_en_free] && $iqc_scan_en_free} {
+  set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]
+}

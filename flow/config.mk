@@ -114,9 +114,10 @@ export PRE_DETAIL_PLACE_TCL  = $(IQC_ROOT)/flow/region.tcl
 
 # RESIZE
 # The scan enable net gets a buffer tree before repair_design, which would
-# buffer it as a daisy chain (flow/scan_enable_tree.tcl).
+# buffer it as a daisy chain (flow/scan_enable_tree.tcl). Constant nets
+# first get one tie cell a load (flow/constants.tcl).
 
-export PRE_RESIZE_TCL     = $(IQC_ROOT)/flow/scan_enable_tree.tcl
+export PRE_RESIZE_TCL     = $(IQC_ROOT)/flow/resize_pre.tcl
 export IQC_SE_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
 export IQC_SE_BUFFER      = BUFx12f_ASAP7_75t_L
 export IQC_SE_LEAF_FANOUT = 24
