@@ -136,11 +136,15 @@ largest net now has 115 pins. Repair at global route: setup stayed at
 -290 ps total within 1,000, then added 339 buffers over 320 iterations with
 the total at -284.2 ps. It was stopped there as not converging.
 
-Run12 (commit b74ccc6) repeats the route stage from run11's clock tree
-database with the repair at global route bounded to 1,100 iterations.
+Commit b74ccc6 bounds the repair at global route to 1,100 iterations
+(``IQC_ROUTE_REPAIR_ITERATIONS``); a rerun of run11's route stage with it
+(run12) was stopped during pin access in favour of run13.
 
-Next fixes, from these runs: the clock gate enables of the correctors
-(clock gates nearer their registers in the tree, or enables one stage
-earlier); a bound for the scan enable to the clk_ring flops in the flow's
-constraints, which sign-off never times; tie cells for the three constant
-nets.
+Fixes from these runs, in commit 3a4a239: under the flow's constraints the
+scan enable to the clk_ring flops gets the 4000 ps shift budget instead of
+the 1000 ps handshake bound (sign-off never times it). On run11's clock
+tree database the worst path with the flow's constraints is then the
+correctors' clock gate enable, -71.7 ps, as with the func constraints.
+The three constant nets get one tie cell a load (``flow/constants.tcl``).
+Still open: the clock gate enables of the correctors (clock gates nearer
+their registers in the tree, or enables one stage earlier).
