@@ -425,8 +425,17 @@ above M7, outside its corrector's slice or out of bit order; routing layers
 other than M2 to M7 in the settings, or a signal wire above M7; an SLVT
 share over 32%; a flop with a scan twin that was not swapped; and, once the
 chains are stitched, a chain longer than 600 flops, mixing clocks or
-domains, or ending on a synchronizer's first stage. It fails with exit code
-2 when it cannot read the database, the plan or a setting.
+domains, or ending on a synchronizer's first stage; and a cell on the
+supply of the other domain. It counts the cells that the tools added after
+the floorplan in each domain. It fails with exit code 2 when it cannot read
+the database, the plan or a setting.
+
+On run11's detailed placement it reported ``cells added by the tools: 4060
+in PD_EST, 1388 always-on; 0 cells on the wrong supply`` and passed. On a
+copy of that database written by ``tests/checks_bad/wrong_supply.tcl``
+(``IQC_ODB``, ``IQC_BAD_ODB``), with one estimator cell moved to ``VDD``, it
+failed: ``FAIL: cell u_est/u_qr/u_rot1/_22457_ is on VDD, not VDD_EST``
+(exit 2 from make).
 
 In place-2 the checks gave these figures:
 

@@ -222,6 +222,26 @@ def main():
             for name in intruders[:20]:
                 fail(f"cell {name} lies inside the PD_EST region but is not in PD_EST")
 
+        # Cells that the tools added after the floorplan (no iqc_netlist
+        # mark): buffers of the trees, repair and ties. Each must be on the
+        # supply of its domain, as every other cell.
+        added = {"PD_EST": 0, "always-on": 0}
+        wrong_supply = []
+        for c in cells:
+            est = c.getName() in members
+            if odb.dbBoolProperty.find(c, "iqc_netlist") is None:
+                added["PD_EST" if est else "always-on"] += 1
+            power = c.findITerm("VDD")
+            if power is None or power.getNet() is None:
+                continue
+            want = "VDD_EST" if est else "VDD"
+            if power.getNet().getName() != want:
+                wrong_supply.append((c.getName(), power.getNet().getName(), want))
+        note(f"cells added by the tools: {added['PD_EST']} in PD_EST, {added['always-on']} always-on; "
+             f"{len(wrong_supply)} cells on the wrong supply")
+        for name, net, want in wrong_supply[:20]:
+            fail(f"cell {name} is on {net}, not {want}")
+
     # MACROS
     rows = list(block.getRows())
     site = rows[0].getSite()
