@@ -434,7 +434,8 @@ On run11's detailed placement it reported ``cells added by the tools: 4060
 in PD_EST, 1388 always-on; 0 cells on the wrong supply`` and passed. On a
 copy of that database written by ``tests/checks_bad/wrong_supply.tcl``
 (``IQC_ODB``, ``IQC_BAD_ODB``), with one estimator cell moved to ``VDD``, it
-failed: ``FAIL: cell u_est/u_qr/u_rot1/_22457_ is on VDD, not VDD_EST``
+failed: ``FAIL: cell u_iso/wire9605 is on VDD, not VDD_EST`` (a PD_EST
+repeater of a chain end)
 (exit 2 from make).
 
 In place-2 the checks gave these figures:
