@@ -123,10 +123,13 @@ placement parasitics and propagated clocks, in a session of its own::
     tns max -1553.4
     u_corr0/_27385_/ENA (ICGx1_ASAP7_75t_R) 1507.22 1578.89  -71.67 (VIOLATED)
 
-The failing functional endpoints are clock gate enables in ``u_corr0``:
-a gate's clock pin stands near the root of the tree, so its enable, which
-leaves a register at the leaves, has the insertion delay less time. Not
-repaired here.
+The failing functional endpoints are 18 clock gate enables, 11 of them in
+``u_corr0``. The worst path starts at ``rst_cfg_reg`` (clock at 762.3 ps)
+and runs through ten gates of the corrector's enable logic, 816.6 ps, to a
+gate whose clock pin sees 580.9 ps: the gate stands near the root of its
+subtree, so its enable has 181 ps less time than a register's data. Not
+repaired here; the enable logic or the gates' place in the tree has to
+change.
 
 Global route: no overflow on any layer (usage 25.4%), 1,050,532 um of wire
 on 152,810 nets, two minutes of routing after ten of pin access. The
