@@ -35,7 +35,7 @@ records. "Open" means not met or not measured yet.
 | SLVT share | at most 32% of cells | 26.2% after detailed placement | run11, eef96bc | met so far |
 | scan chains | one domain each, at most 600 flops | 32 chains of 235 to 596 flops (1 clk_ring, 8 always-on, 23 PD_EST); scan enable on a buffer tree | run11, eef96bc | met at placement; not simulated on a final netlist |
 | setup at SS in func, placed | WNS no worse than -51 ps | +50.3 ps worst slack after detailed placement, no failing endpoint (func constraints); +60.9 ps with the flow's constraints | run9 4c9d50c; run11 eef96bc | met |
-| setup, every mode and corner | no negative slack | not measured on a routed design | - | open |
+| setup, every mode and corner | no negative slack | -71.7 ps at SS in func after the tree (clock gate enables), placement parasitics; not measured on a routed design | run11, eef96bc | open |
 | clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch means 755.6 (always-on) and 771.0 ps (estimator) at SS after the tree, placement parasitics | run11, eef96bc | open: one corner, no routed tree |
 | hold, port skew | clean | not measured | - | open |
 | static IR drop, VDD and VDD_EST | 3% at 1.25 x peak (2.4% at peak) | not measured (no routed design) | - | open |
@@ -51,9 +51,12 @@ slack at SS in func, run9). Detailed placement legalizes each power domain
 alone (`flow/legalize.tcl`), which cured run8's DPL-0017 and takes 3 to 4
 minutes instead of about 40. The die outline and slices are fixed. Run11
 has a buffered scan enable, a clock tree with both branches at SS and a
-global route without overflow; detailed routing, GDS and a whole sign-off
-run have not been reached (`runs/cts-2.rst`), and RTL freeze has not been
-declared. `signoff/pending` lists every open item.
+global route without overflow. After its tree, 18 clock gate enables miss
+setup by up to 71.7 ps at SS (the gates are clocked about 180 ps before
+their registers), and the hold repair at global route stopped converging at
+-17.0 ps. Detailed routing, GDS and a whole sign-off run have not been
+reached (`runs/cts-2.rst`), and RTL freeze has not been declared.
+`signoff/pending` lists every open item.
 
 Known weaknesses are listed where they belong: surviving mutants in
 `doc/verification.rst`, gaps of the specification met by the testbench in
