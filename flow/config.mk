@@ -118,6 +118,11 @@ export PRE_DETAIL_PLACE_TCL  = $(IQC_ROOT)/flow/region.tcl
 # first get one tie cell a load (flow/constants.tcl).
 
 export PRE_RESIZE_TCL     = $(IQC_ROOT)/flow/resize_pre.tcl
+# The flow clears the floorplan's tie cell settings before placement, so
+# constants.tcl reads them under names of its own.
+export IQC_TIELO_CELL_AND_PORT = $(TIELO_CELL_AND_PORT)
+export IQC_TIEHI_CELL_AND_PORT = $(TIEHI_CELL_AND_PORT)
+export IQC_TIE_SEPARATION      = $(TIE_SEPARATION)
 export IQC_SE_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
 export IQC_SE_BUFFER      = BUFx12f_ASAP7_75t_L
 export IQC_SE_LEAF_FANOUT = 24

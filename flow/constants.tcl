@@ -9,8 +9,8 @@
 # repair_tie_fanout, as at the floorplan.
 
 set block [ord::get_db_block]
-lassign $::env(TIELO_CELL_AND_PORT) lo_name lo_port
-lassign $::env(TIEHI_CELL_AND_PORT) hi_name hi_port
+lassign $::env(IQC_TIELO_CELL_AND_PORT) lo_name lo_port
+lassign $::env(IQC_TIEHI_CELL_AND_PORT) hi_name hi_port
 set lo [[ord::get_db] findMaster $lo_name]
 set hi [[ord::get_db] findMaster $hi_name]
 
@@ -75,7 +75,7 @@ foreach inst $gates {
 
 foreach {name port} [list $lo_name $lo_port $hi_name $hi_port] {
   set lib [get_name [get_property [lindex [get_lib_cell $name] 0] library]]
-  repair_tie_fanout -separation $::env(TIE_SEPARATION) $lib/$name/$port
+  repair_tie_fanout -separation $::env(IQC_TIE_SEPARATION) $lib/$name/$port
 }
 utl::info FLW 985 "Constant nets: $replaced inverters or buffers of tie cells replaced by\
   tie cells, $removed tie cells left without loads removed."
