@@ -151,3 +151,30 @@ correctors' clock gate enable, -71.7 ps, as with the func constraints.
 The three constant nets get one tie cell a load (``flow/constants.tcl``).
 Still open: the clock gate enables of the correctors (clock gates nearer
 their registers in the tree, or enables one stage earlier).
+
+Run13
+-----
+
+Run13 (commit e390b20, 12 threads; the first attempt, on 3a4a239, stopped at
+the resize step because the flow clears the tie cell settings before
+placement) carries every fix above from the floorplan on::
+
+    [INFO FLW-0985] Constant nets: 2 inverters or buffers of tie cells replaced by tie cells, 1 tie cells left without loads removed.
+    [INFO FLW-0982] scan_en tree: 1464 buffers, PD_EST 5 levels, AON 4 levels; the port drives 2 roots.
+
+After detailed placement (flow constraints, SS): worst slack +64.8 ps, no
+failing endpoint, and 3 pins over the slew limit (110 in run11), the worst
+339.6 ps at a repeater input in ``u_hist0``.
+
+Clock tree::
+
+    [INFO FLW-0975] Branch means before balance: always-on 755.6 ps, estimator 770.5 ps.
+    [INFO FLW-0976] Estimator clock gate on clknet_leaf_17_clk_core; branch means always-on 755.6 ps, estimator 770.5 ps (expected difference 12.8 ps).
+
+Repair at both corners: setup from -83.3 ps (122 endpoints, the worst a
+clock gate enable in ``u_ctrl``) to -3.6 ps on 3 endpoints
+(``u_est/u_qr/u_rstore/low_re[23]_reg/D``), since the scan enable no longer
+takes the repair's share of endpoints; hold from -83.2 ps to -36.8 ps
+(-3.72 ns total) with 12,953 hold buffers (+4.0% area), the worst on the scan
+input of ``u_corr1/out_iq[12]_reg``, which stayed at its figure through the
+last 2,300 iterations.
