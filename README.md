@@ -8,7 +8,7 @@ transmitted samples, solves for the residual impairment and loads new
 coefficients into the correctors. The block is one flat level in ASAP7 at
 983.04 MHz (1017.2 ps), with nine SRAM macros.
 
-![Placed instances by unit after the clock tree, run11: correctors in blue and green, the QR array in red, back-substitution in yellow, alignment and intake in purple, always-on control in grey, SRAM macros in black](runs/cts-2.png)
+![Placed instances by unit after the clock tree, run13: correctors in blue and green, the QR array in red, back-substitution in yellow, alignment and intake in purple, always-on control in grey, SRAM macros in black](runs/cts-2.png)
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`), the RTL in `rtl/`, the reference model in `model/`, the
@@ -35,9 +35,9 @@ records. "Open" means not met or not measured yet.
 | SLVT share | at most 32% of cells | 26.2% after detailed placement | run11, eef96bc | met so far |
 | scan chains | one domain each, at most 600 flops | 32 chains of 235 to 596 flops (1 clk_ring, 8 always-on, 23 PD_EST); scan enable on a buffer tree | run11, eef96bc | met at placement; not simulated on a final netlist |
 | setup at SS in func, placed | WNS no worse than -51 ps | +50.3 ps worst slack after detailed placement, no failing endpoint (func constraints); +60.9 ps with the flow's constraints | run9 4c9d50c; run11 eef96bc | met |
-| setup, every mode and corner | no negative slack | -71.7 ps at SS in func after the tree (clock gate enables), placement parasitics; not measured on a routed design | run11, eef96bc | open |
-| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch means 755.6 (always-on) and 771.0 ps (estimator) at SS after the tree, placement parasitics | run11, eef96bc | open: one corner, no routed tree |
-| hold, port skew | clean | not measured | - | open |
+| setup, every mode and corner | no negative slack | -3.6 ps after the tree (repair's figure, flow constraints); run11 read -71.7 ps at SS in func on clock gate enables before that repair; not measured on a routed design | run13 e390b20; run11 eef96bc | open |
+| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch means 755.6 (always-on) and 770.5 ps (estimator) at SS after the tree, placement parasitics | run13, e390b20 | open: one corner, no routed tree |
+| hold, port skew | clean | hold -36.8 ps after the tree (repair's figure, 12,953 hold buffers); port skew not measured | run13, e390b20 | open |
 | static IR drop, VDD and VDD_EST | 3% at 1.25 x peak (2.4% at peak) | not measured (no routed design) | - | open |
 | clamp simulation on the final netlist | passes | passes on the synthesized netlist; no final netlist yet | `scripts/clamp_sim.sh` | open |
 | cells | about 50,000 planned | 140,851 at synthesis (N_ROT = 2) | abc1, ee83ecb | planned figure corrected |
@@ -49,13 +49,13 @@ are complete at full size, with 98% line and branch coverage. The pipelined
 netlist meets the placement bar after detailed placement (+50.3 ps worst
 slack at SS in func, run9). Detailed placement legalizes each power domain
 alone (`flow/legalize.tcl`), which cured run8's DPL-0017 and takes 3 to 4
-minutes instead of about 40. The die outline and slices are fixed. Run11
-has a buffered scan enable, a clock tree with both branches at SS and a
-global route without overflow. After its tree, 18 clock gate enables miss
-setup by up to 71.7 ps at SS (the gates are clocked about 180 ps before
-their registers), and the hold repair at global route stopped converging at
--17.0 ps. Detailed routing, GDS and a whole sign-off run have not been
-reached (`runs/cts-2.rst`), and RTL freeze has not been declared.
+minutes instead of about 40. The die outline and slices are fixed. Run13
+carries a scan enable buffer tree, one tie cell a load on constant nets and
+the flow's own constraints (scan enable free): after its clock tree, setup
+is at -3.6 ps on 3 endpoints and hold at -36.8 ps (the repair's
+own figures over SS and FF), and its global route has no overflow. Detailed routing, GDS
+and a whole sign-off run have not been reached (`runs/cts-2.rst`), and RTL
+freeze has not been declared.
 `signoff/pending` lists every open item.
 
 Known weaknesses are listed where they belong: surviving mutants in
