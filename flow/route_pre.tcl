@@ -16,8 +16,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # -52.1 to -17.0 ps within 280 iterations and the total from -10,980 to
 # -290 ps within 1,000; over the next 320 iterations it added 339 buffers
 # and the total stayed at -284.2 ps. repair_timing in this stage therefore
-# stops after IQC_ROUTE_REPAIR_ITERATIONS iterations; what it leaves is for
-# the ECO stage on the routed database.
+# gets -max_iterations IQC_ROUTE_REPAIR_ITERATIONS; what it leaves is for
+# the ECO stage on the routed database. Run13 showed that the option does
+# not bound the hold phase: its hold repair went past 1,480 iterations (at
+# -5.8 ps and -36.2 ps total, still improving). A bound on hold is still to
+# be found.
 if { [info commands ::iqc_repair_timing_whole] eq "" } {
   rename ::repair_timing ::iqc_repair_timing_whole
   proc ::repair_timing { args } {

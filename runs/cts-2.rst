@@ -178,3 +178,14 @@ takes the repair's share of endpoints; hold from -83.2 ps to -36.8 ps
 (-3.72 ns total) with 12,953 hold buffers (+4.0% area), the worst on the scan
 input of ``u_corr1/out_iq[12]_reg``, which stayed at its figure through the
 last 2,300 iterations.
+
+Run13's global route: no overflow on any layer (usage 25.3%), 1,046,889 um
+of wire on 153,122 nets, after 650 s of pin access. Repair at global
+route: setup from 24 endpoints to one, -22.8 ps on the SE pin of the
+estimator's clock gate (``u_est_cg/u_icg/SE``, the scan enable under the
+flow's nominal 100 ps budget); hold from 2,417 endpoints to -5.8 ps and
+-36.2 ps total after 1,480 iterations and 2,399 buffers, still improving
+when this record was written. The ``-max_iterations`` bound of commit
+b74ccc6 did not stop the hold phase. The stage had not written its
+database when the session's runs ended, so detailed routing was not
+reached.

@@ -25,6 +25,7 @@ run9      4c9d50c   clock tree     +0.95      0.0        +9.8        -          
 run10     9caba6a   detail place   -3896.5    -29840     -           -          -     140,851   cts-2.rst
 run11     eef96bc   global route   -149.2     -36.3      -17.0       0          -     140,851   cts-2.rst
 run13     e390b20   clock tree     -3.6       -0.007     -36.8       -          -     140,851   cts-2.rst
+run13     e390b20   global route   -22.8      -0.023     -5.8        0          -     140,851   cts-2.rst
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the
