@@ -186,6 +186,6 @@ estimator's clock gate (``u_est_cg/u_icg/SE``, the scan enable under the
 flow's nominal 100 ps budget); hold from 2,417 endpoints to -5.8 ps and
 -36.2 ps total after 1,480 iterations and 2,399 buffers, still improving
 when this record was written. The ``-max_iterations`` bound of commit
-b74ccc6 did not stop the hold phase. The stage had not written its
-database when the session's runs ended, so detailed routing was not
-reached.
+b74ccc6 did not stop the hold phase. When this record was written the
+stage had not yet written its database, and detailed routing had not
+started.
