@@ -39,6 +39,7 @@ GLOBAL_INPUTS    = flow/region.tcl flow/global_place_post.tcl flow/scan_stitch.t
 DETAIL_INPUTS    = flow/region.tcl flow/legalize.tcl flow/resize_pre.tcl flow/constants.tcl flow/scan_enable_tree.tcl
 CTS_INPUTS       = flow/cts.tcl flow/cts_balance.tcl flow/region.tcl flow/legalize.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS     = flow/route_pre.tcl flow/region.tcl flow/legalize.tcl
+ECO_INPUTS       = flow/eco.tcl flow/region.tcl flow/legalize.tcl $(wildcard constraints/*.sdc)
 FINISH_INPUTS    = flow/final_pre.tcl
 
 NETLIST_SETTINGS   = DESIGN|MACROS|CORNERS|VT PLAN|SYNTHESIS
@@ -47,6 +48,7 @@ PLACE_SETTINGS     = PLACEMENT|ROUTING LAYERS|REPORTS
 DETAIL_SETTINGS    = PLACEMENT|RESIZE|ROUTING LAYERS|REPORTS
 CTS_SETTINGS       = CLOCK TREE
 ROUTE_SETTINGS     = ROUTING
+ECO_SETTINGS       = ECO
 FINISH_SETTINGS    = FINISH
 
 settings = awk -v want='|$(1)|' '/^\# [A-Z ]+$$$$/ { keep = index(want, "|" substr($$$$0, 3) "|") > 0 } keep' flow/config.mk
@@ -67,11 +69,12 @@ $(eval $(call stage_hash,global_place,floorplan,$(GLOBAL_INPUTS),$(PLACE_SETTING
 $(eval $(call stage_hash,detail_place,global_place,$(DETAIL_INPUTS),$(DETAIL_SETTINGS)))
 $(eval $(call stage_hash,cts,detail_place,$(CTS_INPUTS),$(CTS_SETTINGS)))
 $(eval $(call stage_hash,route,cts,$(ROUTE_INPUTS),$(ROUTE_SETTINGS)))
-$(eval $(call stage_hash,finish,route,$(FINISH_INPUTS),$(FINISH_SETTINGS)))
+$(eval $(call stage_hash,eco,route,$(ECO_INPUTS),$(ECO_SETTINGS)))
+$(eval $(call stage_hash,finish,eco,$(FINISH_INPUTS),$(FINISH_SETTINGS)))
 
 # STAGES
 
-.PHONY: all synth floorplan global_place place cts route finish clean FORCE
+.PHONY: all synth floorplan global_place place cts route eco finish clean FORCE
 FORCE:
 
 all: finish
@@ -82,6 +85,7 @@ global_place: $(STAMPS)/global_place.done
 place: $(STAMPS)/detail_place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 finish: $(STAMPS)/finish.done
 
 $(STAMPS)/netlist.done: $(STAMPS)/netlist.hash
@@ -123,7 +127,13 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-route
 	touch $@
 
-$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
+# The ECO stage reads the routed and filled database, writes 5_4_eco.odb and
+# puts it in place of 5_route.odb, which the finish stage reads.
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
@@ -149,9 +159,6 @@ check-floorplan:
 
 # Slow-corner timing by unit after global and after detailed placement.
 timing-place: $(STAMPS)/detail_place.done
-cts: $(STAMPS)/cts.done
-route: $(STAMPS)/route.done
-finish: $(STAMPS)/finish.done
 	$(foreach stage,3_3_place_gp 3_5_place_dp,$(ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/report_place_timing.tcl IQC_ODB=$(RESULTS)/$(stage).odb \
 	  RUN_LOG_NAME_STEM=timing_$(stage);)
@@ -188,7 +195,9 @@ signoff: finish
 own-checks:
 	status=0; \
 	bash scripts/scan_shift_sim.sh $(FINAL_V) $(REPORTS)/scan_chains.txt || status=1; \
-	bash scripts/clamp_sim.sh $(FINAL_V) || status=1; \
+	IQC_ODB=$(FINAL_ODB) IQC_LISTING=$(WORK_HOME)/estimator_cells.txt \
+	  openroad -no_splash -exit scripts/estimator_cells.tcl || status=1; \
+	bash scripts/clamp_sim.sh $(FINAL_V) $(WORK_HOME)/estimator_cells.txt || status=1; \
 	bash scripts/xprop_reset.sh $(FINAL_V) || status=1; \
 	python3 scripts/slvt_share.py $(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECKED_ODB=$(FINAL_ODB) || status=1; \

@@ -97,9 +97,20 @@ scale throughout.
 The forced nets are found by ``tests/clamp/estimator_forces.py``:
 
 * in the RTL and in a hierarchical netlist, the output ports of ``u_est``;
-* in a flat netlist, every net that a cell named ``u_est/...`` drives and
+* in a flat netlist, every net that a cell of ``PD_EST`` drives and
   another cell, an ``assign`` or an output port reads. The log names every
   clamp cell of ``u_iso`` whose input is not among them.
+
+A cell belongs to ``PD_EST`` by its name (``u_est/...``) in a synthesized
+netlist. After placement the tools have added buffers in the domain under
+other names, so ``make own-checks`` first lists the members of the
+``PD_EST`` group and the fixed cells inside its region from the database
+(``scripts/estimator_cells.tcl``) and passes the list to the script. On
+run13's global route the name rule found 6,227 nets to force, most of them
+inside the domain, and reached 35 of the 82 clamps directly, while the list
+gave 84 crossing nets and reached 75 clamps directly. The seven others sat
+behind always-on hold buffers, a fault that ``check_floorplan.py`` now
+reports (see the floorplan notes).
 
 The check passes when neither run shows an unknown output or an error and the
 TX strobes and samples of both chains are equal in every cycle of the two

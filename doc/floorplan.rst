@@ -425,8 +425,9 @@ above M7, outside its corrector's slice or out of bit order; routing layers
 other than M2 to M7 in the settings, or a signal wire above M7; an SLVT
 share over 32%; a flop with a scan twin that was not swapped; and, once the
 chains are stitched, a chain longer than 600 flops, mixing clocks or
-domains, or ending on a synchronizer's first stage; and a cell on the
-supply of the other domain. It counts the cells that the tools added after
+domains, or ending on a synchronizer's first stage; a cell on the
+supply of the other domain; and an always-on cell other than a clamp of
+``u_iso``, or a port, that reads a net driven from ``PD_EST``. It counts the cells that the tools added after
 the floorplan in each domain. It fails with exit code 2 when it cannot read
 the database, the plan or a setting.
 
@@ -437,6 +438,23 @@ copy of that database written by ``tests/checks_bad/wrong_supply.tcl``
 failed: ``FAIL: cell u_iso/wire9605 is on VDD, not VDD_EST`` (a PD_EST
 repeater of a chain end)
 (exit 2 from make).
+
+The isolation rule was added after run13's global route, where it found
+nine always-on readers of ``PD_EST`` nets besides the 75 clamp inputs:
+seven hold buffers that repair had put in front of clamps of the
+coefficient write bus, and the root buffers of two gated clocks of
+``u_bs``, which the legalizer had kept west of the gap. Each would have a
+floating input while ``VDD_EST`` is off. ``flow/region.tcl`` now puts every
+new buffer or inverter that is driven from ``PD_EST`` into the domain,
+wherever it stands, and moves it into the region.
+
+On run13's global placement the rule reported ``82 clamp inputs read PD_EST
+nets, 0 other always-on readers`` and passed, and on its clock tree
+database it failed on the nine cells above. On a copy of the global
+placement written by ``tests/checks_bad/unclamped_reader.tcl``, which puts
+an always-on buffer in front of one clamp, it failed with ``FAIL:
+bad_isolation_buffer (BUFx2_ASAP7_75t_R) reads PD_EST net
+est_coef_rd_index\[0\] without a clamp``.
 
 In place-2 the checks gave these figures:
 

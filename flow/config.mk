@@ -153,6 +153,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(IQC_ROOT)/flow/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export IQC_ROUTE_REPAIR_ITERATIONS = 1100
 
+# ECO
+# Repair on the routed database with extracted parasitics. The margins leave
+# room for the difference between the flow's extraction and sign-off's.
+
+export IQC_ECO_SETUP_MARGIN       = 5
+export IQC_ECO_HOLD_MARGIN        = 5
+export IQC_ECO_ITERATIONS         = 300
+export IQC_ECO_ROUTE_ITERATIONS   = 64
+export IQC_EST_CLOCK_GATE_CELL    = ICGx5_ASAP7_75t_L
+
 # FINISH
 # Sign-off analyses the grid with the bumps as sources, so the flow's own
 # drop analysis is left out.

@@ -119,17 +119,15 @@ while { $changed } {
   set candidates $remaining
 }
 
-# A new buffer or inverter that stands east of the gap and is driven from
-# PD_EST joins it too, again from the driver down. Such cells repeat the
-# estimator's outputs on their way to the isolation clamps of u_iso (the
-# PD_EST scan chain ends, for one); as always-on cells they would be moved
-# out of the region and leave the wire inside it unbuffered.
+# A new buffer or inverter that is driven from PD_EST joins it too, wherever
+# it stands, again from the driver down. Such cells repeat the estimator's
+# outputs on their way to the isolation clamps of u_iso (the PD_EST scan
+# chain ends, for one), or its gated clocks. As always-on cells they would
+# have a floating input while VDD_EST is off: run13 had hold buffers in front
+# of seven clamps and two clock root buffers of u_bs on the always-on side.
+# Members that stand west of the region are moved into it below.
 proc estimator_repeater { inst group } {
   if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || ![$inst isPlaced] } {
-    return 0
-  }
-  set box [$inst getBBox]
-  if { ([$box xMin] + [$box xMax]) / 2 < $::iqc_gap_x0 } {
     return 0
   }
   foreach iterm [$inst getITerms] {

@@ -242,6 +242,42 @@ def main():
         for name, net, want in wrong_supply[:20]:
             fail(f"cell {name} is on {net}, not {want}")
 
+        # ISOLATION
+        # A net driven from PD_EST may reach the always-on domain only at the
+        # clamps of u_iso. Any other always-on reader, a hold buffer in front
+        # of a clamp for one, has a floating input while VDD_EST is off.
+        def estimator_side(inst):
+            if inst.getName() in members:
+                return True
+            if not inst.isFixed():
+                return False
+            box = um(inst.getBBox())
+            return inside(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2), region_box)
+
+        crossing = 0
+        unclamped = []
+        for net in block.getNets():
+            if net.getSigType() in ("POWER", "GROUND"):
+                continue
+            terms = list(net.getITerms())
+            if not any(t.isOutputSignal() and estimator_side(t.getInst()) for t in terms):
+                continue
+            for t in terms:
+                inst = t.getInst()
+                if t.isOutputSignal() or estimator_side(inst):
+                    continue
+                if "u_iso/" in inst.getName() and "u_clamp" in inst.getName():
+                    crossing += 1
+                else:
+                    unclamped.append((net.getName(), inst.getName(), inst.getMaster().getName()))
+            for bterm in net.getBTerms():
+                unclamped.append((net.getName(), f"port {bterm.getName()}", "port"))
+        note(f"{crossing} clamp inputs read PD_EST nets, {len(unclamped)} other always-on readers")
+        if crossing == 0:
+            fail("no clamp reads a PD_EST net")
+        for net, reader, master in unclamped[:20]:
+            fail(f"{reader} ({master}) reads PD_EST net {net} without a clamp")
+
     # MACROS
     rows = list(block.getRows())
     site = rows[0].getSite()

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-usage="usage: scripts/clamp_sim.sh [--stand-in | NETLIST]"
+usage="usage: scripts/clamp_sim.sh [--stand-in | NETLIST [ESTIMATOR_CELLS]]"
 stand_in=0
 netlist=""
+cells=()
 case "${1:-}" in
   "") ;;
   --stand-in) stand_in=1 ;;
@@ -11,6 +12,15 @@ case "${1:-}" in
   /*) netlist=$1 ;;
   *) netlist=$PWD/$1 ;;
 esac
+# A placed netlist has tool-added cells in PD_EST whose names are not under
+# u_est: scripts/estimator_cells.tcl lists the domain's cells from the database.
+if [ -n "${2:-}" ]; then
+  [ -n "$netlist" ] || { echo "$usage" >&2; exit 2; }
+  case "$2" in
+    /*) cells=(--cells "$2") ;;
+    *) cells=(--cells "$PWD/$2") ;;
+  esac
+fi
 
 cd "$(dirname "$0")/.."
 
@@ -61,7 +71,8 @@ else
 fi
 echo "clamp simulation of the $design"
 
-python3 tests/clamp/estimator_forces.py --out "$out/clamp" "${sources[@]}" \
+[ "${#cells[@]}" -eq 0 ] || [ -f "${cells[1]}" ] || die "missing estimator cell listing ${cells[1]}"
+python3 tests/clamp/estimator_forces.py --out "$out/clamp" "${cells[@]}" "${sources[@]}" \
   --models "${models[@]}" rtl/macros/*.sv || die "no list of estimator outputs"
 
 # BUILD

@@ -1,6 +1,10 @@
 include = ["signoff/iqc.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
+# About 160,000 cells and nine SRAMs after routing, so every tool gets four
+# times its usual time-out.
+patience = 4
+
 [files]
 synth = "build/flow/results/asap7/iqc/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/iqc/base/6_final.odb"

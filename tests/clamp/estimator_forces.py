@@ -53,9 +53,23 @@ def instance(statement):
     return match.group(1), match.group(2).strip(), pins
 
 
+ESTIMATOR_CELLS = None
+
+
 def in_estimator(name):
     bare = name.lstrip("\\")
+    if ESTIMATOR_CELLS is not None:
+        return bare in ESTIMATOR_CELLS
     return bare.startswith("u_est/") or bare.startswith("u_est.")
+
+
+def read_cells(path):
+    # The listing has the database's names, which escape brackets.
+    with open(path) as handle:
+        cells = {re.sub(r"\\(.)", r"\1", line.strip()) for line in handle if line.strip()}
+    if not cells:
+        sys.exit(f"estimator_forces: {path} lists no cell")
+    return cells
 
 
 def flat_outputs(top_body, library):
@@ -106,8 +120,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="prefix of the two include files")
     parser.add_argument("--models", nargs="+", default=[])
+    parser.add_argument("--cells", help="PD_EST cells of a placed netlist, one a line")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
+    global ESTIMATOR_CELLS
+    if args.cells:
+        ESTIMATOR_CELLS = read_cells(args.cells)
 
     design = {}
     for path in args.sources:
@@ -134,7 +152,8 @@ def main():
         leaving = flat_outputs(top, library)
         total, missed = clamp_cells(top, set(leaving))
         nets = [escape(net) for net in leaving]
-        origin = f"nets leaving u_est cells; {total - len(missed)} of {total} clamp cells found by name take one"
+        kind = "PD_EST" if ESTIMATOR_CELLS is not None else "u_est"
+        origin = f"nets leaving {kind} cells; {total - len(missed)} of {total} clamp cells found by name take one"
         for name in missed[:8]:
             print(f"estimator_forces: note: no forced input on {name}")
     if not nets:

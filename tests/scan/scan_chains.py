@@ -25,6 +25,11 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def database_name(name):
+    # The listing has the database's names, which escape brackets.
+    return re.sub(r"\\(.)", r"\1", name.strip())
+
+
 # LISTING
 
 def read_listing(path):
@@ -48,7 +53,7 @@ def read_listing(path):
             chains[index] = {"domain": domain, "length": length, "flops": [], "line": number}
             current = index
         elif line[0].isspace() and len(line.split()) == 1 and current is not None:
-            chains[current]["flops"].append(plain(line))
+            chains[current]["flops"].append(database_name(line))
         else:
             raise Failure(f"{path}:{number}: line not understood: {line.strip()[:80]}")
 
