@@ -63,7 +63,11 @@ The bench ``tests/xprop/xprop_tb.sv`` holds ``rst_core_n`` and ``rst_ring_n``
 low for 32 ring cycles with both clocks running, then releases them. Every
 input is known from time zero, and TX and loopback strobes go on through the
 reset. From the release on, every output is sampled on each falling edge of
-``clk_core``. The bench then reads ``STATUS``, ``STICKY``, ``LB_COUNTS``,
+``clk_core``, with one exception. Once the chains are stitched, each
+``scan_out`` bit shows the last flop of its chain, which may have no reset,
+so only ``scan_out[31:9]`` is sampled, and only while ``pwr_req`` and
+``pwr_ack`` are both low, when the clamps hold the ``PD_EST`` chain ends.
+The clamp bench samples ``scan_out`` in the same way. The bench then reads ``STATUS``, ``STICKY``, ``LB_COUNTS``,
 ``EST_COUNTS``, ``UPDATES``, ``ACTIVE0`` tap 0 I and ``RING_DROPS``, so that
 their state shows on ``ring_out_data``. It powers the estimator up through
 ``pwr_req``, reads ``STATUS``, ``STICKY`` and ``EST_COUNTS`` while the
@@ -332,7 +336,7 @@ The patches in ``tests/checks_bad/`` are applied to a copy of the repository
 ======================================  ===============  ==============================================
 bad input                               script           result
 ======================================  ===============  ==============================================
-``scan_out_undriven.patch``             xprop_reset.sh   ``X 130 ns: scan_out = xxxxxx``, XPROP FAIL
+``scan_out_undriven.patch``             xprop_reset.sh   ``X 130 ns: scan_out[31:9] = zzzzzz``, XPROP FAIL
 ``pwr_ack_reset_removed.patch``         xprop_reset.sh   ``X 144 ns: pwr_ack = x``, XPROP FAIL
 ``idle_clamp_removed.patch``            clamp_sim.sh     forced run ``X 1528 ns: ring_out_data = 3X``
                                                          (the ``STATUS`` read), idle run passes,

@@ -34,9 +34,13 @@ port                dir   width  timed by     edge  use
 ``scan_en``         in    1      static       W     scan enable, low in ``func``
 ``test_mode``       in    1      static       W     test mode, low in ``func``
 ``scan_in``         in    32     shift clock  W     scan chain inputs
-``scan_out``        out   32     shift clock  W     scan chain outputs, low until
-                                                    scan insertion
+``scan_out``        out   32     shift clock  W     scan chain outputs, see below
 ==================  ====  =====  ===========  ====  ==============================================
+
+Outside ``shift`` each ``scan_out`` bit shows the last flop of its chain,
+which may have no reset, so its value is not defined there. The outputs of
+the ``PD_EST`` chains (9 to 31) pass through clamps and are low while the
+estimator is off.
 
 Samples are two's complement, value = integer / 2^15. Every input and
 output on ``clk_core`` and ``clk_ring`` is registered at the port. Input

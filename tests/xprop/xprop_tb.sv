@@ -93,7 +93,7 @@ module xprop_tb;
   // UNKNOWN OUTPUTS
   // A line is printed when an output turns unknown or its unknown value changes.
   string names [8] = '{"tx0_out_iq", "tx0_out_stb", "tx1_out_iq", "tx1_out_stb",
-                       "ring_out_data", "ring_out_valid", "pwr_ack", "scan_out"};
+                       "ring_out_data", "ring_out_valid", "pwr_ack", "scan_out[31:9]"};
   string shown [8];
   int unknowns [8];
   longint first_seen [8];
@@ -131,7 +131,11 @@ module xprop_tb;
       look(4, $isunknown(ring_out_data), $sformatf("%h", ring_out_data));
       look(5, $isunknown(ring_out_valid), $sformatf("%b", ring_out_valid));
       look(6, $isunknown(pwr_ack), $sformatf("%b", pwr_ack));
-      look(7, $isunknown(scan_out), $sformatf("%h", scan_out));
+      // Each scan output follows the last flop of its chain, which may have
+      // no reset. Only the PD_EST chains (9 to 31) are judged, while the
+      // estimator is off and the clamps hold them.
+      if (!pwr_req && !pwr_ack)
+        look(7, $isunknown(scan_out[31:9]), $sformatf("%h", scan_out[31:9]));
     end
   end
 
