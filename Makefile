@@ -19,10 +19,13 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := all
 
+# The platform's settings overwrite DONT_USE_CELLS and MAKE_TRACKS, so both
+# are given on the command line.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
        DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES) \
-       DONT_USE_CELLS='$(strip $(IQC_DONT_USE))'
+       DONT_USE_CELLS='$(strip $(IQC_DONT_USE))' \
+       MAKE_TRACKS=$(CURDIR)/flow/tracks.tcl
 
 # STAGE INPUTS
 # A stage reruns when the hash of its inputs changes: file contents, the
@@ -33,7 +36,7 @@ TOOL_VERSIONS = $(shell yosys -V 2>&1 | head -1; openroad -version 2>&1 | tail -
 
 NETLIST_INPUTS   = $(DESIGN_JSON) $(VERILOG_FILES) flow/synth.tcl flow/abc.script scripts/design_files.py
 SYNTH_INPUTS     = $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/channels.tcl flow/scan.tcl flow/icg_bypass.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/tracks.tcl flow/pins.tcl flow/channels.tcl flow/scan.tcl flow/icg_bypass.tcl flow/pdn.tcl \
                    flow/vss_bridge.tcl flow/region.tcl flow/bumps.tcl
 GLOBAL_INPUTS    = flow/region.tcl flow/global_place_post.tcl flow/scan_stitch.tcl
 DETAIL_INPUTS    = flow/region.tcl flow/legalize.tcl flow/resize_pre.tcl flow/constants.tcl flow/scan_enable_tree.tcl

@@ -122,22 +122,32 @@ In each pair the west macro is MY and the east macro R0, so both pin edges
 (M4) face a shared channel. The ``fakeregfile_128x64`` R store stands in the
 middle of the array slice, vertically centred, in R0 with its pins towards
 the boundary processor. Every macro is found by master name and instance
-path, placed on the site grid, and fixed. The R store's y is a common
-multiple of the row height and the M4 pitch (2.16 um), so that its pins stay
-on track.
+path, placed on the site grid, and fixed.
+
+The SRAM pins are 24 nm squares on M4 at the macro edge, and the router
+reaches them along an M4 track. The platform's M4 tracks (from y = 0.012 um
+at a 0.048 um pitch) run 30 nm from the centres of the pins of a history
+macro on the first row. In run13 the detailed router stopped in its first
+pass with
+DRT-0255 on 18 such pins of ``u_hist0`` (no path found), while the R store,
+whose pins were on track, was not among them. ``flow/tracks.tcl`` therefore
+lays the M4 tracks through the history pins (from y = 0.042 um), and the R
+store's y lies a common multiple of the row height and the M4 pitch
+(2.16 um) above the first row, which keeps its pins on the same tracks. The
+west ports on M4 follow the tracks, since ``pins.tcl`` runs after them.
 
 ========================================  ======  ===================================
 macro                                     orient  box (um)
 ========================================  ======  ===================================
-``u_est/u_hist0/u_bank0.u_ram``           MY      92.826, 0.270 to 101.186, 42.270
-``u_est/u_hist0/u_bank1.u_ram``           R0      108.918, 0.270 to 117.278, 42.270
-``u_est/u_hist0/u_bank2.u_ram``           MY      119.286, 0.270 to 127.646, 42.270
-``u_est/u_hist0/u_bank3.u_ram``           R0      135.378, 0.270 to 143.738, 42.270
-``u_est/u_hist1/u_bank0.u_ram``           MY      145.746, 0.270 to 154.106, 42.270
-``u_est/u_hist1/u_bank1.u_ram``           R0      161.838, 0.270 to 170.198, 42.270
-``u_est/u_hist1/u_bank2.u_ram``           MY      172.206, 0.270 to 180.566, 42.270
-``u_est/u_hist1/u_bank3.u_ram``           R0      188.298, 0.270 to 196.658, 42.270
-``u_est/u_qr/u_rstore/u_sram.u_macro``    R0      288.900, 36.720 to 297.260, 70.320
+``u_est/u_hist0/u_bank0.u_ram``           MY      87.804, 0.270 to 96.164, 42.270
+``u_est/u_hist0/u_bank1.u_ram``           R0      103.896, 0.270 to 112.256, 42.270
+``u_est/u_hist0/u_bank2.u_ram``           MY      114.264, 0.270 to 122.624, 42.270
+``u_est/u_hist0/u_bank3.u_ram``           R0      130.356, 0.270 to 138.716, 42.270
+``u_est/u_hist1/u_bank0.u_ram``           MY      140.724, 0.270 to 149.084, 42.270
+``u_est/u_hist1/u_bank1.u_ram``           R0      156.816, 0.270 to 165.176, 42.270
+``u_est/u_hist1/u_bank2.u_ram``           MY      167.184, 0.270 to 175.544, 42.270
+``u_est/u_hist1/u_bank3.u_ram``           R0      183.276, 0.270 to 191.636, 42.270
+``u_est/u_qr/u_rstore/u_sram.u_macro``    R0      284.040, 34.830 to 292.400, 68.430
 ========================================  ======  ===================================
 
 Keep-outs:
@@ -367,6 +377,16 @@ target            ORFS steps                                 hooks and scripts
 ``global_place``  3_1, 3_2 (skipped, pins fixed), 3_3        ``region.tcl`` after 3_3
 ``place``         3_4 resize, 3_5 detailed placement         ``region.tcl`` before 3_5,
                                                              ``legalize.tcl``
+``cts``           4_1 clock tree, 4_cts                      ``flow/cts.tcl``,
+                                                             ``cts_balance.tcl``, ``region.tcl``
+``route``         5_1 global route with repair, 5_2 detailed  ``route_pre.tcl``, ``region.tcl``
+                  route, 5_3 fill, 5_route
+``eco``           repair on the routed database, written as  ``flow/eco.tcl``
+                  5_4_eco and in place of 5_route
+``finish``        6_1 fill, 6_report (final database,        ``final_pre.tcl``
+                  netlist, DEF), GDS
+``signoff``       everything above, ``signoff run`` whole,
+                  then ``own-checks``
 ``ci-place``      through 3_3, then the checks below
 ``timing-place``  slow-corner timing by unit of 3_3 and 3_5  ``report_place_timing.tcl``
 ``clean``         removes ``build/flow``
@@ -387,6 +407,14 @@ Settings by stage:
   that the ``func_estoff`` constraints name.
 - Placement: ``PLACE_DENSITY = 0.62``, timing- and routability-driven.
 - Routing layers: signals on M2 to M7 (M1 for pin access), clocks from M4.
+- ECO: the routed and filled database is read with its parasitics
+  extracted (one rule set, read for each corner). ``region.tcl`` gives new
+  cells their domain and moves any ``PD_EST`` member that stands outside the
+  region into it; every other placed cell is locked. The estimator's clock
+  gate is sized up to ``ICGx5`` (its root buffers stand 140 to 165 um east
+  of it), then ``repair_design`` and ``repair_timing`` run with margins of
+  5 ps, without buffer removal, pin swaps or gate cloning. The nets of
+  every new, moved or resized cell lose their wires and are routed again.
 
 Checks
 ------

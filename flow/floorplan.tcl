@@ -247,8 +247,11 @@ foreach inst [$block getInsts] {
 
 # MACROS
 # On the placement grid, R0 or MY only. The R store stands in the middle of the
-# array slice, its west pins towards the boundary processor. Its y is a common
-# multiple of the row height and the M4 pitch, so that its pins stay on track.
+# array slice, its west pins towards the boundary processor. The history
+# macros stand on the first row, and tracks.tcl lays the M4 tracks through
+# their pins. The R store's pins have the same offset in the macro, so its y
+# lies a common multiple of the row height and the M4 pitch above the first
+# row, which keeps its pins on those tracks.
 
 set macro_plan {}
 set keepouts {}
@@ -269,7 +272,7 @@ while { abs($pin_grid / $row_height - round($pin_grid / $row_height)) > 1e-6 } {
   set pin_grid [expr {$pin_grid + $m4_pitch}]
 }
 set rf_x [snap [expr {($slice_x0(array) + $slice_x1(array) - $regfile_width) / 2}] $site_width]
-set rf_y [snap [expr {($height - $regfile_height) / 2}] $pin_grid]
+set rf_y [expr {$core_y0 + [snap [expr {($height - $regfile_height) / 2 - $core_y0}] $pin_grid]}]
 place_at [lindex $regfile_macros 0] $rf_x $rf_y R0
 
 foreach inst [concat $history_macros $regfile_macros] {
