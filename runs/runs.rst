@@ -26,7 +26,12 @@ run10     9caba6a   detail place   -3896.5    -29840     -           -          
 run11     eef96bc   global route   -149.2     -36.3      -17.0       0          -     140,851   cts-2.rst
 run13     e390b20   clock tree     -3.6       -0.007     -36.8       -          -     140,851   cts-2.rst
 run13     e390b20   global route   -22.8      -0.023     -5.8        0          -     140,851   cts-2.rst
+run13     e390b20   detail route   -          -          -           -          stop  140,851   route-1.rst
+run13t    e390b20*  detail route   -          -          -           0          38k   140,851   route-1.rst
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the
-record says which.
+record says which. Run13 stopped in detailed routing with DRT-0255 (twice);
+run13t is its global route database with the M4 tracks of commit 5ef49f8,
+laid by ``runs/scripts/run13_tracks.tcl``, and its DRC figure is the
+router's count after the first pass.

@@ -32,14 +32,15 @@ records. "Open" means not met or not measured yet.
 | RTL coverage, all bench runs | 90% of lines and of branches | 98.4% of lines, 98.3% of branches, one point excluded | sign-off coverage, 38a1d53 | met |
 | utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.34% (53.99% with every placed cell, after detailed placement) | run11, eef96bc | met |
 | die | strip, 4:1 | 408.24 x 102.06 um, fixed with the slice edges in `flow/config.mk` | run9, 48d7be8 | met; outline fixed |
-| SLVT share | at most 32% of cells | 26.2% after detailed placement | run11, eef96bc | met so far |
-| scan chains | one domain each, at most 600 flops | 32 chains of 235 to 596 flops (1 clk_ring, 8 always-on, 23 PD_EST); scan enable on a buffer tree | run11, eef96bc | met at placement; not simulated on a final netlist |
+| SLVT share | at most 32% of cells | 23.5% at global route | run13, e390b20 | met so far |
+| scan chains | one domain each, at most 600 flops | 32 chains of 235 to 596 flops (1 clk_ring, 8 always-on, 23 PD_EST); scan enable on a buffer tree; all 32 shift as listed in `scan_shift_sim.sh` on run13's global route netlist | run11 eef96bc; run13 e390b20 | met; not simulated on a final netlist |
 | setup at SS in func, placed | WNS no worse than -51 ps | +50.3 ps worst slack after detailed placement, no failing endpoint (func constraints); +60.9 ps with the flow's constraints | run9 4c9d50c; run11 eef96bc | met |
 | setup, every mode and corner | no negative slack | -3.6 ps after the tree (repair's figure, flow constraints); run11 read -71.7 ps at SS in func on clock gate enables before that repair; not measured on a routed design | run13 e390b20; run11 eef96bc | open |
 | clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch means 755.6 (always-on) and 770.5 ps (estimator) at SS after the tree, placement parasitics | run13, e390b20 | open: one corner, no routed tree |
 | hold, port skew | clean | hold -36.8 ps after the tree (repair's figure, 12,953 hold buffers); port skew not measured | run13, e390b20 | open |
 | static IR drop, VDD and VDD_EST | 3% at 1.25 x peak (2.4% at peak) | not measured (no routed design) | - | open |
-| clamp simulation on the final netlist | passes | passes on the synthesized netlist; no final netlist yet | `scripts/clamp_sim.sh` | open |
+| clamp simulation on the final netlist | passes | passes on run13's global route netlist (84 PD_EST nets forced, TX outputs identical); no final netlist yet | run13, e390b20 (checks of f19c2d6) | open |
+| no always-on cell reads PD_EST without a clamp | none | nine in run13 (seven hold buffers, two clock root buffers) | run13, e390b20 | open: fixed in the flow, not yet in a database |
 | cells | about 50,000 planned | 140,851 at synthesis (N_ROT = 2) | abc1, ee83ecb | planned figure corrected |
 
 ## Status
@@ -47,16 +48,21 @@ records. "Open" means not met or not measured yet.
 The block is not signed off. The RTL, model, specification and testbench
 are complete at full size, with 98% line and branch coverage. The pipelined
 netlist meets the placement bar after detailed placement (+50.3 ps worst
-slack at SS in func, run9). Detailed placement legalizes each power domain
-alone (`flow/legalize.tcl`), which cured run8's DPL-0017 and takes 3 to 4
-minutes instead of about 40. The die outline and slices are fixed. Run13
-carries a scan enable buffer tree, one tie cell a load on constant nets and
-the flow's own constraints (scan enable free): after its clock tree, setup
-is at -3.6 ps on 3 endpoints and hold at -36.8 ps (the repair's
-own figures over SS and FF), and its global route has no overflow. Detailed routing, GDS
-and a whole sign-off run have not been reached (`runs/cts-2.rst`), and RTL
-freeze has not been declared.
-`signoff/pending` lists every open item.
+slack at SS in func, run9), and the die outline and slices are fixed. Run13
+reached detailed routing: its first two tries stopped in the first pass with
+DRT-0255 on 18 history SRAM pins, which lie 30 nm off the platform's M4
+tracks. The flow now lays the M4 tracks through those pins
+(`flow/tracks.tcl`), and with the same change applied to run13's global
+route database the router passed that point (`runs/route-1.rst`). No GDS
+and no whole sign-off run exist yet, and RTL freeze has not been declared.
+
+The project's own checks ran on a netlist from run13's global route: the
+scan shift through all 32 chains, the clamp and reset X-propagation
+simulations and the SLVT share pass, after three faults of the checks were
+fixed. The floorplan check now also fails on an always-on cell that reads a
+`PD_EST` net without a clamp, and found nine such cells in run13; the flow
+now keeps them in `PD_EST`, and the new ECO stage (`flow/eco.tcl`) moves
+them there on a routed database. `signoff/pending` lists every open item.
 
 Known weaknesses are listed where they belong: surviving mutants in
 `doc/verification.rst`, gaps of the specification met by the testbench in
@@ -82,6 +88,7 @@ one `N passed, N failed` line.
 
 Other targets: `make synth`, `make floorplan`, `make place` (global and
 detailed placement, with the scan chains stitched), `make cts`, `make route`,
+`make eco` (repair on the routed database),
 `make finish` (final database, netlist, DEF and GDS), `make signoff`
 (everything from a clean checkout, then `signoff run signoff/iqc.toml` whole
 and the project's own checks on the final netlist: scan shift, clamp and
