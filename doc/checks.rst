@@ -193,28 +193,30 @@ Only the shift cone is simulated, which is every cell that reaches a scan
 output other than through the ``D`` pin of a scan flop. Those ``D`` pins are
 left undriven. With ``SE`` high the kit model ignores ``D``, and with ``SE``
 low or unknown the flop turns unknown, so the cut can make a chain fail but
-never pass. On the trial netlist below the cone holds 18,339
-of 157,828 cells. The shift took 77 to 85 s instead of about 4 minutes for
-the whole netlist, and the traces of the two runs were identical.
+never pass. On the trial netlist below, the shift of the cone took 77 to
+85 s instead of about 4 minutes for the whole netlist, and the traces of
+the two runs were identical.
 
-No stitched netlist exists yet, because the flow step that stitches the
-chains after placement is still being written. For a trial we wrote a
-netlist from the detailed-placement database of run place-2, in which every
-scan flop reads its own ``QN`` on ``SI`` and ``SE`` is tied low, and stitched
-it with ``tests/checks_bad/scan_stitch.py``. That script serves this trial
-alone. It takes the flops of each domain in name order, not in placement
-order, and adds the chain-end buffers and clamps.
+The check was first tried on a trial netlist from the detailed placement
+of run place-2, in which every scan flop read its own ``QN`` on ``SI`` and
+``SE`` was tied low, stitched by ``tests/checks_bad/scan_stitch.py``. That
+script takes the flops of each domain in name order and adds the chain-end
+buffers and clamps, and it serves such trials alone. The flow's own
+netlist and listing were first checked on run13's global route database.
+The listing has the database's names, which escape brackets, so the
+script reads them without the escapes.
 
-===================  ==================================================
-item                 trial result
-===================  ==================================================
-flops per domain     235 ``RING``, 3,895 ``AON``, 12,863 ``PD_EST``
-chain lengths        235, 486 to 487, 559 to 560
-shift                624 cycles
-run time             1 min 39 s to 1 min 44 s, of which 10 to 14 s
-                     compile and 77 to 85 s shift
-result               32 of 32 chains shift as listed, ``SCAN PASS``
-===================  ==================================================
+===================  ==================================  ==================================
+item                 trial (place-2)                     run13, global route
+===================  ==================================  ==================================
+flops per domain     235 ``RING``, 3,895 ``AON``,        17,818 in all
+                     12,863 ``PD_EST``
+chain lengths        235, 486 to 487, 559 to 560         235 to 596
+shift                624 cycles                          660 cycles
+shift cone           18,339 of 157,828 cells             35,908 of 162,117 cells
+run time             1 min 39 s to 1 min 44 s            13 s compile, 102 s shift
+result               32 of 32 chains, ``SCAN PASS``      32 of 32 chains, ``SCAN PASS``
+===================  ==================================  ==================================
 
 The first trial stitch left ``SE`` of the synthesis clock gates tied low, as
 synthesis writes it. In shift such a gate passes the clock only when its
@@ -227,8 +229,7 @@ It does not cover:
 * capture (``scan_en`` low with ``test_mode`` high) and the paths into ``D``;
 * shift timing, because the simulation has no delays, so hold on the chain
   links is left to the timing sign-off of ``shift`` mode;
-* chain order and wire length;
-* the flow's own netlist and listing, which do not exist yet.
+* chain order and wire length.
 
 Clock branch skew
 ~~~~~~~~~~~~~~~~~
