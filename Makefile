@@ -42,7 +42,7 @@ GLOBAL_INPUTS    = flow/region.tcl flow/global_place_post.tcl flow/scan_stitch.t
 DETAIL_INPUTS    = flow/region.tcl flow/legalize.tcl flow/resize_pre.tcl flow/constants.tcl flow/scan_enable_tree.tcl
 CTS_INPUTS       = flow/cts.tcl flow/cts_balance.tcl flow/region.tcl flow/legalize.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS     = flow/route_pre.tcl flow/region.tcl flow/legalize.tcl
-ECO_INPUTS       = flow/eco.tcl flow/region.tcl flow/legalize.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS       = flow/eco.tcl flow/extract.tcl flow/region.tcl flow/legalize.tcl $(wildcard constraints/*.sdc)
 FINISH_INPUTS    = flow/final_pre.tcl
 
 NETLIST_SETTINGS   = DESIGN|MACROS|CORNERS|VT PLAN|SYNTHESIS
@@ -133,6 +133,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 # The ECO stage reads the routed and filled database, writes 5_4_eco.odb and
 # puts it in place of 5_route.odb, which the finish stage reads.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  IQC_EXTRACT_ODB=5_3_fillcell.odb IQC_EXTRACT_SPEF=5_4_eco_before.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 

@@ -407,8 +407,10 @@ Settings by stage:
   that the ``func_estoff`` constraints name.
 - Placement: ``PLACE_DENSITY = 0.62``, timing- and routability-driven.
 - Routing layers: signals on M2 to M7 (M1 for pin access), clocks from M4.
-- ECO: the routed and filled database is read with its parasitics
-  extracted (one rule set, read for each corner). ``region.tcl`` gives new
+- ECO: the routed and filled database is read with its parasitics,
+  which ``flow/extract.tcl`` extracts in a session of its own (one rule
+  set, read for each corner), because extraction drops the router's
+  patches from the database in memory. ``region.tcl`` gives new
   cells their domain and moves any ``PD_EST`` member that stands outside the
   region into it; every other placed cell is locked. The estimator's clock
   gate is sized up to ``ICGx5`` (its root buffers stand 140 to 165 um east

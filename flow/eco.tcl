@@ -9,15 +9,13 @@ set ::clock_tree_built 1
 read_sdc $::env(IQC_SDC_FILE)
 
 # EXTRACTED PARASITICS
-# One rule set serves both corners. Each corner reads the SPEF by name, since
-# a single read left the fast corner's hold several ps off sign-off's.
-define_process_corner -ext_model_index 0 X
-
-proc extract_and_report { name } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+# flow/extract.tcl wrote them in a session of its own, because extraction
+# drops the router's patches from the database in memory. One rule set
+# serves both corners, and each corner reads the SPEF by name, since a
+# single read left the fast corner's hold several ps off sign-off's.
+proc read_and_report { spef } {
   foreach corner { slow fast } {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$spef
   }
   report_worst_slack -max
   report_worst_slack -min
@@ -25,7 +23,7 @@ proc extract_and_report { name } {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-extract_and_report 5_4_eco_before
+read_and_report 5_4_eco_before.spef
 
 # DOMAINS AND REPAIR WITH THE ROUTED CELLS HELD
 # region.tcl gives new cells their domain and moves a PD_EST member that
@@ -122,7 +120,13 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
 filler_placement $::env(FILL_CELLS)
 check_placement
 
-extract_and_report 5_4_eco
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# TIMING AFTER THE ECO
+# The database is written first, for the reason above.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_and_report 5_4_eco.spef
