@@ -56,12 +56,42 @@ Detailed routing, third try
 
 Started on that database with 11 threads (``make orfs-do-5_2_route``). It
 passed the point where the first two tries stopped, and no DRT-0255 was
-reported. The first pass ended after 52 minutes with 38,048 violations::
+reported. The first pass ended with 38,048 violations::
 
     [INFO DRT-0199]   Number of violations = 38048.
 
-The router held 40 to 45 GB of the machine's 47, so a 24 GB swap file was
-added while it ran; a parallel CI dry run pushed about 2 GB into swap.
+The router held 40 to 46 GB of the machine's 47, so a 24 GB swap file was
+added while it ran; a parallel CI dry run pushed about 2 GB into swap, and
+up to 11 GB were swapped out later. The passes so far:
+
+=====  ================  ==============================
+pass   violations after  elapsed (router's figure)
+=====  ================  ==============================
+0      38,048            54 min 19 s, peak 44.7 GB
+1      5,589             88 min 56 s, peak 46.9 GB
+2      -                 half done after 30 min
+=====  ================  ==============================
+
+The route was still running when this record was written, and it ends with
+this session, so run13 leaves no routed database, GDS or whole sign-off
+run.
+
+Run14
+-----
+
+Run14 is ``make signoff`` (3 threads) in a clean clone of commit 6a594f6,
+with the synthesis stage taken from run13 (same netlist hash), so it
+carries the M4 tracks, the isolation rule and the checks of this session
+from the floorplan on. It was started at 06:08 and ran beside run13's
+detailed route at lower priority:
+
+- floorplan, global placement (20 min 34 s), resize (3 min 7 s) and
+  detailed placement (3 min 58 s), without failure;
+- clock tree: branch means 763.1 ps (always-on) and 769.8 ps (estimator) at
+  SS after balancing; repair at both corners took setup from -188.0 ps (163
+  endpoints, the worst ``u_est/u_ctrl/_2621_/ENA``) to -8.8 ps (-27.2 ps
+  total), and left hold at -38.3 ps after 13,005 hold buffers;
+- global routing was in its pin access step when this record was written.
 
 Own checks on the global route netlist
 --------------------------------------
