@@ -91,6 +91,12 @@ detailed route at lower priority:
   SS after balancing; repair at both corners took setup from -188.0 ps (163
   endpoints, the worst ``u_est/u_ctrl/_2621_/ENA``) to -8.8 ps (-27.2 ps
   total), and left hold at -38.3 ps after 13,005 hold buffers;
+- on the clock tree database, ``check_floorplan.py`` reported ``82 clamp
+  inputs read PD_EST nets, 0 other always-on readers`` (run13: 75 and 9),
+  utilization 54.34%, SLVT 24.1%, no cell on the wrong supply, and passed;
+  on a netlist written from it the clamp simulation forced 82 crossing nets,
+  reached all 82 clamps directly and passed, and all 32 chains shifted as
+  listed;
 - global routing was in its pin access step when this record was written.
 
 Own checks on the global route netlist

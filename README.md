@@ -40,7 +40,7 @@ records. "Open" means not met or not measured yet.
 | hold, port skew | clean | hold -36.8 ps after the tree (repair's figure, 12,953 hold buffers); port skew not measured | run13, e390b20 | open |
 | static IR drop, VDD and VDD_EST | 3% at 1.25 x peak (2.4% at peak) | not measured (no routed design) | - | open |
 | clamp simulation on the final netlist | passes | passes on run13's global route netlist (84 PD_EST nets forced, TX outputs identical); no final netlist yet | run13, e390b20 (checks of f19c2d6) | open |
-| no always-on cell reads PD_EST without a clamp | none | nine in run13 (seven hold buffers, two clock root buffers) | run13, e390b20 | open: fixed in the flow, not yet in a database |
+| no always-on cell reads PD_EST without a clamp | none | nine in run13 (seven hold buffers, two clock root buffers); none in run14 after the clock tree | run13 e390b20; run14 6a594f6 | met after the tree; not checked on a routed database |
 | cells | about 50,000 planned | 140,851 at synthesis (N_ROT = 2) | abc1, ee83ecb | planned figure corrected |
 
 ## Status
@@ -61,8 +61,10 @@ scan shift through all 32 chains, the clamp and reset X-propagation
 simulations and the SLVT share pass, after three faults of the checks were
 fixed. The floorplan check now also fails on an always-on cell that reads a
 `PD_EST` net without a clamp, and found nine such cells in run13; the flow
-now keeps them in `PD_EST`, and the new ECO stage (`flow/eco.tcl`) moves
-them there on a routed database. `signoff/pending` lists every open item.
+now keeps them in `PD_EST` (none in run14 after its clock tree), and the new
+ECO stage (`flow/eco.tcl`) moves them there on a routed database. Run14,
+`make signoff` from a clean clone of 6a594f6, had reached global routing
+when this was written. `signoff/pending` lists every open item.
 
 Known weaknesses are listed where they belong: surviving mutants in
 `doc/verification.rst`, gaps of the specification met by the testbench in
