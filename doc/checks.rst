@@ -14,9 +14,9 @@ script                         passes when                                      
 =============================  ===============================================  ================================
 ``scripts/xprop_reset.sh``     no output of ``iqc`` is unknown once the         RTL (``design.json``), or a
                                resets have acted                                netlist given as the argument
-``scripts/clamp_sim.sh``       with every estimator output forced unknown       RTL, or a netlist
-                               while the clamps are on, no output goes
-                               unknown and the TX outputs equal those of a run
+``scripts/clamp_sim.sh``       with every estimator output forced unknown       RTL, or a netlist with the list
+                               while the clamps are on, no output goes          of ``PD_EST`` cells after
+                               unknown and the TX outputs equal those of a run  placement
                                without the force
 ``scripts/slvt_share.py``      SLVT cells are at most 32% of the standard       Verilog netlist or ``.odb``
                                cells
