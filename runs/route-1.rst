@@ -69,7 +69,8 @@ pass   violations after  elapsed (router's figure)
 =====  ================  ==============================
 0      38,048            54 min 19 s, peak 44.7 GB
 1      5,589             88 min 56 s, peak 46.9 GB
-2      -                 half done after 30 min
+2      4,038             61 min 39 s
+3      -                 running at the stop
 =====  ================  ==============================
 
 The route was still running when this record was written, and it ends with
@@ -97,7 +98,8 @@ detailed route at lower priority:
   on a netlist written from it the clamp simulation forced 82 crossing nets,
   reached all 82 clamps directly and passed, and all 32 chains shifted as
   listed;
-- global routing was in its pin access step when this record was written.
+- global routing passed pin access and was in its hold repair (-37.9 ps,
+  -11.2 ns total at its start) when this record was written.
 
 Own checks on the global route netlist
 --------------------------------------

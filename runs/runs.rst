@@ -27,7 +27,7 @@ run11     eef96bc   global route   -149.2     -36.3      -17.0       0          
 run13     e390b20   clock tree     -3.6       -0.007     -36.8       -          -     140,851   cts-2.rst
 run13     e390b20   global route   -22.8      -0.023     -5.8        0          -     140,851   cts-2.rst
 run13     e390b20   detail route   -          -          -           -          stop  140,851   route-1.rst
-run13t    e390b20*  detail route   -          -          -           0          5.6k  140,851   route-1.rst
+run13t    e390b20*  detail route   -          -          -           0          4.0k  140,851   route-1.rst
 run14     6a594f6   clock tree     -8.8       -0.027     -38.3       -          -     140,851   route-1.rst
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 
@@ -35,4 +35,4 @@ Commits marked * ran with flow scripts or RTL of the working tree; the
 record says which. Run13 stopped in detailed routing with DRT-0255 (twice);
 run13t is its global route database with the M4 tracks of commit 5ef49f8,
 laid by ``runs/scripts/run13_tracks.tcl``, and its DRC figure is the
-router's count after its second pass; the route did not finish.
+router's count after its third pass; the route did not finish.
