@@ -42,6 +42,8 @@ GLOBAL_INPUTS    = flow/region.tcl flow/global_place_post.tcl flow/scan_stitch.t
 DETAIL_INPUTS    = flow/region.tcl flow/legalize.tcl flow/resize_pre.tcl flow/constants.tcl flow/scan_enable_tree.tcl
 CTS_INPUTS       = flow/cts.tcl flow/cts_balance.tcl flow/region.tcl flow/legalize.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS     = flow/route_pre.tcl flow/region.tcl flow/legalize.tcl
+# Detailed routing reads no project file, only its settings.
+DETAIL_ROUTE_INPUTS = /dev/null
 ECO_INPUTS       = flow/eco.tcl flow/extract.tcl flow/region.tcl flow/legalize.tcl $(wildcard constraints/*.sdc)
 FINISH_INPUTS    = flow/final_pre.tcl
 
@@ -51,6 +53,7 @@ PLACE_SETTINGS     = PLACEMENT|ROUTING LAYERS|REPORTS
 DETAIL_SETTINGS    = PLACEMENT|RESIZE|ROUTING LAYERS|REPORTS
 CTS_SETTINGS       = CLOCK TREE
 ROUTE_SETTINGS     = ROUTING
+DETAIL_ROUTE_SETTINGS = DETAILED ROUTING
 ECO_SETTINGS       = ECO
 FINISH_SETTINGS    = FINISH
 
@@ -71,13 +74,14 @@ $(eval $(call stage_hash,floorplan,synth,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTING
 $(eval $(call stage_hash,global_place,floorplan,$(GLOBAL_INPUTS),$(PLACE_SETTINGS)))
 $(eval $(call stage_hash,detail_place,global_place,$(DETAIL_INPUTS),$(DETAIL_SETTINGS)))
 $(eval $(call stage_hash,cts,detail_place,$(CTS_INPUTS),$(CTS_SETTINGS)))
-$(eval $(call stage_hash,route,cts,$(ROUTE_INPUTS),$(ROUTE_SETTINGS)))
+$(eval $(call stage_hash,global_route,cts,$(ROUTE_INPUTS),$(ROUTE_SETTINGS)))
+$(eval $(call stage_hash,route,global_route,$(DETAIL_ROUTE_INPUTS),$(DETAIL_ROUTE_SETTINGS)))
 $(eval $(call stage_hash,eco,route,$(ECO_INPUTS),$(ECO_SETTINGS)))
 $(eval $(call stage_hash,finish,eco,$(FINISH_INPUTS),$(FINISH_SETTINGS)))
 
 # STAGES
 
-.PHONY: all synth floorplan global_place place cts route eco finish clean FORCE
+.PHONY: all synth floorplan global_place place cts global_route route eco finish clean FORCE
 FORCE:
 
 all: finish
@@ -87,6 +91,7 @@ floorplan: $(STAMPS)/floorplan.done
 global_place: $(STAMPS)/global_place.done
 place: $(STAMPS)/detail_place.done
 cts: $(STAMPS)/cts.done
+global_route: $(STAMPS)/global_route.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 finish: $(STAMPS)/finish.done
@@ -125,9 +130,16 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/detail_place.done
 	$(ORFS) do-4_cts
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+# Global and detailed routing are stages of their own, so that a detailed
+# route that was cut off starts again from the saved global route.
+$(STAMPS)/global_route.done: $(STAMPS)/global_route.hash $(STAMPS)/cts.done
 	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/global_route.done
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The ECO stage reads the routed and filled database, writes 5_4_eco.odb and

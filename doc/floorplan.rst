@@ -379,8 +379,8 @@ target            ORFS steps                                 hooks and scripts
                                                              ``legalize.tcl``
 ``cts``           4_1 clock tree, 4_cts                      ``flow/cts.tcl``,
                                                              ``cts_balance.tcl``, ``region.tcl``
-``route``         5_1 global route with repair, 5_2 detailed  ``route_pre.tcl``, ``region.tcl``
-                  route, 5_3 fill, 5_route
+``global_route``  5_1 global route with repair               ``route_pre.tcl``, ``region.tcl``
+``route``         5_2 detailed route, 5_3 fill, 5_route      settings only
 ``eco``           repair on the routed database, written as  ``flow/eco.tcl``
                   5_4_eco and in place of 5_route
 ``finish``        6_1 fill, 6_report (final database,        ``final_pre.tcl``
@@ -407,6 +407,9 @@ Settings by stage:
   that the ``func_estoff`` constraints name.
 - Placement: ``PLACE_DENSITY = 0.62``, timing- and routability-driven.
 - Routing layers: signals on M2 to M7 (M1 for pin access), clocks from M4.
+- Detailed routing is a stage of its own, so that a route that was cut off
+  starts again from the saved global route; it writes a violation report
+  after every pass.
 - ECO: the routed and filled database is read with its parasitics,
   which ``flow/extract.tcl`` extracts in a session of its own (one rule
   set, read for each corner), because extraction drops the router's
@@ -416,7 +419,12 @@ Settings by stage:
   gate is sized up to ``ICGx5`` (its root buffers stand 140 to 165 um east
   of it), then ``repair_design`` and ``repair_timing`` run with margins of
   5 ps, without buffer removal, pin swaps or gate cloning. The nets of
-  every new, moved or resized cell lose their wires and are routed again.
+  every new, moved or resized cell, and of every standard cell within
+  1 um of one, lose their wires and are routed again: a new cell beside a
+  routed pin can take its access points, and the router then stops on the
+  untouched net with DRT-1231. Should it stop so all the same, the nets
+  that its messages name lose their wires too and the route runs again,
+  at most three times.
 
 Checks
 ------

@@ -153,6 +153,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(IQC_ROOT)/flow/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export IQC_ROUTE_REPAIR_ITERATIONS = 1100
 
+# DETAILED ROUTING
+# The flow's own arguments (its default end iteration of 64), with a
+# violation report after every pass, so that the first pass's violations
+# can be read by place and type while the later passes run.
+
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
+
 # ECO
 # Repair on the routed database with extracted parasitics. The margins leave
 # room for the difference between the flow's extraction and sign-off's.
@@ -161,6 +168,8 @@ export IQC_ECO_SETUP_MARGIN       = 5
 export IQC_ECO_HOLD_MARGIN        = 5
 export IQC_ECO_ITERATIONS         = 300
 export IQC_ECO_ROUTE_ITERATIONS   = 64
+export IQC_ECO_NEIGHBOUR_UM       = 1.0
+export IQC_ECO_ACCESS_ROUNDS      = 3
 export IQC_EST_CLOCK_GATE_CELL    = ICGx5_ASAP7_75t_L
 
 # FINISH

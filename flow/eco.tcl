@@ -86,7 +86,10 @@ check_placement -verbose
 
 # NEW ROUTES
 # The wires of every net on a new, moved or resized cell are taken up and
-# routed again.
+# routed again, and so are those of the cells that stand within
+# IQC_ECO_NEIGHBOUR_UM of one: a cell placed beside a routed pin can take
+# that pin's access points, and the router then stops on the untouched net
+# with DRT-1231.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -96,27 +99,126 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 980 "ECO: [llength $changed] new, moved or resized cells."
-set rerouted [dict create]
+
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr { round($::env(IQC_ECO_NEIGHBOUR_UM) * $dbu) }]
+set touched [dict create]
 foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
-      continue
+  dict set touched [$inst getName] $inst
+}
+# Neighbours by a grid of bins, so that the search is not quadratic. Macros
+# are left out: their pins keep their access.
+set bin [expr { 20 * $dbu }]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set key "[expr { [$box xMin] / $bin }],[expr { [$box yMin] / $bin }]"
+  dict lappend bins $key $inst
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $reach }]
+  set y0 [expr { [$box yMin] - $reach }]
+  set x1 [expr { [$box xMax] + $reach }]
+  set y1 [expr { [$box yMax] + $reach }]
+  for { set bx [expr { $x0 / $bin - 1 }] } { $bx <= $x1 / $bin } { incr bx } {
+    for { set by [expr { $y0 / $bin - 1 }] } { $by <= $y1 / $bin } { incr by } {
+      if { ![dict exists $bins "$bx,$by"] } {
+        continue
+      }
+      foreach other [dict get $bins "$bx,$by"] {
+        set ob [$other getBBox]
+        if { ![[$other getMaster] isBlock] && [$ob xMax] >= $x0 && [$ob xMin] <= $x1 && [$ob yMax] >= $y0 && [$ob yMin] <= $y1
+             && ![dict exists $touched [$other getName]] } {
+          dict set touched [$other getName] $other
+          incr neighbours
+        }
+      }
     }
-    dict set rerouted [$net getName] $net
   }
 }
-dict for {name net} $rerouted {
+utl::info FLW 982 "ECO: $neighbours neighbouring cells within $::env(IQC_ECO_NEIGHBOUR_UM) um."
+
+proc destroy_wire { net rerouted_name } {
+  upvar $rerouted_name rerouted
+  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+    return
+  }
+  dict set rerouted [$net getName] $net
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
+
+set rerouted [dict create]
+dict for {name inst} $touched {
+  foreach iterm [$inst getITerms] {
+    destroy_wire [$iterm getNet] rerouted
+  }
+}
 utl::info FLW 981 "ECO: [dict size $rerouted] nets routed again."
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(IQC_ECO_ROUTE_ITERATIONS) -verbose 1
+
+# DETAILED ROUTE, WITH PIN ACCESS FAULTS
+# Should the router still stop with DRT-1231 on a pin, the pin's net is
+# named in the captured messages: its wires are taken up too and the route
+# runs again, at most IQC_ECO_ACCESS_ROUNDS times. Any other error stops
+# the stage.
+proc pin_access_nets { block text } {
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if { ![string match "*DRT-1231*" $line] } {
+      continue
+    }
+    foreach token [split $line " "] {
+      set token [string trimright [string trim $token "(),:'"] "."]
+      if { $token eq "" } {
+        continue
+      }
+      set net "NULL"
+      set iterm [$block findITerm $token]
+      if { $iterm ne "NULL" } {
+        set net [$iterm getNet]
+      } else {
+        set net [$block findNet $token]
+      }
+      if { $net ne "NULL" } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+set round 0
+while { 1 } {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+      -droute_end_iter $::env(IQC_ECO_ROUTE_ITERATIONS) -verbose 1
+  } result]
+  set text [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { ![string match "*DRT-1231*" "$result $text"] || $round >= $::env(IQC_ECO_ACCESS_ROUNDS) } {
+    error "ECO detailed route failed: $result"
+  }
+  set nets [pin_access_nets $block $text]
+  if { [dict size $nets] == 0 } {
+    error "ECO detailed route stopped with DRT-1231, and no net was found in its messages"
+  }
+  incr round
+  utl::info FLW 983 "ECO: DRT-1231 on [dict size $nets] nets, their wires taken up, route round $round."
+  global_route -start_incremental
+  dict for {name net} $nets {
+    destroy_wire $net rerouted
+  }
+  global_route -end_incremental
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 

@@ -62,7 +62,7 @@ reported. The first pass ended with 38,048 violations::
 
 The router held 40 to 46 GB of the machine's 47, so a 24 GB swap file was
 added while it ran; a parallel CI dry run pushed about 2 GB into swap, and
-up to 11 GB were swapped out later. The passes so far:
+up to 11 GB were swapped out later. The first three passes:
 
 =====  ================  ==============================
 pass   violations after  elapsed (router's figure)
@@ -70,12 +70,16 @@ pass   violations after  elapsed (router's figure)
 0      38,048            54 min 19 s, peak 44.7 GB
 1      5,589             88 min 56 s, peak 46.9 GB
 2      4,038             61 min 39 s
-3      -                 running at the stop
 =====  ================  ==============================
 
-The route was still running when this record was written, and it ends with
-this session, so run13 leaves no routed database, GDS or whole sign-off
-run.
+The route then went on to its end: the router reported 0 violations after
+its last pass, in 4 h 47 min 45 s in all (peak 46.9 GB, 11 threads), and
+wrote ``5_2_route.odb``. The fill step that followed left no
+``5_3_fillcell.odb`` before that session ended, so run13 has no finished
+database, no GDS and no whole sign-off run. The pass count and the figures
+of the passes after the third were in the router's log, which was lost
+with the build folder when the machine was replaced; only the figures
+above were copied out of it.
 
 Run14
 -----
@@ -98,8 +102,11 @@ detailed route at lower priority:
   on a netlist written from it the clamp simulation forced 82 crossing nets,
   reached all 82 clamps directly and passed, and all 32 chains shifted as
   listed;
-- global routing passed pin access and was in its hold repair (-37.9 ps,
-  -11.2 ns total at its start) when this record was written.
+- global routing passed pin access and went into its hold repair (-37.9 ps,
+  -11.2 ns total at its start);
+  its hold repair was at -17.0 ps after 740 iterations, and the run had
+  gone on into detailed routing when that session ended. Its databases
+  were lost with the build folder, so run14 has no routed result.
 
 Own checks on the global route netlist
 --------------------------------------
