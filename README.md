@@ -43,6 +43,21 @@ records. "Open" means not met or not measured yet.
 | no always-on cell reads PD_EST without a clamp | none | nine in run13 (seven hold buffers, two clock root buffers); none in run14 after the clock tree | run13 e390b20; run14 6a594f6 | met after the tree; not checked on a routed database |
 | cells | about 50,000 planned | 140,851 at synthesis (N_ROT = 2) | abc1, ee83ecb | planned figure corrected |
 
+## RTL freeze
+
+The RTL is frozen at commit 38a1d53 (its last change added one stage to the
+array's gain compensation and forgetting multiply, for placed timing,
+`runs/place-4.rst`). The die outline is fixed at 408.24 x 102.06 um with
+the slice edges in `flow/config.mk`, from the floorplan that this netlist
+solved to at 54% (run9, commit 4c9d50c: 54.29% planned in the floorplan
+log, 54.34% with the scan flops as placed in run11); run15's floorplan log
+gives the same outline and 54.29%. The runs on this RTL (run13,
+run14, run15) found no miss that asks for an RTL change: after the clock
+tree the flow's repair left setup within 9 ps and hold within 39 ps, and
+the global route within 23 ps of setup on the flow's scan enable budget
+(`runs/cts-2.rst`, `runs/route-1.rst`). A later RTL change needs a reason
+from a report, a review or a failing test, given in its commit.
+
 ## Status
 
 The block is not signed off. The RTL, model, specification and testbench
