@@ -419,12 +419,13 @@ Settings by stage:
   gate is sized up to ``ICGx5`` (its root buffers stand 140 to 165 um east
   of it), then ``repair_design`` and ``repair_timing`` run with margins of
   5 ps, without buffer removal, pin swaps or gate cloning. The nets of
-  every new, moved or resized cell, and of every standard cell within
-  1 um of one, lose their wires and are routed again: a new cell beside a
-  routed pin can take its access points, and the router then stops on the
-  untouched net with DRT-1231. Should it stop so all the same, the nets
-  that its messages name lose their wires too and the route runs again,
-  at most three times.
+  every new, moved or resized cell lose their wires and are routed again.
+  A new cell beside a routed pin can take its access points, and the
+  router then stops on the untouched net with DRT-1231: the nets that its
+  messages name then lose their wires too and the route runs again, at
+  most three times. (``IQC_ECO_NEIGHBOUR_UM`` would also take up the nets
+  of every cell within that distance of a changed one; at 1 um that was
+  a third of the nets in a trial, so it is 0.)
 
 Checks
 ------

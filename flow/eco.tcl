@@ -87,9 +87,12 @@ check_placement -verbose
 # NEW ROUTES
 # The wires of every net on a new, moved or resized cell are taken up and
 # routed again, and so are those of the cells that stand within
-# IQC_ECO_NEIGHBOUR_UM of one: a cell placed beside a routed pin can take
-# that pin's access points, and the router then stops on the untouched net
-# with DRT-1231.
+# IQC_ECO_NEIGHBOUR_UM of one (none when it is 0): a cell placed beside a
+# routed pin can take that pin's access points, and the router then stops
+# on the untouched net with DRT-1231. A trial on run15's clock tree
+# database, globally routed, found 8.6 neighbours within 1 um for each of
+# 3,676 changed cells, which would route a third of the nets again, so the
+# setting is 0 and the retry below deals with such pins.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -116,7 +119,7 @@ foreach inst [$block getInsts] {
   dict lappend bins $key $inst
 }
 set neighbours 0
-foreach inst $changed {
+foreach inst [expr { $::env(IQC_ECO_NEIGHBOUR_UM) > 0 ? $changed : {} }] {
   set box [$inst getBBox]
   set x0 [expr { [$box xMin] - $reach }]
   set y0 [expr { [$box yMin] - $reach }]
