@@ -168,7 +168,7 @@ export IQC_ECO_SETUP_MARGIN       = 5
 export IQC_ECO_HOLD_MARGIN        = 5
 export IQC_ECO_ITERATIONS         = 300
 export IQC_ECO_ROUTE_ITERATIONS   = 64
-export IQC_ECO_NEIGHBOUR_UM       = 1.0
+export IQC_ECO_NEIGHBOUR_UM       = 0
 export IQC_ECO_ACCESS_ROUNDS      = 3
 export IQC_EST_CLOCK_GATE_CELL    = ICGx5_ASAP7_75t_L
 
