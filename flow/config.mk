@@ -143,6 +143,9 @@ export IQC_CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export IQC_CTS_BUFFERS     = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export IQC_CTS_CLUSTER_SIZE     = 16
 export IQC_CTS_CLUSTER_DIAMETER = 20
+# The estimator gate's output wire is cut by repeaters (flow/cts_balance.tcl).
+export IQC_CTS_REPEATER  = BUFx12f_ASAP7_75t_L
+export IQC_CTS_REPEAT_UM = 40
 export SKIP_CTS_REPAIR_TIMING   = 0
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
