@@ -146,6 +146,7 @@ export IQC_CTS_CLUSTER_DIAMETER = 20
 # The estimator gate's output wire is cut by repeaters (flow/cts_balance.tcl).
 export IQC_CTS_REPEATER  = BUFx12f_ASAP7_75t_L
 export IQC_CTS_REPEAT_UM = 40
+export IQC_CTS_MAX_DELAY_BUFFERS = 8
 export SKIP_CTS_REPAIR_TIMING   = 0
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0

@@ -37,15 +37,6 @@ proc report_means { message } {
   return [list [expr {$est_slow - $aon_slow}] [expr {$est_fast - $aon_fast}]]
 }
 
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # ESTIMATOR ROOT WIRE
 # The gate stands at the domain boundary and the estimator tree's root
 # buffers near the middle of its sinks, 140 to 165 um east. In run15 that
@@ -154,25 +145,17 @@ utl::info FLW 976 [format "Estimator clock gate on %s; branch means always-on %.
   estimator %.1f ps (expected difference %.1f ps)." [$best getName] $aon_mean $est_mean \
   $best_residual]
 
-# TRUNK TRIM
-# The tree builder balanced the register tree against the gated branch with
-# a chain of single-fanout delay buffers on the always-on trunk. Once the
-# root wire is repeated the estimator branch arrives earlier, and the gate
-# cannot move later than its leaf. Buffers of that chain, on no path to the
-# gate, are then taken out one at a time while the larger of the two
-# corners' branch differences shrinks.
-proc upstream_buffers { net } {
-  set buffers {}
-  while { 1 } {
-    set driver [driver_of $net]
-    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      return $buffers
-    }
-    lappend buffers [$driver getInst]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
+# ESTIMATOR DELAY
+# The repeaters make the estimator branch earlier, and the gate cannot move
+# later than its leaf. The always-on side offers no common trunk to shorten:
+# its gated registers hang on the top tree through their own delay chain,
+# the others on the register tree through another, so taking buffers off
+# one chain skews the always-on registers against each other (an earlier
+# trim did that, and hold at FF fell from -119 to -158 ps before repair).
+# Instead, while the estimator arrives earlier at both corners, one more
+# repeater goes in at the head of the root wire, and the means are measured
+# again. A buffer that makes the larger of the two differences no smaller
+# is taken out again, and the insertion stops.
 proc remove_buffer { block buffer } {
   set in [[$buffer findITerm A] getNet]
   set out [[$buffer findITerm Y] getNet]
@@ -186,69 +169,46 @@ proc remove_buffer { block buffer } {
   odb::dbNet_destroy $out
 }
 
-lassign [report_means "After the tap"] d_slow d_fast
-set gate_path {}
-foreach inst [upstream_buffers [[$gate findITerm CLK] getNet]] {
-  lappend gate_path [$inst getName]
-}
-# The trunk is what every always-on register's path shares.
-set common ""
-foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-  set name [get_full_name $pin]
-  if { [string match u_est/* $name] } {
-    continue
-  }
-  set path {}
-  foreach inst [upstream_buffers [[sta::sta_to_db_pin $pin] getNet]] {
-    lappend path [$inst getName]
-  }
-  if { $common eq "" } {
-    set common $path
-  } else {
-    set common [lmap buffer $common { expr { $buffer in $path ? $buffer : [continue] } }]
-  }
-}
-set chain {}
-foreach name $common {
-  set inst [$block findInst $name]
-  set out [[$inst findITerm Y] getNet]
-  if { [llength [$out getITerms]] == 2 && $name ni $gate_path } {
-    lappend chain $inst
-  }
-}
-# Each buffer's own delay at each corner (late at SS, early at FF) is about
-# what its removal takes off the always-on arrivals; the slew that the next
-# buffer then sees changes that, so one buffer goes at a time and the means
-# are measured again before the next.
-set removed 0
-while { 1 } {
-  set pick ""
-  foreach buffer $chain {
-    set name [$buffer getName]
-    set ds [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-    set df [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
-    if { max(abs($d_slow + $ds), abs($d_fast + $df)) < max(abs($d_slow), abs($d_fast)) } {
-      set pick $buffer
-      break
+proc insert_after_gate { block gate index } {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
     }
   }
-  if { $pick eq "" } {
-    break
+  set master [[ord::get_db] findMaster $::env(IQC_CTS_REPEATER)]
+  set buffer [odb::dbInst_create $block $master "clkbuf_est_delay_$index"]
+  set out [odb::dbNet_create $block "clknet_est_delay_$index"]
+  $out setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
   }
-  set name [$pick getName]
-  set chain [lsearch -all -inline -not -exact $chain $pick]
-  remove_buffer $block $pick
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  # Beside the first load, which is inside the region.
+  set box [[[lindex $loads 0] getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+lassign [report_means "After the tap"] d_slow d_fast
+set added 0
+while { $d_slow < 0 && $d_fast < 0 && $added < $::env(IQC_CTS_MAX_DELAY_BUFFERS) } {
+  set buffer [insert_after_gate $block $gate $added]
+  source [file join [file dirname [info script]] region.tcl]
   estimate_parasitics -placement
-  lassign [report_means "Without $name"] new_slow new_fast
-  incr removed
+  lassign [report_means "With [$buffer getName]"] new_slow new_fast
   if { max(abs($new_slow), abs($new_fast)) >= max(abs($d_slow), abs($d_fast)) } {
-    utl::warn FLW 986 "Removing $name made the balance no better; the trim stops."
-    set d_slow $new_slow
-    set d_fast $new_fast
+    remove_buffer $block $buffer
+    estimate_parasitics -placement
     break
   }
   set d_slow $new_slow
   set d_fast $new_fast
+  incr added
 }
-utl::info FLW 985 [format "Trunk trim: %d delay buffers removed; estimator minus always-on\
-  %.1f ps at SS, %.1f ps at FF." $removed $d_slow $d_fast]
+utl::info FLW 985 [format "Estimator delay: %d buffers added; estimator minus always-on\
+  %.1f ps at SS, %.1f ps at FF." $added $d_slow $d_fast]
