@@ -67,23 +67,34 @@ from the gate's output through ``clkbuf_0_clk_est`` takes 152.3 ps at FF
 (late), and in run13 the root buffers' inputs saw 408 and 417 ps of slew at
 SS after global routing, against the 320 ps limit (``runs/route-1.rst``).
 
-Commit c719dbd cuts that wire into pieces of at most 40 um with repeaters
-(``BUFx12f``, in PD_EST) before the branch balance, reports the branch
-means at both corners (late at SS, early at FF), and takes single-fanout
-delay buffers off the always-on trunk one at a time while the larger of the
-two corners' differences shrinks. On run15's placement (run16, 4 threads):
+Commit c719dbd cut that wire into pieces of at most 40 um with repeaters
+(``BUFx12f``, in PD_EST) before the branch balance, reported the branch
+means at both corners (late arrivals at SS, early ones at FF), and took
+single-fanout delay buffers off the always-on trunk while the larger of the
+two corners' differences shrank. Run16 is run15's placement with the clock
+tree stage of the later commits (4 threads):
 
 - as built: always-on 763.1 ps and estimator 769.8 ps at SS, 397.0 and
   387.0 ps at FF;
 - the wire (152.8 um) cut by three repeaters: estimator 713.4 ps at SS and
-  365.2 ps at FF;
-- two trunk buffers taken off (an earlier form of the trim, which chose
-  both at once): always-on 739.3 ps at SS and 383.9 ps at FF, the estimator
-  25.9 ps and 18.7 ps earlier;
-- repair at both corners: setup -4.3 ps (-11.5 ps total), hold -42.9 ps,
-  area +3.9% (run15: -8.8 ps, -38.3 ps, +4.0%).
+  365.2 ps at FF, 49.7 ps and 31.8 ps early;
+- with the trunk trim (four buffers off, one at a time): 2.2 ps and 5.8 ps
+  between the means, but repair then started from -158.0 ps of hold at FF
+  (run15: -119.1 ps) and stopped at -81.2 ps. The worst paths ran from
+  always-on registers on the register tree to always-on registers behind
+  the correctors' own clock gates, which hang on the top tree through a
+  delay chain of their own (``delaybuf_71`` to ``_86``): the trim had
+  found buffers common to every always-on register only because a gated
+  register's path, which ends at its gate, was read as empty, and it took
+  them off the register tree alone;
+- commit aa58c40 leaves the always-on side alone and puts delay buffers
+  (the repeater cell) at the head of the estimator's root wire while the
+  estimator arrives earlier at both corners: three went in, leaving
+  +0.6 ps at SS and -4.8 ps at FF between the branch means;
+- repair at both corners then left hold at +6.3 ps after 13,491 hold
+  buffers (run15: -38.3 ps after 13,005) and setup at -14.5 ps (-101.3 ps
+  total, 14 endpoints, the worst ``u_est/u_qr/u_rstore/high_im[30]_reg/D``;
+  run15: -8.8 ps), area +4.2%.
 
-The committed trim measures again after each buffer. Run on run16's
-repaired database it found the branch means 741.9 and 763.7 ps at SS,
-moved the gate's tap one level up, and left -10.7 ps at SS and +8.5 ps at
-FF with no buffer taken off. Run16 then went on into global routing.
+Run16 then went on into global routing with 3 threads, beside run15's
+detailed route.

@@ -32,7 +32,7 @@ run14     6a594f6   clock tree     -8.8       -0.027     -38.3       -          
 run15     56f0265   clock tree     -8.8       -0.027     -38.3       -          -     140,851   route-2.rst
 run15     d90ba8d   global route   +0.5       0.0        -17.0       0          -     140,851   route-2.rst
 run15     d90ba8d   detail route   -          -          -           -          39.3k 140,851   route-2.rst
-run16     c719dbd*  clock tree     -4.3       -0.012     -42.9       -          -     140,851   route-2.rst
+run16     aa58c40   clock tree     -14.5      -0.101     +6.3        -          -     140,851   route-2.rst
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the
@@ -41,5 +41,5 @@ run13t is its global route database with the M4 tracks of commit 5ef49f8,
 laid by ``runs/scripts/run13_tracks.tcl``, and its DRC figure is the
 router's count after its third pass (it later reached 0, and its database
 was lost with the machine). Run15's DRC figure is the first pass's count.
-Run16's clock tree ran an earlier form of the trunk trim of commit c719dbd
+Run16 is run15's placement with the clock tree stage of commit aa58c40
 (``runs/route-2.rst``).
