@@ -76,6 +76,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional modes hold scan_en and test_mode low"
 
+# CLOCK DOMAIN CROSSINGS
+# clk_core and clk_ring are asynchronous ('IQ corrector with QR-RLS
+# estimator', section 'Clocks, resets and modes'). Register accesses and the
+# power handshake cross by four-phase handshakes ('Interface specification',
+# sections 'Ring' and 'Power handshake').
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "asserted asynchronously, released through a two-flop synchronizer in clk_core and another in clk_ring ('IQ corrector with QR-RLS estimator', 'Clocks, resets and modes')"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+reason = "asserted asynchronously, released through a two-flop synchronizer in clk_ring ('IQ corrector with QR-RLS estimator', 'Clocks, resets and modes')"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.hs_req_reg", "u_cfg.hs_ack_reg", "u_pwr.req_ring_reg", "u_pwr.ack_core_reg"]
+reason = "request and acknowledge of the register access and power handshakes, each a level held until the other side answers, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hs_write_reg", "u_ring.hs_addr[*]_reg", "u_ring.hs_wdata[*]_reg"]
+reason = "held by the ring hop while its request is high; clk_core captures them on the rise of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.hs_err_reg", "u_cfg.hs_rdata[*]_reg"]
+reason = "held by the core while its acknowledge is high; the ring hop takes them on the synchronized acknowledge"
+
 [power]
 mode = "func"
 workload = "test=workload"
