@@ -57,6 +57,46 @@ EOL               1,763   396     255     27
 CutSpcTbl         -       -       -       699 (V3 444, V4 228)
 ================  ======  ======  ======  ======
 
+The passes after the first (the router's figures):
+
+=====  ===========  ===========  ==========
+pass   violations   elapsed      peak (GB)
+=====  ===========  ===========  ==========
+0      39,285       22 min 49 s  44.3
+1      5,760        31 min 35 s  46.3
+2      4,029        23 min 39 s  47.0
+3      307          12 min 35 s
+4      168          2 min 24 s
+5      48           51 s
+6, 7   47           about 1 min
+8      3            3 min 0 s
+9-13   3            3 s to 12 s
+14     0            11 s
+=====  ===========  ===========  ==========
+
+Detailed routing took 1 h 46 min in all (1 h 39 min 50 s in the router,
+48.1 GB peak, up to 11 GB of it in swap while run16's clock tree and global
+route ran beside it), and the antenna check after it found no violation.
+The three last violations were M4 shorts at the west edge (x 0 to 5 um,
+y 45 to 55 um, where the west ports stand). Against run13t (4 h 48 min
+with 11 threads) the difference lies in the first three passes (78 min
+against 205 min); run13t's ran while the machine was swapping.
+
+Fill (16 s), the final report (2 min 50 s) and the GDS merge (19 s) then
+ran by hand (``make orfs-do-finish orfs-do-gds``), on the routed database
+without the ECO stage, so that a whole sign-off run could start within
+this session: ``6_final.gds`` (216 MB), ``6_final.odb``, ``.def``, ``.v``
+and ``.spef``. The final report gives no timing, because the flow's metrics
+are off (``SKIP_REPORT_METRICS``); timing is the sign-off run's.
+
+.. image:: route-2.png
+
+Placed instances of ``6_final.odb`` by unit (``make picture``): correctors in
+blue and green, the QR array in red, back-substitution in yellow, the rest
+of the estimator (history, alignment, intake, control) in purple, SRAMs in
+black, and in grey every other cell: the always-on control units and the
+clock, hold and repair buffers that the tools named at the top level.
+
 Estimator root wire
 -------------------
 
