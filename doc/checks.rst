@@ -241,7 +241,7 @@ tree, one corner per session, with the database, the corner (``slow``,
 ``typical`` or ``fast``) and an optional SPEF file given in ``IQC_ODB``,
 ``IQC_CORNER`` and ``IQC_SPEF``. ``scripts/branch_skew.sh ODB [SPEF |
 SPEF_DIR]`` runs the three corners and prints one table. A SPEF folder holds
-``slow.spef``, ``typical.spef`` and ``fast.spef``.
+``SS.spef``, ``TT.spef`` and ``FF.spef``, as the sign-off run names them.
 
 Each session reads the platform's NLDM Liberty of its corner (slow: the WC
 set at SS, typical: TC at TT, fast: BC at FF) in LVT, RVT and SLVT, and the

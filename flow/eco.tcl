@@ -1,3 +1,11 @@
+# KNOWN FAULT
+# On run15's routed database this stage stops in setup repair, after 230
+# iterations, with RSZ-0074 (the global route of u_est/u_qr/u_rstore/_01676_,
+# a net of four standard-cell pins, reaches one). A full global route before
+# global_route -start_incremental gave the same error; estimating the
+# changed nets from placement instead made repair_timing crash (exit 139).
+# See runs/route-2.rst.
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)

@@ -31,12 +31,14 @@ done
 [ -z "$spef" ] || [ -e "$spef" ] || die "missing SPEF $spef"
 
 # ONE SESSION PER CORNER
-# A SPEF folder holds one file per corner, named after it (slow.spef).
+# A SPEF folder holds one file per corner, named after it as the sign-off
+# run names them (SS.spef, TT.spef, FF.spef).
+declare -A short=([slow]=SS [typical]=TT [fast]=FF)
 result=0
 for corner in slow typical fast; do
   corner_spef=$spef
   if [ -d "$spef" ]; then
-    corner_spef=$spef/$corner.spef
+    corner_spef=$spef/${short[$corner]}.spef
     [ -f "$corner_spef" ] || die "missing $corner_spef"
   fi
   start=$SECONDS
