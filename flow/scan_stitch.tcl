@@ -190,6 +190,27 @@ proc constant_driver { net } {
   return NULL
 }
 
+# PORT BUFFERS
+# The flow buffered the ports before the chains existed, and each scan
+# output then took the chain's last net or a clamp output directly. In
+# run15 the sign-off run found 26 scan outputs with no buffer between port
+# and logic. Each scan output gets its own buffer, of the cell that the
+# flow's port buffering uses, at the port.
+proc buffer_port { block name k } {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$k"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$k"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 set old_drivers {}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach chain [lsort -integer -index 0 $chains] {
@@ -216,6 +237,8 @@ foreach chain [lsort -integer -index 0 $chains] {
     [$block findBTerm "scan_out\[$k\]"] connect $previous
     lappend old_drivers $out_net
   }
+
+  buffer_port $block "scan_out\[$k\]" $k
 
   puts $report "chain $k $domain [llength $members]"
   foreach inst $members {
