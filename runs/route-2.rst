@@ -137,4 +137,115 @@ tree stage of the later commits (4 threads):
   run15: -8.8 ps), area +4.2%.
 
 Run16 then went on into global routing with 3 threads, beside run15's
-detailed route.
+detailed route (37 min 21 s): no overflow, 25.43% usage, 1,050,128 um;
+repair took setup to +1.0 ps (34 endpoints, the worst again
+``u_est/u_ctrl/_2621_/ENA``) and hold to +1.3 ps with 1,636 hold buffers
+(run15: -17.0 ps after 1,440). Its global route database is kept for the
+next detailed route; run15 shows that such a figure can fall to -81 ps
+once routed.
+
+Whole sign-off run on run15
+---------------------------
+
+``signoff run signoff/iqc.toml -j 4 --record`` ran whole in run15's clone
+on its final database, netlist and GDS, from 17:08 to 17:59 (51 min), with
+the sign-off configuration of commit b0378f1 (before the crossing
+entries). The clone lies outside the project's folder, so the lock was not
+compared there (``N/A lock``). Its verdict line::
+
+    SIGNOFF FAIL iqc (not signed off): 21 passed; failed: rtl, crossings; open: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Passed: placement, size, structure, design, grid, bench (16 of 16), equiv,
+coverage (98.4% of lines, 98.3% of branches), lvs (the GDS's metal and
+vias traced to the cells' pins; asap7 has no device-level deck), macros,
+parasitics, corners, power (81.9 mW on the peak workload, of which
+41.2 mW in the SRAMs' Liberty figures), exceptions, constrained, sdc,
+routing, gatesim (24 of 24), drc (0 violations), mutants and goals. The
+misses, figure for figure:
+
+- slack: setup -81.3 ps at SS in ``func`` and ``func_estoff``
+  (``u_cfg/cfg_e_min[13]_reg`` to the clock gate enable
+  ``u_est/u_ctrl/_2621_/ENA``; 134 endpoints, -2.21 ns in all); setup at TT
+  +193.2 ps and at FF +321.4 ps; hold -1.8 ps at SS, -17.4 ps at TT and
+  -20.4 ps at FF in every mode (``scan_in[1]`` to
+  ``u_corr0/qi_high[24]_reg/SI``; 1, 4 and 32 endpoints). Global route had
+  left setup at +0.5 ps with global route parasitics; the flow's own
+  extraction of the routed database read the same -81.3 ps.
+- clocks: clock slew 77.4 ps at TT against 60 ps on
+  ``u_est/u_ctrl/upd_chain_reg/CLK`` (one pin of 17,824) in every mode; port
+  skew 26.0 ps.
+- electrical: 26 scan outputs meet logic with no buffer between: the
+  stitching joined each port to its chain's last net or clamp after the
+  flow had buffered the ports. Commit d6b7606 buffers them (on a placement only, so far).
+- ir: VDD 1.51% (10.6 mV), VDD_EST 5.08% (35.5 mV at
+  ``u_est/u_hist0/u_bank0.u_ram``), VSS 4.11% (28.7 mV at
+  ``u_est/u_hist0/u_bank3.u_ram``), against 2.4% at the peak workload.
+  Both misses lie at the history SRAMs, which draw half of the block's
+  power (41.2 of 81.9 mW, from their Liberty figures); the maps below have
+  no node over the SRAM band.
+- crossings: 123 crossings with no entry. Commit 7527d1d lists them (two
+  resets, four handshake synchronizers, data held by either side of the
+  ring access); ``--only crossings`` on the same netlist then passed 9 of
+  9 items.
+- rtl: 3,436 of 17,541 registers' next states differ from the RTL, and 12
+  of 490 SRAM inputs (``u_rstore`` write data bits 26 to 31 and 58 to 63).
+  Of the points: 3,216 registers unmatched, 220 differ, 424 undecided; 595
+  registers of the RTL and 481 of the netlist have no partner, among them
+  flops that synthesis renamed or merged (``u_cfg._7790_``). Not diagnosed
+  further in this session. The equiv check, which compares the synthesized
+  and final netlists, passed.
+
+The project's own checks then ran on the same final database and netlist
+(``make own-checks``, 17:59 to 18:08): scan shift through all 32 chains,
+``SCAN PASS``; the clamp simulation with the PD_EST cell list from the
+database, ``CLAMP PASS``; the reset X-propagation run, ``XPROP PASS``; SLVT
+23.5% of cells, ``SLVT PASS``; the floorplan check ``clean`` (utilization
+54.34% of scan-inserted cell area, 82 clamp inputs read PD_EST nets and no
+other always-on cell, no cell on the wrong supply); branch skew with the
+sign-off run's SPEF files:
+
+=======  =========  =========  ==========  ================
+corner   always-on  estimator  difference  worst port reg.
+=======  =========  =========  ==========  ================
+SS       741.2      729.2      -12.0       16.6
+TT       548.4      535.0      -13.4       16.0
+FF       441.3      431.4      -9.9        12.1
+=======  =========  =========  ==========  ================
+
+(ps; limits 40 and 50.9 ps), ``SKEW PASS``; and the IR maps, ``IR FAIL``
+with the sign-off run's figures.
+
+.. image:: route-2-ir-VDD_EST.png
+
+.. image:: route-2-ir-VSS.png
+
+Static drop on VDD_EST (above) and VSS, drawn by ``scripts/ir_maps.py``
+from the sign-off run's per-node results: green is least, red most. The
+white area is the history SRAM band, where the rails have no node.
+
+ECO stage
+---------
+
+``make eco`` on run15's routed database (12 threads) extracted parasitics
+(4 min) and read setup -81.3 ps and hold -28.7 ps with them, then stopped in
+setup repair after 230 iterations, at -6.9 ps::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_est/u_qr/u_rstore/_08832_/Y' and net 'u_est/u_qr/u_rstore/_01676_' at grid (360525, 51015): found route to 1 pins, expected 3
+
+The net joins four standard-cell pins. A full global route ahead of
+``global_route -start_incremental`` stopped on the same net; estimating
+the changed nets from placement instead made ``repair_timing`` crash
+(exit 139). The stage is therefore not working yet, and run15's GDS was
+made without it. ``flow/eco.tcl`` says so at its head.
+
+Next
+----
+
+- The ECO stage: a repair that does not read global routes, or the setup
+  misses met before the route (the clock gate enable paths of ``u_ctrl``
+  from the always-on ``u_cfg``).
+- The grid over and beside the history SRAMs, for VDD_EST and VSS.
+- The clock pin of ``u_est/u_ctrl/upd_chain_reg``.
+- The register matching of the rtl check.
+- Run16 (commit aa58c40's clock tree, global route saved) and the scan
+  output buffers of d6b7606 reach routing in the next full run.

@@ -32,7 +32,10 @@ run14     6a594f6   clock tree     -8.8       -0.027     -38.3       -          
 run15     56f0265   clock tree     -8.8       -0.027     -38.3       -          -     140,851   route-2.rst
 run15     d90ba8d   global route   +0.5       0.0        -17.0       0          -     140,851   route-2.rst
 run15     d90ba8d   detail route   -          -          -           -          39.3k 140,851   route-2.rst
+run15     d90ba8d   detail route   -          -          -           -          0     140,851   route-2.rst
+run15     b0378f1   sign-off       -81.3      -2.21      -20.4       -          0     140,842   route-2.rst
 run16     aa58c40   clock tree     -14.5      -0.101     +6.3        -          -     140,851   route-2.rst
+run16     aa58c40   global route   +1.0       0.0        +1.3        0          -     140,851   route-2.rst
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the
@@ -40,6 +43,9 @@ record says which. Run13 stopped in detailed routing with DRT-0255 (twice);
 run13t is its global route database with the M4 tracks of commit 5ef49f8,
 laid by ``runs/scripts/run13_tracks.tcl``, and its DRC figure is the
 router's count after its third pass (it later reached 0, and its database
-was lost with the machine). Run15's DRC figure is the first pass's count.
+was lost with the machine). Run15's detail route rows give the router's count after the first pass
+and at its end; its sign-off row is the whole sign-off run's own figures
+(worst of every mode and corner, hold at FF, DRC from the kit's deck,
+cells as it counts them), on a database finished without the ECO stage.
 Run16 is run15's placement with the clock tree stage of commit aa58c40
 (``runs/route-2.rst``).

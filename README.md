@@ -8,7 +8,7 @@ transmitted samples, solves for the residual impairment and loads new
 coefficients into the correctors. The block is one flat level in ASAP7 at
 983.04 MHz (1017.2 ps), with nine SRAM macros.
 
-![Placed instances by unit after the clock tree, run13: correctors in blue and green, the QR array in red, back-substitution in yellow, alignment and intake in purple, always-on control in grey, SRAM macros in black](runs/cts-2.png)
+![Placed instances by unit in run15's final database: correctors in blue and green, the QR array in red, back-substitution in yellow, the rest of the estimator in purple, always-on control and top-level buffers in grey, SRAM macros in black](runs/route-2.png)
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`), the RTL in `rtl/`, the reference model in `model/`, the
@@ -30,17 +30,19 @@ records. "Open" means not met or not measured yet.
 | testbench, 12 runs | all pass | 12 of 12 | sign-off bench, 38a1d53 | met |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30; control 20 of 22 (two proved equivalent) | sign-off mutants, 38a1d53 | met |
 | RTL coverage, all bench runs | 90% of lines and of branches | 98.4% of lines, 98.3% of branches, one point excluded | sign-off coverage, 38a1d53 | met |
-| utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.34% (53.99% with every placed cell, after detailed placement) | run11, eef96bc | met |
+| utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.34% on the final database (`check_floorplan.py`); 59.8% with every placed cell (sign-off's figure) | run15 sign-off, b0378f1 | met |
 | die | strip, 4:1 | 408.24 x 102.06 um, fixed with the slice edges in `flow/config.mk` | run9, 48d7be8 | met; outline fixed |
-| SLVT share | at most 32% of cells | 23.5% at global route | run13, e390b20 | met so far |
-| scan chains | one domain each, at most 600 flops | 32 chains of 235 to 596 flops (1 clk_ring, 8 always-on, 23 PD_EST); scan enable on a buffer tree; all 32 shift as listed in `scan_shift_sim.sh` on run13's global route netlist | run11 eef96bc; run13 e390b20 | met; not simulated on a final netlist |
+| SLVT share | at most 32% of cells | 23.5% of the final database's cells | run15 sign-off, b0378f1 | met |
+| scan chains | one domain each, at most 600 flops | 32 chains of 235 to 596 flops (1 clk_ring, 8 always-on, 23 PD_EST); all 32 shift as listed on the final netlist (`scan_shift_sim.sh`) | run15 sign-off, b0378f1 | met |
 | setup at SS in func, placed | WNS no worse than -51 ps | +50.3 ps worst slack after detailed placement, no failing endpoint (func constraints); +60.9 ps with the flow's constraints | run9 4c9d50c; run11 eef96bc | met |
-| setup, every mode and corner | no negative slack | -3.6 ps after the tree (repair's figure, flow constraints); run11 read -71.7 ps at SS in func on clock gate enables before that repair; not measured on a routed design | run13 e390b20; run11 eef96bc | open |
-| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch means 755.6 (always-on) and 770.5 ps (estimator) at SS after the tree, placement parasitics | run13, e390b20 | open: one corner, no routed tree |
-| hold, port skew | clean | hold -36.8 ps after the tree (repair's figure, 12,953 hold buffers); port skew not measured | run13, e390b20 | open |
-| static IR drop, VDD and VDD_EST | 3% at 1.25 x peak (2.4% at peak) | not measured (no routed design) | - | open |
-| clamp simulation on the final netlist | passes | passes on run13's global route netlist (84 PD_EST nets forced, TX outputs identical); no final netlist yet | run13, e390b20 (checks of f19c2d6) | open |
-| no always-on cell reads PD_EST without a clamp | none | nine in run13 (seven hold buffers, two clock root buffers); none in run14 after the clock tree | run13 e390b20; run14 6a594f6 | met after the tree; not checked on a routed database |
+| setup, every mode and corner | no negative slack | -81.3 ps at SS in func and func_estoff (clock gate enable `u_est/u_ctrl/_2621_/ENA`, 134 endpoints); +193.2 ps at TT, +321.4 ps at FF; shift +681 ps at SS | run15 sign-off, b0378f1 | open |
+| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch differences -12.0, -13.4, -9.9 ps; worst port register 16.6, 16.0, 12.1 ps from the mean (`branch_skew.sh` on the sign-off SPEF); clock slew 77.4 ps at TT on one pin against 60 ps | run15 sign-off, b0378f1 | branches met; clock slew open |
+| hold, port skew | clean | hold -1.8 ps at SS, -17.4 ps at TT, -20.4 ps at FF (`scan_in[1]` to a scan input, up to 32 endpoints); port skew 26.0 ps, passes | run15 sign-off, b0378f1 | hold open |
+| static IR drop, VDD, VDD_EST and VSS | 3% at 1.25 x peak (2.4% at peak) | VDD 1.51%, VDD_EST 5.08%, VSS 4.11%, the worst at the history SRAMs | run15 sign-off, b0378f1 | VDD met; VDD_EST and VSS open |
+| clamp simulation on the final netlist | passes | passes: TX outputs identical with every PD_EST output forced unknown | run15 sign-off, b0378f1 | met |
+| no always-on cell reads PD_EST without a clamp | none | none on the final database (82 clamp inputs, 0 other readers) | run15 sign-off, b0378f1 | met |
+| layout: DRC, LVS, routing | clean | 0 router violations; sign-off DRC 0, LVS 7 of 7 (metal traced to pins; the kit has no device deck), routing passes | run15 sign-off, b0378f1 | met |
+| clock domain crossings, register-level RTL match | pass | crossings unlisted in run15 (listed since 7527d1d, then 9 of 9 on the same netlist); rtl: 3,436 of 17,541 registers unmatched or differing | run15 sign-off, b0378f1 | crossings met; rtl open |
 | cells | about 50,000 planned | 140,851 at synthesis (N_ROT = 2) | abc1, ee83ecb | planned figure corrected |
 
 ## RTL freeze
@@ -61,25 +63,29 @@ from a report, a review or a failing test, given in its commit.
 ## Status
 
 The block is not signed off. The RTL, model, specification and testbench
-are complete at full size, with 98% line and branch coverage. The pipelined
-netlist meets the placement bar after detailed placement (+50.3 ps worst
-slack at SS in func, run9), and the die outline and slices are fixed. Run13
-reached detailed routing: its first two tries stopped in the first pass with
-DRT-0255 on 18 history SRAM pins, which lie 30 nm off the platform's M4
-tracks. The flow now lays the M4 tracks through those pins
-(`flow/tracks.tcl`), and with the same change applied to run13's global
-route database the router passed that point (`runs/route-1.rst`). No GDS
-and no whole sign-off run exist yet, and RTL freeze has not been declared.
+are complete at full size, with 98% line and branch coverage, and the RTL is
+frozen. Run15 took the frozen netlist from an empty build through
+placement, the clock tree, global and detailed routing (0 violations after
+1 h 46 min) to a final database and GDS, and ran the sign-off command whole
+on it (`runs/route-2.rst`): DRC, LVS, routing, gate-level simulation,
+equivalence, bench, coverage and mutants pass; the verdict is SIGNOFF FAIL,
+with setup -81.3 ps at SS on clock gate enables of the estimator, hold
+-20.4 ps at FF on scan inputs, one clock pin at 77.4 ps of slew, 26
+unbuffered scan outputs, IR drop of 5.08% on VDD_EST and 4.11% on VSS at
+the history SRAMs, crossings that were not yet listed, and a register-level
+RTL comparison that matches only part of the registers. Run15's GDS was
+finished without the ECO stage, which stops with RSZ-0074 on the routed
+database, so `make signoff` has not yet run through in one go.
 
-The project's own checks ran on a netlist from run13's global route: the
-scan shift through all 32 chains, the clamp and reset X-propagation
-simulations and the SLVT share pass, after three faults of the checks were
-fixed. The floorplan check now also fails on an always-on cell that reads a
-`PD_EST` net without a clamp, and found nine such cells in run13; the flow
-now keeps them in `PD_EST` (none in run14 after its clock tree), and the new
-ECO stage (`flow/eco.tcl`) moves them there on a routed database. Run14,
-`make signoff` from a clean clone of 6a594f6, had reached global routing
-when this was written. `signoff/pending` lists every open item.
+The project's own checks ran on run15's final netlist and database: scan
+shift through all 32 chains, the clamp and reset X-propagation
+simulations, the SLVT share (23.5%), the floorplan check (54.34%, no
+always-on reader of PD_EST besides the 82 clamps) and the branch skew at
+SS, TT and FF pass; the IR maps show the two rails over their limit. Since
+run15 the flow lists the crossings, buffers the scan outputs, and repeats
+and balances the estimator's clock root wire (run16: hold met after the
+clock tree and after global routing). `signoff/pending` lists every open
+item with its figure.
 
 Known weaknesses are listed where they belong: surviving mutants in
 `doc/verification.rst`, gaps of the specification met by the testbench in
@@ -104,8 +110,10 @@ placed database, the project's own netlist checks, and
 one `N passed, N failed` line.
 
 Other targets: `make synth`, `make floorplan`, `make place` (global and
-detailed placement, with the scan chains stitched), `make cts`, `make route`,
-`make eco` (repair on the routed database),
+detailed placement, with the scan chains stitched), `make cts`,
+`make global_route`, `make route` (detailed routing and fill),
+`make eco` (repair on the routed database; it stops with RSZ-0074 on
+run15's, see `runs/route-2.rst`),
 `make finish` (final database, netlist, DEF and GDS), `make signoff`
 (everything from a clean checkout, then `signoff run signoff/iqc.toml` whole
 and the project's own checks on the final netlist: scan shift, clamp and
