@@ -206,17 +206,17 @@ netlist and listing were first checked on run13's global route database.
 The listing has the database's names, which escape brackets, so the
 script reads them without the escapes.
 
-===================  ==================================  ==================================
-item                 trial (place-2)                     run13, global route
-===================  ==================================  ==================================
-flops per domain     235 ``RING``, 3,895 ``AON``,        17,818 in all
+===================  ==============================  ===========================  ===========================
+item                 trial (place-2)                 run13, global route          run15, final netlist
+===================  ==============================  ===========================  ===========================
+flops per domain     235 ``RING``, 3,895 ``AON``,    17,818 in all                17,818 in all
                      12,863 ``PD_EST``
-chain lengths        235, 486 to 487, 559 to 560         235 to 596
-shift                624 cycles                          660 cycles
-shift cone           18,339 of 157,828 cells             35,908 of 162,117 cells
-run time             1 min 39 s to 1 min 44 s            13 s compile, 102 s shift
-result               32 of 32 chains, ``SCAN PASS``      32 of 32 chains, ``SCAN PASS``
-===================  ==================================  ==================================
+chain lengths        235, 486 to 487, 559 to 560     235 to 596                   235 to 596
+shift                624 cycles                      660 cycles                   660 cycles
+shift cone           18,339 of 157,828 cells         35,908 of 162,117 cells      35,835 of 157,244 cells
+run time             1 min 39 s to 1 min 44 s        13 s compile, 102 s shift    6 s compile, 80 s shift
+result               32 of 32 chains, ``SCAN PASS``  32 of 32, ``SCAN PASS``      32 of 32, ``SCAN PASS``
+===================  ==============================  ===========================  ===========================
 
 The first trial stitch left ``SE`` of the synthesis clock gates tied low, as
 synthesis writes it. In shift such a gate passes the clock only when its

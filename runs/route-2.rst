@@ -215,11 +215,13 @@ FF       441.3      431.4      -9.9        12.1
 (ps; limits 40 and 50.9 ps), ``SKEW PASS``; and the IR maps, ``IR FAIL``
 with the sign-off run's figures.
 
+.. image:: route-2-ir-VDD.png
+
 .. image:: route-2-ir-VDD_EST.png
 
 .. image:: route-2-ir-VSS.png
 
-Static drop on VDD_EST (above) and VSS, drawn by ``scripts/ir_maps.py``
+Static drop on VDD, VDD_EST and VSS (top to bottom), drawn by ``scripts/ir_maps.py``
 from the sign-off run's per-node results: green is least, red most. The
 white area is the history SRAM band, where the rails have no node.
 
