@@ -177,10 +177,10 @@ misses, figure for figure:
 - electrical: 26 scan outputs meet logic with no buffer between: the
   stitching joined each port to its chain's last net or clamp after the
   flow had buffered the ports. Commit d6b7606 buffers them (on a placement
-  only, so far); a CI dry run of that commit then failed check_place
+  only, so far); a CI dry run of that commit then failed ``check_place``
   on the 32 buffers' unconnected supply pins, because the domain and supply
   script ran before the stitching, and commit 74fd2ee runs it again after (on
-  that database check_place is then clean in every mode).
+  that database ``check_place`` is then clean in every mode).
 - ir: VDD 1.51% (10.6 mV), VDD_EST 5.08% (35.5 mV at
   ``u_est/u_hist0/u_bank0.u_ram``), VSS 4.11% (28.7 mV at
   ``u_est/u_hist0/u_bank3.u_ram``), against 2.4% at the peak workload.
