@@ -244,6 +244,18 @@ the changed nets from placement instead made ``repair_timing`` crash
 (exit 139). The stage is therefore not working yet, and run15's GDS was
 made without it. ``flow/eco.tcl`` says so at its head.
 
+Run17
+-----
+
+Run17 is run15's floorplan with commit d6b7606 (scan output buffers) from
+global placement on, and the clock tree of aa58c40 (6 threads, beside the
+sign-off work): three estimator delay buffers left +8.8 ps at SS and
+-0.3 ps at FF between the branch means; after the tree's repair setup was
+met and hold +7.2 ps (13,359 hold buffers); global route repair left setup
+at +2.9 ps and hold at -11.4 ps (-250 ps in all) after 821 hold buffers.
+Its global placement predates commit 74fd2ee, so the next full run starts
+again from global placement.
+
 Next
 ----
 

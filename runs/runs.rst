@@ -36,6 +36,8 @@ run15     d90ba8d   detail route   -          -          -           -          
 run15     b0378f1   sign-off       -81.3      -2.21      -20.4       -          0     140,842   route-2.rst
 run16     aa58c40   clock tree     -14.5      -0.101     +6.3        -          -     140,851   route-2.rst
 run16     aa58c40   global route   +1.0       0.0        +1.3        0          -     140,851   route-2.rst
+run17     d6b7606   clock tree     0.0        0.0        +7.2        -          -     140,851   route-2.rst
+run17     d6b7606   global route   +2.9       0.0        -11.4       0          -     140,851   route-2.rst
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the
