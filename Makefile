@@ -37,7 +37,7 @@ TOOL_VERSIONS = $(shell yosys -V 2>&1 | head -1; openroad -version 2>&1 | tail -
 NETLIST_INPUTS   = $(DESIGN_JSON) $(VERILOG_FILES) flow/synth.tcl flow/abc.script scripts/design_files.py
 SYNTH_INPUTS     = $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/tracks.tcl flow/pins.tcl flow/channels.tcl flow/scan.tcl flow/icg_bypass.tcl flow/pdn.tcl \
-                   flow/vss_bridge.tcl flow/region.tcl flow/bumps.tcl
+                   flow/vss_bridge.tcl flow/macro_straps.tcl flow/pdn_post.tcl flow/region.tcl flow/bumps.tcl
 GLOBAL_INPUTS    = flow/region.tcl flow/global_place_post.tcl flow/scan_stitch.tcl
 DETAIL_INPUTS    = flow/region.tcl flow/legalize.tcl flow/resize_pre.tcl flow/constants.tcl flow/scan_enable_tree.tcl
 CTS_INPUTS       = flow/cts.tcl flow/cts_balance.tcl flow/region.tcl flow/legalize.tcl $(wildcard constraints/*.sdc)

@@ -67,7 +67,8 @@ export PRE_FLOORPLAN_TCL  = $(IQC_ROOT)/flow/floorplan.tcl
 export FOOTPRINT_TCL      = $(IQC_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(IQC_ROOT)/flow/scan.tcl
 export PDN_TCL            = $(IQC_ROOT)/flow/pdn.tcl
-export POST_PDN_TCL       = $(IQC_ROOT)/flow/vss_bridge.tcl
+export POST_PDN_TCL       = $(IQC_ROOT)/flow/pdn_post.tcl
+export IQC_MACRO_STRAP_PITCH = 1.08
 
 export IQC_UTILIZATION  = 0.54
 # The outline and slices are fixed at RTL freeze, from the floorplan that
