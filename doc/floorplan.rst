@@ -207,20 +207,27 @@ layer  direction  width (um)   pitch (um)   offset      use
 =====  =========  ===========  ===========  ==========  ============================
 M1     horiz.     0.018        row          rails       follow-pins of each domain
 M2     horiz.     0.018        row          rails       follow-pins of each domain
-M5     vertical   0.120        5.4          0.300       straps, also over the SRAMs
+M5     vertical   0.120        5.4          0.300       straps (1.08 over the macros)
 M6     horiz.     0.288        5.4          0.513       straps
 M7     vertical   0.544        10.8         1.000       straps, 10% of M7
-M8     horiz.     1.600        10.8         1.000       power only
-M9     vertical   1.600        10.8         1.000       power only, bump landing
+M8     horiz.     1.600        5.2          1.000       power only
+M9     vertical   1.600        5.2          1.000       power only, bump landing
 =====  =========  ===========  ===========  ==========  ============================
 
-- Spacing within a pair is 0.072 (M5), 0.096 (M6), 0.16 (M7) and 2.0 um
-  (M8, M9).
+- Spacing within a pair is 0.072 (M5), 0.096 (M6), 0.16 (M7) and 1.0 um
+  (M8, M9, the kit's spacing for wide metal).
 - Vias: M6 to M7 with a cut pitch of 0.34 x 0.08 um and M8 to M9 with
   0.114 um, because the default arrays break the kit's via spacing.
 - The SRAMs' supply pins run across each macro on M4. The region's M5
   straps cross every macro at least once, and a macro grid places the M4 to
-  M5 vias.
+  M5 vias. ``flow/macro_straps.tcl`` then adds a strap of each net every
+  1.08 um across every macro, with the same vias to M4 and M6, because the
+  macros draw half of the region's power.
+- With M8 and M9 at a 10.8 um pitch and one M5 strap pair over each macro
+  (run15), the static drop was 5.08% on ``VDD_EST`` and 4.11% on ``VSS``,
+  most of it across M8 from the nearest bumps to the history SRAMs. The
+  same database with the present grid drawn in by hand read 2.00% and 1.76%
+  (runs/route-3.rst).
 - VSS is one net in metal: ``flow/vss_bridge.tcl`` continues each M8 VSS
   strap of the always-on grid across the gap to the region's strap at the
   same height (10 bridges in place-2).
@@ -243,16 +250,16 @@ table goes into the sign-off configuration as it is:
 
    [power]
    sources.VDD = [
-     ["M9", 69.400, 31.570],
+     ["M9", 71.200, 31.030],
      ...
    ]
 
 =========  =====  =============
 net        bumps  source points
 =========  =====  =============
-VDD        2      3
-VDD_EST    8      12
-VSS        10     14
+VDD        2      6
+VDD_EST    8      25
+VSS        10     31
 =========  =====  =============
 
 Clock plan
