@@ -44,7 +44,7 @@ CTS_INPUTS       = flow/cts.tcl flow/cts_balance.tcl flow/region.tcl flow/legali
 ROUTE_INPUTS     = flow/route_pre.tcl flow/region.tcl flow/legalize.tcl
 # Detailed routing reads no project file, only its settings.
 DETAIL_ROUTE_INPUTS = /dev/null
-ECO_INPUTS       = flow/eco.tcl flow/extract.tcl flow/region.tcl flow/legalize.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS       = flow/eco.tcl flow/extract.tcl $(wildcard constraints/*.sdc)
 FINISH_INPUTS    = flow/final_pre.tcl
 
 NETLIST_SETTINGS   = DESIGN|MACROS|CORNERS|VT PLAN|SYNTHESIS

@@ -420,19 +420,16 @@ Settings by stage:
 - ECO: the routed and filled database is read with its parasitics,
   which ``flow/extract.tcl`` extracts in a session of its own (one rule
   set, read for each corner), because extraction drops the router's
-  patches from the database in memory. ``region.tcl`` gives new
-  cells their domain and moves any ``PD_EST`` member that stands outside the
-  region into it; every other placed cell is locked. The estimator's clock
-  gate is sized up to ``ICGx5`` (its root buffers stand 140 to 165 um east
-  of it), then ``repair_design`` and ``repair_timing`` run with margins of
-  5 ps, without buffer removal, pin swaps or gate cloning. The nets of
-  every new, moved or resized cell lose their wires and are routed again.
-  A new cell beside a routed pin can take its access points, and the
-  router then stops on the untouched net with DRT-1231: the nets that its
-  messages name then lose their wires too and the route runs again, at
-  most three times. (``IQC_ECO_NEIGHBOUR_UM`` would also take up the nets
-  of every cell within that distance of a changed one; at 1 um that was
-  a third of the nets in a trial, so it is 0.)
+  patches from the database in memory. Setup is then repaired by swaps
+  between Vt flavours of a cell (R to L to SL), which keep its footprint,
+  pins and wires, so the database needs no new routes and its parasitics
+  still hold. A swap is kept only if the total negative slack improves,
+  the worst slack loses no more than 0.5 ps and hold keeps its margin, and
+  the SLVT share stays under 31%. Hold buffers and clock pin buffers, which
+  need new routes, are not made by this stage. The resizer's own repair
+  stopped with RSZ-0074 with an incremental global route open, timed the
+  nets it touched from global routes that a database read from disk does
+  not hold, and without that crashed in the router's callback.
 
 Checks
 ------

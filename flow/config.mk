@@ -166,16 +166,15 @@ export IQC_ROUTE_REPAIR_ITERATIONS = 1100
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
 # ECO
-# Repair on the routed database with extracted parasitics. The margins leave
-# room for the difference between the flow's extraction and sign-off's.
+# Setup repair on the routed database by Vt swaps, timed with the flow's
+# extraction (flow/eco.tcl). The margins leave room for the difference
+# between the flow's extraction and sign-off's. Swaps stop short of the VT
+# plan's SLVT limit of 32%.
 
 export IQC_ECO_SETUP_MARGIN       = 5
 export IQC_ECO_HOLD_MARGIN        = 5
 export IQC_ECO_ITERATIONS         = 300
-export IQC_ECO_ROUTE_ITERATIONS   = 64
-export IQC_ECO_NEIGHBOUR_UM       = 0
-export IQC_ECO_ACCESS_ROUNDS      = 3
-export IQC_EST_CLOCK_GATE_CELL    = ICGx5_ASAP7_75t_L
+export IQC_ECO_SLVT_LIMIT         = 31
 
 # FINISH
 # Sign-off analyses the grid with the bumps as sources, so the flow's own
