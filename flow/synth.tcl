@@ -45,9 +45,30 @@ foreach unit $units {
 puts "Units kept as modules: $units"
 
 # COARSE SYNTHESIS
+# Synth's coarse steps are run by hand, without fsm and with memory
+# -nowiden -nordff, so that every flop keeps the name and bit of its RTL
+# register, which sign-off's rtl check pairs by name. FSM recoding, word
+# widening of the flop arrays and copies of merged read address registers
+# had left 3,436 registers unmatched on run15 (runs/rtl-1.rst).
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -top $top -flatten -run :fine {*}$synth_args
+synth -top $top -flatten -run :coarse {*}$synth_args
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden -nordff
+opt_clean
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
