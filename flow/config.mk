@@ -128,6 +128,11 @@ export IQC_SE_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
 export IQC_SE_BUFFER      = BUFx12f_ASAP7_75t_L
 export IQC_SE_LEAF_FANOUT = 24
 export IQC_SE_FANOUT      = 12
+# repair_design aims 20% under the slew limit, here and at global route.
+# In run18 one net of 128 loads in u_align (tap[0], beside the history
+# SRAMs) passed at global route and reached 372 ps of slew after routing,
+# against 320 ps.
+export SLEW_MARGIN = 20
 
 # ROUTING LAYERS
 
