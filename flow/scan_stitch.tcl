@@ -196,14 +196,16 @@ proc constant_driver { net } {
 # run15 the sign-off run found 26 scan outputs with no buffer between port
 # and logic. Each scan output gets its own buffer, of the cell that the
 # flow's port buffering uses, at the port. The port keeps a net of its own
-# name: a clamp output net named like the port, with the port on another
-# net, was written out as one wire (a loop through the buffer in run18's
-# netlist, on the 23 PD_EST chains).
+# name, and the net that had that name (a clamp output, or the port's net
+# before stitching) is renamed: a clamp output net named like the port, with
+# the port on another net, was written out as one wire (a loop through the
+# buffer in run18's netlist, on the 23 PD_EST chains).
 proc buffer_port { block name k } {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
-  if { [$net getName] eq $name } {
-    $net rename "scan_out_chain_$k"
+  set named [$block findNet $name]
+  if { $named ne "NULL" } {
+    $named rename "scan_out_chain_$k"
   }
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set buffer [odb::dbInst_create $block $master "scan_out_buffer_$k"]
