@@ -38,6 +38,11 @@ run16     aa58c40   clock tree     -14.5      -0.101     +6.3        -          
 run16     aa58c40   global route   +1.0       0.0        +1.3        0          -     140,851   route-2.rst
 run17     d6b7606   clock tree     0.0        0.0        +7.2        -          -     140,851   route-2.rst
 run17     d6b7606   global route   +2.9       0.0        -11.4       0          -     140,851   route-2.rst
+run18     5682f83   clock tree     -5.2       -0.010     +7.1        -          -     140,851   route-3.rst
+run18     5682f83   global route   +1.5       0.0        -3.8        0          -     140,851   route-3.rst
+run18     5682f83   detail route   -          -          -           -          38.2k 140,851   route-3.rst
+run18     5682f83   detail route   -          -          -           -          0     140,851   route-3.rst
+run18     8a3ce54   sign-off       +0.3       0.0        -2.8        -          0     140,842   route-3.rst
 ========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the
@@ -50,4 +55,5 @@ and at its end; its sign-off row is the whole sign-off run's own figures
 (worst of every mode and corner, hold at FF, DRC from the kit's deck,
 cells as it counts them), on a database finished without the ECO stage.
 Run16 is run15's placement with the clock tree stage of commit aa58c40
-(``runs/route-2.rst``).
+(``runs/route-2.rst``). Run18's sign-off row is read the same way, on a database
+finished with the ECO stage.
