@@ -40,7 +40,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/tracks.tcl flow/pins.tcl flow/channel
                    flow/vss_bridge.tcl flow/macro_straps.tcl flow/pdn_post.tcl flow/region.tcl flow/bumps.tcl
 GLOBAL_INPUTS    = flow/region.tcl flow/global_place_post.tcl flow/scan_stitch.tcl
 DETAIL_INPUTS    = flow/region.tcl flow/legalize.tcl flow/resize_pre.tcl flow/constants.tcl flow/scan_enable_tree.tcl
-CTS_INPUTS       = flow/cts.tcl flow/cts_balance.tcl flow/region.tcl flow/legalize.tcl $(wildcard constraints/*.sdc)
+CTS_INPUTS       = flow/cts.tcl flow/clock_reach.tcl flow/cts_balance.tcl flow/region.tcl flow/legalize.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS     = flow/route_pre.tcl flow/region.tcl flow/legalize.tcl
 # Detailed routing reads no project file, only its settings.
 DETAIL_ROUTE_INPUTS = /dev/null

@@ -283,6 +283,12 @@ clock tree step:
   BUFx12f with a BUFx24 root, leaf clusters of 16 sinks within 20 um. The
   tree builder treats every clock gate as a sink with the insertion delay
   of its own subtree and balances the two branches through it.
+* ``flow/clock_reach.tcl`` gives a register or clock gate that stands more
+  than 45 um from its leaf buffer a BUFx8 of its own beside it, with the
+  other sinks of that net near it. The tree builder had hung
+  ``u_est/u_ctrl/upd_chain_reg`` on a cluster 75 um away, and its clock pin
+  read 77.4 ps (run15) and 66.6 ps (run18) of slew at TT against 60 ps.
+  On run18's clock tree database the script added 9 such buffers.
 * ``flow/region.tcl`` then puts each new buffer in the domain that it drives
   (a buffer joins PD_EST when everything that it drives is in PD_EST and it
   stands east of the always-on cells) and moves strays across the fence.

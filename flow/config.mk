@@ -149,6 +149,9 @@ export IQC_CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export IQC_CTS_BUFFERS     = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export IQC_CTS_CLUSTER_SIZE     = 16
 export IQC_CTS_CLUSTER_DIAMETER = 20
+# A register or clock gate farther than this from its leaf buffer gets a
+# buffer of its own (flow/clock_reach.tcl).
+export IQC_CTS_REACH_UM = 45
 # The estimator gate's output wire is cut by repeaters (flow/cts_balance.tcl).
 export IQC_CTS_REPEATER  = BUFx12f_ASAP7_75t_L
 export IQC_CTS_REPEAT_UM = 40

@@ -34,6 +34,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(IQC_CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(IQC_CTS_CLUSTER_DIAMETER)
 
+source [file join $flow_dir clock_reach.tcl]
+
 # NEW BUFFERS INTO THEIR DOMAIN
 source [file join $flow_dir region.tcl]
 orfs_write_db $::env(RESULTS_DIR)/4_0_cts_tree.odb

@@ -1,0 +1,93 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# FAR CLOCK SINKS
+# The tree builder can hang a register on a leaf cluster far from it: in
+# run15 and run18 u_est/u_ctrl/upd_chain_reg stood about 75 um from the leaf
+# buffer of its clock gate's other registers, and its clock pin had 77.4 and
+# 66.6 ps of slew at TT against 60 ps. A register or clock gate farther than
+# IQC_CTS_REACH_UM from the buffer that drives it gets a buffer of its own
+# beside it, shared with the other sinks of that net near it. Macros are
+# left out: their pins hang on buffers of their own.
+set reach [expr {round($::env(IQC_CTS_REACH_UM) * $dbu)}]
+set leaf_buffer [[ord::get_db] findMaster [lindex $::env(IQC_CTS_BUFFERS) 0]]
+
+proc sink_place { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set far_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  lassign [sink_place $driver] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || [[$inst getMaster] isBlock]
+         || ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    lassign [sink_place $iterm] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
+      lappend far $iterm
+    }
+  }
+  if { [llength $far] > 0 } {
+    lappend far_nets [list $net $driver $far]
+  }
+}
+
+set added 0
+foreach entry $far_nets {
+  lassign $entry net driver far
+  while { [llength $far] > 0 } {
+    set first [lindex $far 0]
+    lassign [sink_place $first] first_x first_y
+    set group {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      lassign [sink_place $iterm] x y
+      if { abs($x - $first_x) + abs($y - $first_y) <= $reach / 2 } {
+        lappend group $iterm
+      }
+    }
+
+    set name "clkbuf_reach_$added"
+    set buffer [odb::dbInst_create $block $leaf_buffer $name]
+    set new_net [odb::dbNet_create $block "clknet_reach_$added"]
+    $new_net setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation $first_x $first_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 1010 "$name drives [llength $group] sinks of [$net getName] beside [[$first getInst] getName]."
+    incr added
+
+    set left {}
+    foreach iterm $far {
+      if { $iterm ni $group } {
+        lappend left $iterm
+      }
+    }
+    set far $left
+  }
+}
+utl::info FLW 1011 "Far clock sinks: $added buffers added."
