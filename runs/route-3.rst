@@ -216,8 +216,9 @@ Not done
 Next
 ----
 
-- The straggler clock pin at the clock tree stage, where new buffers are
-  still legalized and routed with the rest.
+- The far clock pin at the clock tree stage, where new buffers are still
+  legalized and routed with the rest: commit 65a5df2 (9 buffers on run18's
+  clock tree database), not yet through a whole clock tree stage.
 - Hold and size repair on the routed database with new routes, or hold
   margin before the route so that the routed database needs none.
 - Run19 from an empty build with ``make signoff`` in one go.
