@@ -218,6 +218,11 @@ run time             1 min 39 s to 1 min 44 s        13 s compile, 102 s shift  
 result               32 of 32 chains, ``SCAN PASS``  32 of 32, ``SCAN PASS``      32 of 32, ``SCAN PASS``
 ===================  ==============================  ===========================  ===========================
 
+On run18's final netlist the check failed at compile time: Icarus found
+24 drivers on ``scan_out``, because 23 clamp output nets kept the scan
+ports' names when the port buffers went in (fixed in the stitching, commit
+7aa76b0). The clamp and reset simulations stopped the same way.
+
 The first trial stitch left ``SE`` of the synthesis clock gates tied low, as
 synthesis writes it. In shift such a gate passes the clock only when its
 functional enable is known and high. 24 of the 32 chains failed, 23 of them
