@@ -201,6 +201,21 @@ output nets; the CI dry run of 72a42a6 stopped in global placement with
 ODB-0440, because the always-on chains' old port nets still held the
 name, and 7aa76b0 renames whichever net holds it), a62a534 (slew margin).
 
+Run19
+-----
+
+Run19 started from an empty build in a clean clone of commit c5a7b20 (the
+synthesis of fad6e37, the scan output fix of 7aa76b0, the slew margin)
+with ``make place`` at 8 threads, and took commit 65a5df2 for the clock
+tree. Synthesis and placement took 15 min 39 s; the floorplan log gives
+54.19% in the fixed outline (54.29% with run15's synthesis). At the clock
+tree ``flow/clock_reach.tcl`` added 6 buffers, one of them beside
+``u_est/u_ctrl/upd_chain_reg`` and one beside the estimator's own clock
+gate; the branches ended 6.6 ps apart at SS and 0.0 ps at FF, and the
+tree's repair left setup at -3.6 ps and hold at -26.3 ps after 13,344 hold
+buffers (run18: +7.1 ps). Its global route was still running when this
+record was written.
+
 Not done
 --------
 
