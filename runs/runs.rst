@@ -9,42 +9,42 @@ or the global router's at the global route stage. Run9 read ``iqc_func.sdc``,
 later runs the flow's ``iqc_flow.sdc`` (scan enable free); figures after the
 clock tree are the repair's own, at the worse of SS and FF. The cell count is that of synthesis.
 
-========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
-run       commit    stage          WNS (ps)   TNS (ns)   hold (ps)   overflow   DRC   cells     record
-========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
-synth-1   f727586   synthesis      -          -          -           -          -     138,127   synth-1.rst
-place-1   d49d872   global place   -1727.3    -647.8     -           0.249      -     150,357   place-1.rst
-place-2   9f1b4f1   detail place   -1879      -604       -           -          -     151,501   place-2.rst
-abc-d     b55d442*  synthesis      -          -          -           -          -     151,647   place-3.rst
-stages    b55d442*  global place   -1523.5    -537.8     -           -          -     169,557   place-3.rst
-run5      b55d442*  global place   -582.4     -86.7      -           -          -     151,647   place-3.rst
-run6      33f5e4d   clock tree     -675.7     -115.3     -           -          -     151,647   cts-1.rst
-abc1      ee83ecb*  global place   -42.7      -0.071     -           -          -     140,851   place-4.rst
-run8      ee83ecb   detail place   -          -          -           -          -     140,851   place-4.rst
-run9      4c9d50c   clock tree     +0.95      0.0        +9.8        -          -     140,851   cts-2.rst
-run10     9caba6a   detail place   -3896.5    -29840     -           -          -     140,851   cts-2.rst
-run11     eef96bc   global route   -149.2     -36.3      -17.0       0          -     140,851   cts-2.rst
-run13     e390b20   clock tree     -3.6       -0.007     -36.8       -          -     140,851   cts-2.rst
-run13     e390b20   global route   -22.8      -0.023     -5.8        0          -     140,851   cts-2.rst
-run13     e390b20   detail route   -          -          -           -          stop  140,851   route-1.rst
-run13t    e390b20*  detail route   -          -          -           0          4.0k  140,851   route-1.rst
-run14     6a594f6   clock tree     -8.8       -0.027     -38.3       -          -     140,851   route-1.rst
-run15     56f0265   clock tree     -8.8       -0.027     -38.3       -          -     140,851   route-2.rst
-run15     d90ba8d   global route   +0.5       0.0        -17.0       0          -     140,851   route-2.rst
-run15     d90ba8d   detail route   -          -          -           -          39.3k 140,851   route-2.rst
-run15     d90ba8d   detail route   -          -          -           -          0     140,851   route-2.rst
-run15     b0378f1   sign-off       -81.3      -2.21      -20.4       -          0     140,842   route-2.rst
-run16     aa58c40   clock tree     -14.5      -0.101     +6.3        -          -     140,851   route-2.rst
-run16     aa58c40   global route   +1.0       0.0        +1.3        0          -     140,851   route-2.rst
-run17     d6b7606   clock tree     0.0        0.0        +7.2        -          -     140,851   route-2.rst
-run17     d6b7606   global route   +2.9       0.0        -11.4       0          -     140,851   route-2.rst
-run18     5682f83   clock tree     -5.2       -0.010     +7.1        -          -     140,851   route-3.rst
-run18     5682f83   global route   +1.5       0.0        -3.8        0          -     140,851   route-3.rst
-run18     5682f83   detail route   -          -          -           -          38.2k 140,851   route-3.rst
-run18     5682f83   detail route   -          -          -           -          0     140,851   route-3.rst
-run18     8a3ce54   sign-off       +0.3       0.0        -2.8        -          0     140,842   route-3.rst
-run19     65a5df2   clock tree     -3.6       -0.004     -26.3       -          -     140,131   route-3.rst
-========  ========  =============  =========  =========  ==========  =========  ====  ========  ============
+========  ========  =============  =========  =========  ==========  =========  =====  ========  ============
+run       commit    stage          WNS (ps)   TNS (ns)   hold (ps)   overflow   DRC    cells     record
+========  ========  =============  =========  =========  ==========  =========  =====  ========  ============
+synth-1   f727586   synthesis      -          -          -           -          -      138,127   synth-1.rst
+place-1   d49d872   global place   -1727.3    -647.8     -           0.249      -      150,357   place-1.rst
+place-2   9f1b4f1   detail place   -1879      -604       -           -          -      151,501   place-2.rst
+abc-d     b55d442*  synthesis      -          -          -           -          -      151,647   place-3.rst
+stages    b55d442*  global place   -1523.5    -537.8     -           -          -      169,557   place-3.rst
+run5      b55d442*  global place   -582.4     -86.7      -           -          -      151,647   place-3.rst
+run6      33f5e4d   clock tree     -675.7     -115.3     -           -          -      151,647   cts-1.rst
+abc1      ee83ecb*  global place   -42.7      -0.071     -           -          -      140,851   place-4.rst
+run8      ee83ecb   detail place   -          -          -           -          -      140,851   place-4.rst
+run9      4c9d50c   clock tree     +0.95      0.0        +9.8        -          -      140,851   cts-2.rst
+run10     9caba6a   detail place   -3896.5    -29840     -           -          -      140,851   cts-2.rst
+run11     eef96bc   global route   -149.2     -36.3      -17.0       0          -      140,851   cts-2.rst
+run13     e390b20   clock tree     -3.6       -0.007     -36.8       -          -      140,851   cts-2.rst
+run13     e390b20   global route   -22.8      -0.023     -5.8        0          -      140,851   cts-2.rst
+run13     e390b20   detail route   -          -          -           -          stop   140,851   route-1.rst
+run13t    e390b20*  detail route   -          -          -           0          4.0k   140,851   route-1.rst
+run14     6a594f6   clock tree     -8.8       -0.027     -38.3       -          -      140,851   route-1.rst
+run15     56f0265   clock tree     -8.8       -0.027     -38.3       -          -      140,851   route-2.rst
+run15     d90ba8d   global route   +0.5       0.0        -17.0       0          -      140,851   route-2.rst
+run15     d90ba8d   detail route   -          -          -           -          39.3k  140,851   route-2.rst
+run15     d90ba8d   detail route   -          -          -           -          0      140,851   route-2.rst
+run15     b0378f1   sign-off       -81.3      -2.21      -20.4       -          0      140,842   route-2.rst
+run16     aa58c40   clock tree     -14.5      -0.101     +6.3        -          -      140,851   route-2.rst
+run16     aa58c40   global route   +1.0       0.0        +1.3        0          -      140,851   route-2.rst
+run17     d6b7606   clock tree     0.0        0.0        +7.2        -          -      140,851   route-2.rst
+run17     d6b7606   global route   +2.9       0.0        -11.4       0          -      140,851   route-2.rst
+run18     5682f83   clock tree     -5.2       -0.010     +7.1        -          -      140,851   route-3.rst
+run18     5682f83   global route   +1.5       0.0        -3.8        0          -      140,851   route-3.rst
+run18     5682f83   detail route   -          -          -           -          38.2k  140,851   route-3.rst
+run18     5682f83   detail route   -          -          -           -          0      140,851   route-3.rst
+run18     8a3ce54   sign-off       +0.3       0.0        -2.8        -          0      140,842   route-3.rst
+run19     65a5df2   clock tree     -3.6       -0.004     -26.3       -          -      140,131   route-3.rst
+========  ========  =============  =========  =========  ==========  =========  =====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the
 record says which. Run13 stopped in detailed routing with DRT-0255 (twice);
