@@ -213,8 +213,10 @@ tree ``flow/clock_reach.tcl`` added 6 buffers, one of them beside
 ``u_est/u_ctrl/upd_chain_reg`` and one beside the estimator's own clock
 gate; the branches ended 6.6 ps apart at SS and 0.0 ps at FF, and the
 tree's repair left setup at -3.6 ps and hold at -26.3 ps after 13,344 hold
-buffers (run18: +7.1 ps). Its global route was still running when this
-record was written.
+buffers (run18: +7.1 ps). Global route ended without overflow (25.46%
+usage), and its repair took setup to +1.6 ps; its hold repair, starting
+from 2,076 endpoints (run18: 1,321), was still running when this record
+was written.
 
 Not done
 --------
