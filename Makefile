@@ -44,7 +44,8 @@ CTS_INPUTS       = flow/cts.tcl flow/clock_reach.tcl flow/cts_balance.tcl flow/r
 ROUTE_INPUTS     = flow/route_pre.tcl flow/region.tcl flow/legalize.tcl
 # Detailed routing reads no project file, only its settings.
 DETAIL_ROUTE_INPUTS = /dev/null
-ECO_INPUTS       = flow/eco.tcl flow/extract.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS       = flow/eco.tcl flow/eco_hold.tcl flow/extract.tcl flow/region.tcl flow/legalize.tcl \
+                   $(wildcard constraints/*.sdc)
 FINISH_INPUTS    = flow/final_pre.tcl
 
 NETLIST_SETTINGS   = DESIGN|MACROS|CORNERS|VT PLAN|SYNTHESIS
@@ -142,12 +143,14 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/global_route.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The ECO stage reads the routed and filled database, writes 5_4_eco.odb and
-# puts it in place of 5_route.odb, which the finish stage reads.
+# The ECO stage reads the routed and filled database, makes its Vt swaps
+# (5_4_eco.odb) and hold buffers (5_4_eco_hold.odb), and puts the result in
+# place of 5_route.odb, which the finish stage reads.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  IQC_EXTRACT_ODB=5_3_fillcell.odb IQC_EXTRACT_SPEF=5_4_eco_before.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
 	touch $@
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done

@@ -394,8 +394,9 @@ target            ORFS steps                                 hooks and scripts
                                                              ``cts_balance.tcl``, ``region.tcl``
 ``global_route``  5_1 global route with repair               ``route_pre.tcl``, ``region.tcl``
 ``route``         5_2 detailed route, 5_3 fill, 5_route      settings only
-``eco``           repair on the routed database, written as  ``flow/eco.tcl``
-                  5_4_eco and in place of 5_route
+``eco``           repair on the routed database: 5_4_eco     ``flow/eco.tcl``,
+                  (Vt swaps), 5_4_eco_hold (hold buffers),   ``eco_hold.tcl``
+                  then in place of 5_route
 ``finish``        6_1 fill, 6_report (final database,        ``final_pre.tcl``
                   netlist, DEF), GDS
 ``signoff``       everything above, ``signoff run`` whole,
@@ -431,11 +432,25 @@ Settings by stage:
   pins and wires, so the database needs no new routes and its parasitics
   still hold. A swap is kept only if the total negative slack improves,
   the worst slack loses no more than 0.5 ps and hold keeps its margin, and
-  the SLVT share stays under 31%. Hold buffers and clock pin buffers, which
-  need new routes, are not made by this stage. The resizer's own repair
-  stopped with RSZ-0074 with an incremental global route open, timed the
-  nets it touched from global routes that a database read from disk does
-  not hold, and without that crashed in the router's callback.
+  the SLVT share stays under 31%. The resizer's own repair stopped with
+  RSZ-0074 with an incremental global route open, timed the nets it
+  touched from global routes that a database read from disk does not hold,
+  and without that crashed in the router's callback.
+- ECO hold (``flow/eco_hold.tcl``, a session of its own after the swaps):
+  each endpoint under the 5 ps hold margin at the fast corner, with the
+  same parasitics, gets a ``BUFx2_ASAP7_75t_R`` in front of its pin by
+  ``insert_buffer`` (at most 3 a pin, at most 300 endpoints), unless the
+  endpoint's setup slack would fall under the setup margin. The fill is
+  taken out, the new cells join their domain (``region.tcl``) and are
+  legalized with every other cell locked, the nets whose pins changed lose
+  their wires, and an incremental global route and the detailed router
+  connect them; the fill then goes back. With no endpoint under the margin
+  the database is written unchanged. On run18's routed database the
+  insertion gave 93 buffers for 93 endpoints (worst hold -2.8 to +3.7 ps,
+  worst setup unchanged at +0.3 ps); the detailed router's first pass then
+  visited the whole die (10% in 7 minutes at 4 threads, 23 GB), and that
+  test was stopped there, so a routed result of this stage is still to be
+  seen.
 
 Checks
 ------

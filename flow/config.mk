@@ -184,6 +184,13 @@ export IQC_ECO_HOLD_MARGIN        = 5
 export IQC_ECO_ITERATIONS         = 300
 export IQC_ECO_SLVT_LIMIT         = 31
 
+# Hold buffers on the routed database (flow/eco_hold.tcl): the cell that the
+# resizer's hold repair uses before routing, at most this many in front of
+# one pin, at most this many endpoints in one run.
+export IQC_ECO_HOLD_BUFFER           = BUFx2_ASAP7_75t_R
+export IQC_ECO_HOLD_BUFFERS_PER_PIN  = 3
+export IQC_ECO_HOLD_ENDPOINTS        = 300
+
 # FINISH
 # Sign-off analyses the grid with the bumps as sources, so the flow's own
 # drop analysis is left out.

@@ -4,8 +4,8 @@
 # run15 with RSZ-0074, and the nets it touched were then timed from global
 # routes that a database read from disk does not hold (one size step read
 # the worst slack 740 ps worse). Without it, the router's callback crashed
-# in swapMaster (signal 11 in GlobalRouter::addDirtyNet). Hold buffers and
-# clock pin buffers need new routes, so they are not made here.
+# in swapMaster (signal 11 in GlobalRouter::addDirtyNet). Hold buffers need
+# new routes and are made by eco_hold.tcl, in a session of its own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -177,7 +177,6 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-# The wires are those of the routed database, so its SPEF still holds.
+# The wires are those of the routed database, so its SPEF still holds for
+# the hold repair that follows (eco_hold.tcl).
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc

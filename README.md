@@ -108,7 +108,8 @@ Other targets: `make synth`, `make floorplan`, `make place` (global and
 detailed placement, with the scan chains stitched), `make cts`,
 `make global_route`, `make route` (detailed routing and fill),
 `make eco` (setup repair on the routed database by Vt swaps, which keep
-the wires; hold buffers are not made there yet, see `runs/route-3.rst`),
+the wires, then hold buffers with incremental routing of the nets they
+touch; that second step has not yet run through to a routed database),
 `make finish` (final database, netlist, DEF and GDS), `make signoff`
 (everything from a clean checkout, then `signoff run signoff/iqc.toml` whole
 and the project's own checks on the final netlist: scan shift, clamp and
