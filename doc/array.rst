@@ -79,8 +79,8 @@ the boundary: R_ii below 2^26 against abs(x_i) below 2^25), and K times
 that is below 2^27, so no CORDIC word overflows. The model raises an error
 if one ever did.
 
-The plan started from a 28-bit CORDIC word without fraction bits. We
-measured both with the model against a floating-point QR-RLS of the same
+The plan started from a 28-bit CORDIC word without fraction bits. Both
+were measured with the model against a floating-point QR-RLS of the same
 structure (``tests/unit/qr_array/test_model.py``). The regressor is a
 band-limited complex signal, the desired value carries a 0.03 image tap,
 small further taps, a DC term and noise at about -77 dBFS, and
@@ -104,7 +104,7 @@ dB that the loopback level falls. With the loop gain down to 0.3 the
 regressor can sit near -24 dBFS, where the 28-bit word would leave the
 fixed-point error within a few dB of the -50 dBc target. Two fraction bits
 buy about 10 dB and cost two bits in every CORDIC stage. More fraction bits
-gain little because the 26-bit words then dominate. We keep 30 bits, and
+gain little because the 26-bit words then dominate. The word keeps 30 bits, and
 the test holds the fixed-point error below -60 dBc and -70 dBFS.
 
 R_ii differs from the floating-point value by up to 0.3% of R_11 in these

@@ -21,7 +21,7 @@ Die size
 
 The specification defines utilization as the scan-inserted standard-cell
 area over the area left after macros, halos and keep-outs, and sets it to
-54% at the start. We solve the die from it:
+54% at the start. The die is solved from it:
 
     0.54 * (4 H^2 - F) = A
 
@@ -226,7 +226,7 @@ M9     vertical   1.600        5.2          1.000       power only, bump landing
 - With M8 and M9 at a 10.8 um pitch and one M5 strap pair over each macro
   (run15), the static drop was 5.08% on ``VDD_EST`` and 4.11% on ``VSS``,
   most of it across M8 from the nearest bumps to the history SRAMs. The
-  same database with the present grid drawn in by hand read 2.00% and 1.76%
+  same database with the present grid drawn in by a trial script read 2.00% and 1.76%
   (runs/route-3.rst).
 - VSS is one net in metal: ``flow/vss_bridge.tcl`` continues each M8 VSS
   strap of the always-on grid across the gap to the region's strap at the

@@ -3,7 +3,7 @@ Reference model
 
 The reference model in ``model/`` describes the corrector bit for bit, the
 analog transmitter and loopback around it, and the calibration loop that
-closes through the estimator. We use it for two things: the expected outputs
+closes through the estimator. It serves two purposes: the expected outputs
 of the testbench, and the model runs that show the correction targets of the
 plan are met in the cases raised by the design review.
 

@@ -83,7 +83,7 @@ with 11 threads) the difference lies in the first three passes (78 min
 against 205 min); run13t's ran while the machine was swapping.
 
 Fill (16 s), the final report (2 min 50 s) and the GDS merge (19 s) then
-ran by hand (``make orfs-do-finish orfs-do-gds``), on the routed database
+ran as separate make targets (``make orfs-do-finish orfs-do-gds``), on the routed database
 without the ECO stage, so that a whole sign-off run could start within
 this session: ``6_final.gds`` (216 MB), ``6_final.odb``, ``.def``, ``.v``
 and ``.spef``. The final report gives no timing, because the flow's metrics

@@ -18,7 +18,7 @@ bumps and the SRAM band, which draws 41.2 of 81.9 mW. The register file of
 strap pair crosses each 8.4 um wide macro, and that strap carries the
 macro's whole current to M6.
 
-We redrew the grid by hand on run15's final database (M8 and M9 straps
+A trial script redrew the grid on run15's final database (M8 and M9 straps
 added midway between the existing ones, M5 straps and their vias added
 every 1.08 um across each macro, signal wires removed) and ran sign-off's
 own drop script on it with source points on the new M9 straps:
