@@ -44,6 +44,7 @@ run18     5682f83   detail route   -          -          -           -          
 run18     5682f83   detail route   -          -          -           -          0      140,851   route-3.rst
 run18     8a3ce54   sign-off       +0.3       0.0        -2.8        -          0      140,842   route-3.rst
 run19     65a5df2   clock tree     -3.6       -0.004     -26.3       -          -      140,131   route-3.rst
+run19     15faa4f   global route   +1.6       0.0        +6.7        0          -      140,131   route-4.rst
 ========  ========  =============  =========  =========  ==========  =========  =====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the

@@ -1,0 +1,64 @@
+Route 4: run19 (new synthesis, scan output fix) and hold repair after routing
+==============================================================================
+
+Run18's sign-off failed on hold at FF (-2.8 ps, 5 endpoints), one clock pin
+over the slew limit, one 128-load net over the slew limit, 23 loops at the
+PD_EST scan outputs, and the rtl check on the old synthesis
+(``runs/route-3.rst``). Run19 carries the fixes for all but hold: the
+synthesis of fad6e37, the scan output nets of 7aa76b0, the 20% slew margin
+of a62a534 and the far clock sink buffers of 65a5df2. This record covers
+run19 and the hold repair on the routed database that the ECO stage now
+makes.
+
+Run19
+-----
+
+A clean clone, started from an empty build at c5a7b20 and brought to
+15faa4f before the clock tree stage (flow changes in between: the far clock
+sink buffers only). The stages ran by ``make`` one target at a time.
+
+=============  ==========================================================
+stage          result
+=============  ==========================================================
+synthesis      140,131 cells (flops keep their RTL names)
+floorplan      the fixed outline, 54.19% utilization
+placement      15 min 39 s for synthesis and placement together
+clock tree     6 far-sink buffers (``upd_chain_reg`` and the estimator's
+               clock gate among them); branch means 768.5 and 741.6 ps at
+               SS; after repair setup -3.6 ps, hold -26.3 ps with 13,344
+               hold buffers (the repair stalled on
+               ``u_cfg/cfg_align_taps[84]_reg/SI`` for 2,500 iterations)
+global route   no overflow, 25.46% of the resources; setup -27.2 to
+               +1.6 ps; hold -38.8 to +6.7 ps with 2,889 hold buffers, no
+               endpoint under zero (margin 10 ps); 28 min 42 s at 12
+               threads, 5.4 GB
+=============  ==========================================================
+
+Hold repair on the routed database
+----------------------------------
+
+``flow/eco_hold.tcl`` (commit 777047a) runs after the Vt swaps of the ECO
+stage, on the same extracted parasitics. Each endpoint under the 5 ps hold
+margin at FF gets a ``BUFx2_ASAP7_75t_R`` in front of its pin by
+``insert_buffer``, unless its setup slack would drop under the setup
+margin. The new cells join their domain and are legalized with every
+other cell locked; the nets whose pins changed lose their wires; an
+incremental global route and the detailed router connect them again.
+
+On run18's routed database (after the swaps), the insertion step:
+
+========================  ==========================================
+endpoints under 5 ps      93 (worst -2.8 ps, ``update_x[319]_reg/D``)
+buffers                   93, one per endpoint, none refused for setup
+hold at those endpoints   +8.3 to +23.4 ps after the buffer
+worst hold after          +3.7 ps (an endpoint not in the list)
+setup change              -22 to -38 ps at the buffered endpoints,
+                          whose slack stayed above 170 ps; worst
+                          setup unchanged (+0.3 ps)
+========================  ==========================================
+
+The buffers' new nets are timed without wires until the next extraction.
+The routing step of that test was stopped in the detailed router's first
+pass (10% with 0 violations after 6 min 44 s at 4 threads, 23 GB), to free
+memory for run19's detailed route: the router visits the whole die even
+when only the touched nets lack wires.
