@@ -186,7 +186,14 @@ export IQC_ECO_SLVT_LIMIT         = 31
 
 # Hold buffers on the routed database (flow/eco_hold.tcl): the cell that the
 # resizer's hold repair uses before routing, at most this many in front of
-# one pin, at most this many endpoints in one run.
+# one pin, at most this many endpoints in one run. With IQC_ECO_HOLD_REPAIR
+# at 0 the step only lists the endpoints under the margin: on run19 the
+# detailed router, started on the routed database for 18 new buffers,
+# found 1,077 spacing violations against the rails on M1 and M2 in nets it
+# had not touched, all over the die, and 1,025 after its second pass (24
+# minutes a pass at 10 threads, 45 GB), so the step is off until that is
+# understood (runs/route-4.rst).
+export IQC_ECO_HOLD_REPAIR           = 0
 export IQC_ECO_HOLD_BUFFER           = BUFx2_ASAP7_75t_R
 export IQC_ECO_HOLD_BUFFERS_PER_PIN  = 3
 export IQC_ECO_HOLD_ENDPOINTS        = 300

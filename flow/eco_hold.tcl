@@ -81,6 +81,13 @@ utl::info FLW 1012 "ECO hold: [llength $endpoints] endpoints under the margin of
 foreach entry [lrange [lsort -real -index 1 $left] 0 4] {
   utl::info FLW 1016 "ECO hold: left alone [lindex $entry 0] at [format %.1f [lindex $entry 1]] ps."
 }
+if { !$::env(IQC_ECO_HOLD_REPAIR) } {
+  foreach endpoint $endpoints {
+    set name [lindex $endpoint 0]
+    utl::info FLW 1018 "ECO hold: repair off, $name at [format %.1f [hold_slack $name]] ps."
+  }
+  set endpoints {}
+}
 
 set new_cells {}
 set touched {}
@@ -191,7 +198,7 @@ if { [llength $endpoints] } {
   # The new fill gets its supply by region, as in the routing stage.
   source [file join $flow_dir region.tcl]
 } else {
-  utl::info FLW 1017 "ECO hold: no endpoint under the margin; the database is written unchanged."
+  utl::info FLW 1017 "ECO hold: no buffer made; the database is written unchanged."
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
