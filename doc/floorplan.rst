@@ -447,10 +447,11 @@ Settings by stage:
   connect them; the fill then goes back. With no endpoint under the margin
   the database is written unchanged. On run18's routed database the
   insertion gave 93 buffers for 93 endpoints (worst hold -2.8 to +3.7 ps,
-  worst setup unchanged at +0.3 ps); the detailed router's first pass then
-  visited the whole die (10% in 7 minutes at 4 threads, 23 GB), and that
-  test was stopped there, so a routed result of this stage is still to be
-  seen.
+  worst setup unchanged at +0.3 ps). On run19's, the detailed router
+  visited the whole die in every pass and reported about 1,000 spacing
+  violations against the rails in nets it had not touched, so the repair
+  is off by default (``IQC_ECO_HOLD_REPAIR = 0``) and the step lists the
+  endpoints under the margin (``runs/route-4.rst``).
 
 Checks
 ------

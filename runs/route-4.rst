@@ -62,3 +62,59 @@ The routing step of that test was stopped in the detailed router's first
 pass (10% with 0 violations after 6 min 44 s at 4 threads, 23 GB), to free
 memory for run19's detailed route: the router visits the whole die even
 when only the touched nets lack wires.
+
+Run19 detailed route and ECO
+----------------------------
+
+Detailed routing (``make route``, 10 threads) took 1 h 46 min 47 s, with a
+peak of 48.9 GB resident (the machine has 47 GB and a 24 GB swap file).
+Violations after each pass: 38,035, 4,893, 3,548, 135, 34, 27, 27, 0; the
+first three passes took 24, 31 and 21 minutes.
+
+The ECO stage (``make signoff`` at commit dc8968b, 10 threads), with the
+flow's extraction at SS and FF:
+
+==========================  ==============  ==============
+run19, func                 before ECO      after Vt swaps
+==========================  ==============  ==============
+worst setup (SS)            -33.3 ps        -30.7 ps
+total setup                 -375.3 ps       -121.6 ps
+worst hold (FF)             -0.3 ps         -0.3 ps
+swaps kept, undone          -               34, 25
+SLVT share                  -               22.9% of 156,105 cells
+==========================  ==============  ==============
+
+The hold step found 18 endpoints under the 5 ps margin (worst -0.3 ps, an
+input of the R store's register file) and put one buffer in front of each;
+none was refused for setup. Its detailed route is in the next section.
+
+The setup miss is one path family: ``u_cfg/cfg_sqrt_lambda[16]_reg`` in
+the always-on configuration registers to ``u_est/u_qr/u_rstore/high_re[*]``
+(6 endpoints from -30.7 to -7.6 ps at SS in the flow's extraction). Its
+data leaves the register at 828 ps, crosses to the estimator through four
+buffers with 30 and 44 ps of wire between them, and reaches a
+``BUFx10`` (``u_est/u_qr/place8571``) that drives 74 loads over 58.6 fF:
+the farthest load sees 305 ps of slew and 101 ps of wire. The limit is
+320 ps and the repair aims at 256 ps (20% margin), so neither the global
+route's repair nor the swaps saw a reason to split the net; the routed
+wire is longer than the global route's estimate. The estimator's clock
+gate enable ``u_est/u_lb/_10368_/ENA``, the worst path at the global
+route's repair (-27.2 ps), is at +2.0 ps here.
+
+Hold buffers on run19's routed database
+---------------------------------------
+
+The 18 buffers were legalized with every other cell locked and the 36 nets
+they touched lost their wires. The detailed router's first pass (pin
+access again, then the whole die at 10 threads, 45 GB) left 1,077
+violations, and its second pass (24 minutes) 1,025. All were metal spacing
+on M1 and M2 between the rails (``VDD``, ``VSS``) and nets that the ECO did
+not touch, spread over the whole die (x from 0 to 330 um), none on a
+buffer's net. The same routes had 0 violations at the end of the routing
+stage. The run was stopped there.
+
+Why the router reads spacing violations in routes it wrote itself is not
+known. Commit 8597557 turns the repair off by default
+(``IQC_ECO_HOLD_REPAIR = 0``): the step then only lists the endpoints under
+the margin, and the database goes to the finish stage unchanged. Run19's
+sign-off ran on that database.

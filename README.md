@@ -108,8 +108,9 @@ Other targets: `make synth`, `make floorplan`, `make place` (global and
 detailed placement, with the scan chains stitched), `make cts`,
 `make global_route`, `make route` (detailed routing and fill),
 `make eco` (setup repair on the routed database by Vt swaps, which keep
-the wires, then hold buffers with incremental routing of the nets they
-touch; that second step has not yet run through to a routed database),
+the wires, then a list of the endpoints under the hold margin; its hold
+buffers with incremental routing are off by default, see
+`runs/route-4.rst`),
 `make finish` (final database, netlist, DEF and GDS), `make signoff`
 (everything from a clean checkout, then `signoff run signoff/iqc.toml` whole
 and the project's own checks on the final netlist: scan shift, clamp and
