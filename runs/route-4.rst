@@ -113,8 +113,11 @@ not touch, spread over the whole die (x from 0 to 330 um), none on a
 buffer's net. The same routes had 0 violations at the end of the routing
 stage. The run was stopped there.
 
-Why the router reads spacing violations in routes it wrote itself is not
-known. Commit 8597557 turns the repair off by default
+Of the 1,025 left after the second pass, 654 involve a clock net (the
+tree's nets carry its double-spacing rule), 286 others are between a
+signal net and a rail, 64 between a net and a cell, and 21 between two
+signal nets. Why the router reads spacing violations in routes it wrote
+itself is not known; the clock nets' rule is the first suspect. Commit 8597557 turns the repair off by default
 (``IQC_ECO_HOLD_REPAIR = 0``): the step then only lists the endpoints under
 the margin, and the database goes to the finish stage unchanged. Run19's
 sign-off ran on that database.
