@@ -165,6 +165,7 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(IQC_ROOT)/flow/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export IQC_ROUTE_REPAIR_ITERATIONS = 1100
+export IQC_ROUTE_SETUP_MARGIN = 40
 
 # DETAILED ROUTING
 # The flow's own arguments (its default end iteration of 64), with a

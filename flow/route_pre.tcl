@@ -27,3 +27,12 @@ if { [info commands ::iqc_repair_timing_whole] eq "" } {
     ::iqc_repair_timing_whole -max_iterations $::env(IQC_ROUTE_REPAIR_ITERATIONS) {*}$args
   }
 }
+
+# SETUP MARGIN
+# The routed extraction read setup 18 ps (run18) and 35 ps (run19) worse
+# than the global route's estimate after its repair, on long nets such as
+# a 74-load net from the configuration registers into u_rstore, whose
+# slew rose from under the repair's target to 305 ps (runs/route-4.rst).
+# The repair at this stage therefore aims at IQC_ROUTE_SETUP_MARGIN; the
+# clock tree stage keeps SETUP_SLACK_MARGIN.
+set ::env(SETUP_SLACK_MARGIN) $::env(IQC_ROUTE_SETUP_MARGIN)
