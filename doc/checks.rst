@@ -221,7 +221,11 @@ result               32 of 32 chains, ``SCAN PASS``  32 of 32, ``SCAN PASS``    
 On run18's final netlist the check failed at compile time: Icarus found
 24 drivers on ``scan_out``, because 23 clamp output nets kept the scan
 ports' names when the port buffers went in (fixed in the stitching, commit
-7aa76b0). The clamp and reset simulations stopped the same way.
+7aa76b0). The clamp and reset simulations stopped the same way. On run19's
+final netlist (commit 8597557, with that fix) the check compiled in 7 s,
+shifted 658 cycles in 70 s through 32 chains of 233 to 594 flops (17,780
+scan flops, 35,888 of 156,105 cells in the shift cone) and passed, and the
+clamp and reset simulations passed too (``runs/route-4.rst``).
 
 The first trial stitch left ``SE`` of the synthesis clock gates tied low, as
 synthesis writes it. In shift such a gate passes the clock only when its

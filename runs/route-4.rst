@@ -121,3 +121,90 @@ itself is not known; the clock nets' rule is the first suspect. Commit 8597557 t
 (``IQC_ECO_HOLD_REPAIR = 0``): the step then only lists the endpoints under
 the margin, and the database goes to the finish stage unchanged. Run19's
 sign-off ran on that database.
+
+Run19 sign-off
+--------------
+
+``make signoff`` at commit 8597557 (the ECO stage again with the hold
+repair off, the finish stages, ``signoff run signoff/iqc.toml`` whole and
+the project's own checks) took 50 min 24 s at 10 threads. The sign-off
+verdict:
+
+    SIGNOFF FAIL iqc (not signed off): 21 passed; failed: equiv, rtl,
+    structure, clocks; open: slack, electrical; not applicable: lock,
+    frozen, antenna, rebuilt, levels, faults, record
+
+equiv, rtl, structure and clocks failed only on their pending rows
+("nothing fails under the pending row ...: remove the row"): the 23 scan
+output loops, the renamed flops and the far clock pin of run18 are gone.
+The rows were removed, and a run of those four checks alone on the same
+results with the new ``signoff/pending`` is given below. The lock is N/A
+because the run was made in a clone outside the project folder.
+
+=====================  ===========  ===========  ===========
+worst slack, func      SS           TT           FF
+=====================  ===========  ===========  ===========
+setup                  -30.7 ps     +180.7 ps    +284.8 ps
+hold                   +10.2 ps     +5.4 ps      -0.3 ps
+=====================  ===========  ===========  ===========
+
+func_estoff has the same figures; shift has setup +614.0, +735.7 and
++803.7 ps and the same hold. The setup miss is 13 endpoints (-121.6 ps in
+all), the path family of the ECO section; the hold miss is
+``u_est/u_qr/u_rstore/u_sram.wdata_in[14]_reg`` to the register file's
+``wdata_in[14]`` (one endpoint), the first endpoint that the ECO's hold
+step listed at -0.3 ps. Slew is over 320 ps on 13 pins at TT (322.2 ps)
+and 32 at FF (345.4 ps) in every mode, all loads in ``u_rstore`` of the
+74-load net of the setup miss; SS and capacitance pass.
+
+Other figures of the run (``runs/signoff.csv``): 140,122 cells in
+synthesis as the check counts them, cell area 21,386.6 um2, wire length
+787,966 um, power 83.2 mW.
+
+The project's own checks, on the final netlist and database:
+
+==================  ===========================================================
+scan shift          32 of 32 chains shift as listed (233 to 594 flops, 658
+                    cycles, 70 s): SCAN PASS
+clamp simulation    82 PD_EST outputs forced unknown: 0 unknown output samples,
+                    TX outputs identical to the idle run over 1,404 cycles:
+                    CLAMP PASS
+reset simulation    0 unknown output samples: XPROP PASS
+SLVT share          22.9% of 156,096 cells: SLVT PASS
+floorplan           54.24% utilization (plan 54.19%), 0 cells in halos or the
+                    gap, 0 cells on the wrong supply, 82 clamp inputs read
+                    PD_EST and no other always-on cell: clean
+branch skew         differences 15.7, 14.5, 13.1 ps at SS, TT, FF (limit 40);
+                    worst port register 26.2, 21.5, 18.6 ps from the mean
+                    (limit 50.9): SKEW PASS
+IR maps             VDD 0.78%, VDD_EST 1.82%, VSS 1.51% (limit 2.4%): IR PASS
+==================  ===========================================================
+
+The layout picture is ``runs/route-4.png`` (``make picture`` on the final
+database) and the drop maps ``runs/route-4-ir-*.png``.
+
+Run20: setup margin at global route
+-----------------------------------
+
+Commit 45e4269 makes the global route's repair aim at 40 ps of setup
+(``IQC_ROUTE_SETUP_MARGIN``; the clock tree stage keeps 0), from the losses
+between the global route's estimate and the routed extraction: 18 ps in
+run18, 35 ps in run19. Run20 is a clean clone at that change with run19's
+results through the clock tree, taken by content hash (the change touches
+only the routing stage). Its global route (4 threads, 1 h 6 min, paused
+for about 24 minutes while run19's ECO routed): no overflow (25.46%),
+setup from -27.2 ps to +40.0 ps on 168 endpoints with 280 resized cells,
+10 buffers and 1 clone; hold +6.7 ps (2,893 hold buffers, margin 10 ps, no
+endpoint under zero). It has not been routed.
+
+Not done
+--------
+
+- Run20's detailed route, ECO and sign-off: whether 40 ps at global route
+  brings setup at SS and the slew of the 74-load net within their limits
+  after routing is not known.
+- Hold buffers on the routed database: the incremental route did not
+  converge (see above). Both the route stage's and the ECO's databases
+  carry the same 405 clock nets with the tree's non-default rules, so a
+  rule lost between the two is not the cause; the cause is not found.
+- ``make signoff`` from an empty build in one go (about 4.5 hours here).

@@ -8,7 +8,7 @@ transmitted samples, solves for the residual impairment and loads new
 coefficients into the correctors. The block is one flat level in ASAP7 at
 983.04 MHz (1017.2 ps), with nine SRAM macros.
 
-![Placed instances by unit in run18's final database: correctors in blue and green, the QR array in red, back-substitution in yellow, the rest of the estimator in purple, always-on control and top-level buffers in grey, SRAM macros in black](runs/route-3.png)
+![Placed instances by unit in run19's final database: correctors in blue and green, the QR array in red, back-substitution in yellow, the rest of the estimator in purple, always-on control and top-level buffers in grey, SRAM macros in black](runs/route-4.png)
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`), the RTL in `rtl/`, the reference model in `model/`, the
@@ -30,19 +30,20 @@ records. "Open" means not met or not measured yet.
 | testbench, 12 runs | all pass | 12 of 12 | sign-off bench, 38a1d53 | met |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30; control 20 of 22 (two proved equivalent) | sign-off mutants, 38a1d53 | met |
 | RTL coverage, all bench runs | 90% of lines and of branches | 98.4% of lines, 98.3% of branches, one point excluded | sign-off coverage, 38a1d53 | met |
-| utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.34% on the final database (`check_floorplan.py`) | run18, 8a3ce54 | met |
+| utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.24% on the final database (`check_floorplan.py`) | run19, 8597557 | met |
 | die | strip, 4:1 | 408.24 x 102.06 um, fixed with the slice edges in `flow/config.mk` | run9, 48d7be8 | met; outline fixed |
-| SLVT share | at most 32% of cells | 23.4% of the final database's cells | run18, 8a3ce54 | met |
-| scan chains | one domain each, at most 600 flops | 32 chains of 235 to 596 flops (1 clk_ring, 8 always-on, 23 PD_EST); all 32 shift as listed on run15's final netlist (`scan_shift_sim.sh`); run18's netlist does not elaborate (two drivers on 23 scan outputs, fixed in 7aa76b0) | run15 b0378f1; run18 8a3ce54 | open |
+| SLVT share | at most 32% of cells | 22.9% of the final database's cells | run19, 8597557 | met |
+| scan chains | one domain each, at most 600 flops | 32 chains of 233 to 594 flops (1 clk_ring, 8 always-on, 23 PD_EST); all 32 shift as listed on the final netlist, 658 cycles (`scan_shift_sim.sh`) | run19, 8597557 | met |
 | setup at SS in func, placed | WNS no worse than -51 ps | +50.3 ps worst slack after detailed placement, no failing endpoint (func constraints); +60.9 ps with the flow's constraints | run9 4c9d50c; run11 eef96bc | met |
-| setup, every mode and corner | no negative slack | +0.3 ps at SS, +224.5 ps at TT, +288.2 ps at FF in func, after the ECO stage's 5 Vt swaps (-16.5 ps before them) | run18 sign-off, 8a3ce54 | met |
-| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch differences 19.1, 18.5 and 17.7 ps at SS, TT and FF; worst port register 16.3, 15.5 and 15.0 ps from the mean (`branch_skew.sh` on the sign-off SPEF); clock slew 66.6 ps at TT on one pin against 60 ps | run18 sign-off, 8a3ce54 | branches met; clock slew open |
-| hold, port skew | clean | hold +4.6 ps at SS, +5.2 ps at TT, -2.8 ps at FF (5 endpoints inside the estimator); port skew passes | run18 sign-off, 8a3ce54 | hold open |
-| static IR drop, VDD, VDD_EST and VSS | 3% at 1.25 x peak (2.4% at peak) | VDD 0.72%, VDD_EST 1.82%, VSS 1.50% | run18 sign-off, 8a3ce54 | met |
-| clamp simulation on the final netlist | passes | passed on run15's netlist (TX outputs identical with every PD_EST output forced unknown); run18's does not elaborate (scan outputs, as above) | run15 b0378f1; run18 8a3ce54 | open |
-| no always-on cell reads PD_EST without a clamp | none | none on the final database (`check_floorplan.py`) | run18, 8a3ce54 | met |
-| layout: DRC, LVS, routing | clean | 0 router violations; sign-off DRC, LVS (metal traced to pins; the kit has no device deck) and routing pass | run18 sign-off, 8a3ce54 | met |
-| clock domain crossings, register-level RTL match, equivalence | pass | crossings 9 of 9; rtl: 917 of 17,703 registers differ (synthesis renamed and merged flops; fad6e37 fixes it and the check alone passes on its netlist, `runs/rtl-1.rst`); structure and equiv fail on 23 loops at the scan outputs (fixed in 7aa76b0) | run18 sign-off, 8a3ce54 | crossings met; rtl, equiv open |
+| setup, every mode and corner | no negative slack | -30.7 ps at SS (13 endpoints, one path family from `u_cfg` into `u_rstore`), +180.7 ps at TT, +284.8 ps at FF in func; run18 had +0.3 ps at SS | run19 sign-off, 8597557 | open |
+| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch differences 15.7, 14.5 and 13.1 ps at SS, TT and FF; worst port register 26.2, 21.5 and 18.6 ps from the mean (`branch_skew.sh` on the sign-off SPEF); sign-off clocks check passes (clock slew included) | run19 sign-off, 8597557 | met |
+| hold, port skew | clean | hold +10.2 ps at SS, +5.4 ps at TT, -0.3 ps at FF (1 endpoint, an input of the R store's register file); port skew passes | run19 sign-off, 8597557 | hold open |
+| slew and capacitance, every mode and corner | within Liberty and SDC limits | slew 322.2 ps at TT (13 pins) and 345.4 ps at FF (32 pins) against 320 ps, all on one 74-load net in `u_rstore`; SS and capacitance pass | run19 sign-off, 8597557 | open |
+| static IR drop, VDD, VDD_EST and VSS | 3% at 1.25 x peak (2.4% at peak) | VDD 0.78%, VDD_EST 1.82%, VSS 1.51% | run19 sign-off, 8597557 | met |
+| clamp simulation on the final netlist | passes | TX outputs identical over 1,404 cycles with all 82 PD_EST outputs forced unknown, no unknown output; reset simulation: no unknown output | run19, 8597557 | met |
+| no always-on cell reads PD_EST without a clamp | none | none on the final database (`check_floorplan.py`) | run19, 8597557 | met |
+| layout: DRC, LVS, routing | clean | 0 router violations; sign-off DRC, LVS (metal traced to pins; the kit has no device deck) and routing pass | run19 sign-off, 8597557 | met |
+| clock domain crossings, register-level RTL match, equivalence | pass | crossings 9 of 9; rtl, equiv and structure pass their items (the run failed them only on pending rows that no miss stood under any longer, since removed) | run19 sign-off, 8597557 | met |
 | cells | about 50,000 planned | 140,851 at synthesis (N_ROT = 2) | abc1, ee83ecb | planned figure corrected |
 
 ## RTL freeze
@@ -61,26 +62,29 @@ the global route within 23 ps of setup on the flow's scan enable budget
 from a report, a review or a failing test, given in its commit. Synthesis
 changed after the freeze (commit fad6e37, no RTL change), so that every flop
 keeps its RTL name for the rtl check; it gives 140,131 cells against
-140,851 and has not yet been placed (`runs/rtl-1.rst`).
+140,851 (`runs/rtl-1.rst`), and run19 took it to sign-off, where the rtl
+check passes every item (`runs/route-4.rst`).
 
 ## Status
 
 The block is not signed off. The RTL, model, specification and testbench
 are complete at full size, with 98% line and branch coverage, and the RTL is
-frozen. Run18 took the frozen netlist through placement, the clock tree,
-routing (0 violations), the ECO stage and the finish stages to a GDS, and
-`make signoff` ran the sign-off command whole on it (`runs/route-3.rst`).
-Setup is met in every mode and corner, the static drop is 1.82% on VDD_EST
-and 1.50% on VSS with the denser grid of 5682f83, and DRC, LVS, routing,
-gate-level simulation, crossings, bench, coverage and mutants pass. The
-verdict is SIGNOFF FAIL: hold misses by 2.8 ps at FF on 5 endpoints, one
-clock pin has 66.6 ps of slew at TT, one 128-load net in `u_align` is over
-the slew limit, 23 scan outputs are joined to their clamp nets in the
-written netlist (which also stops the scan shift, clamp and reset
-simulations), and the rtl check still fails on run15's synthesis. The scan
-outputs, the synthesis for the rtl check and the slew margin are fixed in
-later commits that have not been through layout yet; `signoff/pending`
-lists every open item with its figure.
+frozen. Run19 took the frozen RTL, with the synthesis that keeps every
+flop's RTL name, through placement, the clock tree, routing (0 violations),
+the ECO stage and the finish stages to a GDS, and `make signoff` ran the
+sign-off command whole on it and then the project's own checks
+(`runs/route-4.rst`). 21 checks pass, among them DRC, LVS, routing, IR
+drop, gate-level simulation, crossings, power, bench, coverage and
+mutants; rtl, equiv, structure and clocks pass every item and failed only
+on pending rows that no longer had a miss under them (the rows are
+removed). The scan shift, clamp, reset, SLVT, floorplan, branch skew and
+IR map checks all pass on the final netlist and database. The verdict is
+SIGNOFF FAIL on two open items: setup misses by 30.7 ps at SS on 13
+endpoints behind one 74-load net from the configuration registers into
+`u_rstore`, which also breaks the slew limit at TT and FF (322 and 345 ps
+against 320 ps), and hold misses by 0.3 ps at FF on one register file
+input. The global route's repair aims at 40 ps of setup since 45e4269,
+not yet routed; `signoff/pending` lists every open item with its figure.
 
 Known weaknesses are listed where they belong: surviving mutants in
 `doc/verification.rst`, gaps of the specification met by the testbench in
