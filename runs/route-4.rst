@@ -137,8 +137,13 @@ verdict:
 equiv, rtl, structure and clocks failed only on their pending rows
 ("nothing fails under the pending row ...: remove the row"): the 23 scan
 output loops, the renamed flops and the far clock pin of run18 are gone.
-The rows were removed, and a run of those four checks alone on the same
-results with the new ``signoff/pending`` is given below. The lock is N/A
+The rows were removed. A run of those four checks alone on the same
+results with the new ``signoff/pending`` (``signoff run signoff/iqc.toml
+--only structure,equiv,rtl,clocks``) passed all four: structure 6 of 6,
+equiv 6 of 6, rtl 7 of 7, clocks 24 of 24. Its rtl note says that 91 of
+54,468 compare points (the top bits of the correctors' taps among them)
+rest on 20,000 random cycles rather than a proof, and equiv and rtl
+compare only with ``scan_en`` and ``test_mode`` at 0. The lock is N/A
 because the run was made in a clone outside the project folder.
 
 =====================  ===========  ===========  ===========
@@ -203,6 +208,11 @@ Not done
 - Run20's detailed route, ECO and sign-off: whether 40 ps at global route
   brings setup at SS and the slew of the 74-load net within their limits
   after routing is not known.
+- The 74-load net: run20's global route left it as it was (75 pins on one
+  ``BUFx10``), so its slew at TT and FF after routing may stay over the
+  limit even if setup is met. 418 signal nets of run19's final database
+  have more than 32 loads; a fanout limit for the repair, or a tighter slew
+  margin, is to be judged at global route.
 - Hold buffers on the routed database: the incremental route did not
   converge (see above). Both the route stage's and the ECO's databases
   carry the same 405 clock nets with the tree's non-default rules, so a

@@ -36,14 +36,14 @@ records. "Open" means not met or not measured yet.
 | scan chains | one domain each, at most 600 flops | 32 chains of 233 to 594 flops (1 clk_ring, 8 always-on, 23 PD_EST); all 32 shift as listed on the final netlist, 658 cycles (`scan_shift_sim.sh`) | run19, 8597557 | met |
 | setup at SS in func, placed | WNS no worse than -51 ps | +50.3 ps worst slack after detailed placement, no failing endpoint (func constraints); +60.9 ps with the flow's constraints | run9 4c9d50c; run11 eef96bc | met |
 | setup, every mode and corner | no negative slack | -30.7 ps at SS (13 endpoints, one path family from `u_cfg` into `u_rstore`), +180.7 ps at TT, +284.8 ps at FF in func; run18 had +0.3 ps at SS | run19 sign-off, 8597557 | open |
-| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch differences 15.7, 14.5 and 13.1 ps at SS, TT and FF; worst port register 26.2, 21.5 and 18.6 ps from the mean (`branch_skew.sh` on the sign-off SPEF); sign-off clocks check passes (clock slew included) | run19 sign-off, 8597557 | met |
+| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch differences 15.7, 14.5 and 13.1 ps at SS, TT and FF; worst port register 26.2, 21.5 and 18.6 ps from the mean (`branch_skew.sh` on the sign-off SPEF); sign-off clocks check 24 of 24 (clock slew included) | run19 sign-off, 8597557 | met |
 | hold, port skew | clean | hold +10.2 ps at SS, +5.4 ps at TT, -0.3 ps at FF (1 endpoint, an input of the R store's register file); port skew passes | run19 sign-off, 8597557 | hold open |
 | slew and capacitance, every mode and corner | within Liberty and SDC limits | slew 322.2 ps at TT (13 pins) and 345.4 ps at FF (32 pins) against 320 ps, all on one 74-load net in `u_rstore`; SS and capacitance pass | run19 sign-off, 8597557 | open |
 | static IR drop, VDD, VDD_EST and VSS | 3% at 1.25 x peak (2.4% at peak) | VDD 0.78%, VDD_EST 1.82%, VSS 1.51% | run19 sign-off, 8597557 | met |
 | clamp simulation on the final netlist | passes | TX outputs identical over 1,404 cycles with all 82 PD_EST outputs forced unknown, no unknown output; reset simulation: no unknown output | run19, 8597557 | met |
 | no always-on cell reads PD_EST without a clamp | none | none on the final database (`check_floorplan.py`) | run19, 8597557 | met |
 | layout: DRC, LVS, routing | clean | 0 router violations; sign-off DRC, LVS (metal traced to pins; the kit has no device deck) and routing pass | run19 sign-off, 8597557 | met |
-| clock domain crossings, register-level RTL match, equivalence | pass | crossings 9 of 9; rtl, equiv and structure pass their items (the run failed them only on pending rows that no miss stood under any longer, since removed) | run19 sign-off, 8597557 | met |
+| clock domain crossings, register-level RTL match, equivalence | pass | crossings 9 of 9; rtl 7 of 7 (91 of 54,468 compare points by 20,000 random cycles, not proof), equiv 6 of 6, structure 6 of 6 in a run of those checks alone after the whole run failed them only on stale pending rows | run19 sign-off, 8597557 | met |
 | cells | about 50,000 planned | 140,851 at synthesis (N_ROT = 2) | abc1, ee83ecb | planned figure corrected |
 
 ## RTL freeze
@@ -75,9 +75,9 @@ the ECO stage and the finish stages to a GDS, and `make signoff` ran the
 sign-off command whole on it and then the project's own checks
 (`runs/route-4.rst`). 21 checks pass, among them DRC, LVS, routing, IR
 drop, gate-level simulation, crossings, power, bench, coverage and
-mutants; rtl, equiv, structure and clocks pass every item and failed only
-on pending rows that no longer had a miss under them (the rows are
-removed). The scan shift, clamp, reset, SLVT, floorplan, branch skew and
+mutants; rtl, equiv, structure and clocks failed only on pending rows
+that no longer had a miss under them, and passed in a run of those four
+alone once the rows were removed. The scan shift, clamp, reset, SLVT, floorplan, branch skew and
 IR map checks all pass on the final netlist and database. The verdict is
 SIGNOFF FAIL on two open items: setup misses by 30.7 ps at SS on 13
 endpoints behind one 74-load net from the configuration registers into
