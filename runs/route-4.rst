@@ -7,8 +7,8 @@ PD_EST scan outputs, and the rtl check on the old synthesis
 (``runs/route-3.rst``). Run19 carries the fixes for all but hold: the
 synthesis of fad6e37, the scan output nets of 7aa76b0, the 20% slew margin
 of a62a534 and the far clock sink buffers of 65a5df2. This record covers
-run19 and the hold repair on the routed database that the ECO stage now
-makes.
+run19, the hold repair on the routed database that was added to the ECO
+stage (and turned off after run19), and run20's global route.
 
 Run19
 -----
