@@ -202,6 +202,14 @@ setup from -27.2 ps to +40.0 ps on 168 endpoints with 280 resized cells,
 10 buffers and 1 clone; hold +6.7 ps (2,893 hold buffers, margin 10 ps, no
 endpoint under zero). It has not been routed.
 
+A trial on the same clock tree (run20b, not committed) added
+``set_max_fanout 32`` for the global route's repair. repair_design then
+put 586 buffers on 425 nets (418 over the limit, +0.2% area), setup at
+the start of the timing repair was -293.8 ps on 1,035 endpoints
+(``u_cfg/hs_rdata[17]_reg/D`` first), and the repair ended at -21.3 ps
+instead of +40.0 ps. A limit on every net is therefore not the fix for
+the 74-load net; the trial was stopped in its hold repair.
+
 Not done
 --------
 
@@ -211,8 +219,10 @@ Not done
 - The 74-load net: run20's global route left it as it was (75 pins on one
   ``BUFx10``), so its slew at TT and FF after routing may stay over the
   limit even if setup is met. 418 signal nets of run19's final database
-  have more than 32 loads; a fanout limit for the repair, or a tighter slew
-  margin, is to be judged at global route.
+  have more than 32 loads; a limit of 32 on all of them cost 60 ps of
+  setup at global route (run20b above), so a split of the few long nets
+  that break the slew limit after routing, or a tighter slew margin, is
+  to be judged at global route.
 - Hold buffers on the routed database: the incremental route did not
   converge (see above). Both the route stage's and the ECO's databases
   carry the same 405 clock nets with the tree's non-default rules, so a
