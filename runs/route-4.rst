@@ -219,7 +219,7 @@ Not done
 - The 74-load net: run20's global route left it as it was (75 pins on one
   ``BUFx10``), so its slew at TT and FF after routing may stay over the
   limit even if setup is met. 418 signal nets of run19's final database
-  have more than 32 loads; a limit of 32 on all of them cost 60 ps of
+  have more than 32 loads; a limit of 32 on all of them cost 61 ps of
   setup at global route (run20b above), so a split of the few long nets
   that break the slew limit after routing, or a tighter slew margin, is
   to be judged at global route.
