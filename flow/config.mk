@@ -166,6 +166,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(IQC_ROOT)/flow/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export IQC_ROUTE_REPAIR_ITERATIONS = 1100
 export IQC_ROUTE_SETUP_MARGIN = 40
+export IQC_ROUTE_HOLD_MARGIN  = 15
+# Long high-fanout nets get a second slew repair (flow/route_pre.tcl).
+export IQC_ROUTE_SPLIT_LOADS  = 40
+export IQC_ROUTE_SPLIT_SLEW   = 200
+export IQC_ROUTE_SPLIT_MARGIN = 40
 
 # DETAILED ROUTING
 # The flow's own arguments (its default end iteration of 64), with a

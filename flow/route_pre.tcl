@@ -36,3 +36,91 @@ if { [info commands ::iqc_repair_timing_whole] eq "" } {
 # The repair at this stage therefore aims at IQC_ROUTE_SETUP_MARGIN; the
 # clock tree stage keeps SETUP_SLACK_MARGIN.
 set ::env(SETUP_SLACK_MARGIN) $::env(IQC_ROUTE_SETUP_MARGIN)
+
+# HOLD MARGIN
+# Hold at FF read up to 10.3 ps worse after routing than at this stage's
+# estimate: run19's register file input u_est/u_qr/u_rstore/u_sram
+# wdata_in[14] passed the 10 ps margin here and read -0.3 ps in sign-off,
+# and the routed database had 18 endpoints under 5 ps (93 in run18)
+# (runs/route-4.rst). Hold buffers cannot be added after routing (the
+# incremental detailed route did not converge), so the repair at this
+# stage aims at IQC_ROUTE_HOLD_MARGIN; the clock tree stage keeps
+# HOLD_SLACK_MARGIN.
+set ::env(HOLD_SLACK_MARGIN) $::env(IQC_ROUTE_HOLD_MARGIN)
+
+# LONG HIGH-FANOUT NETS
+# Run19's u_est/u_qr/net8570 (74 loads on one BUFx10, whose loads lie 15
+# to 24 um from it) read 237 ps (slow) and 254 ps (fast) of slew at its
+# farthest load at this stage's estimate, under repair_design's target of
+# 256 ps (320 ps and SLEW_MARGIN), and 305, 322 and 345 ps at SS, TT and FF
+# after routing, over the limit at TT and FF. A fanout limit on every net
+# cost 61 ps of setup (run20b). After the flow's repair_design, each
+# signal net with at least IQC_ROUTE_SPLIT_LOADS loads whose worst load
+# slew (either corner) exceeds IQC_ROUTE_SPLIT_SLEW ps is repaired again
+# with IQC_ROUTE_SPLIT_MARGIN percent of slew margin. The nets and their
+# slews before and after are logged (FLW-1019, FLW-1020).
+proc ::iqc_sta_net { name } {
+  return [get_nets [string map {[ \\[ ] \\]} $name]]
+}
+
+proc ::iqc_load_pins { name } {
+  set pins {}
+  foreach pin [get_pins -of_objects [::iqc_sta_net $name]] {
+    if { [get_property $pin is_hierarchical] } { continue }
+    if { [get_property $pin direction] ne "input" } { continue }
+    lappend pins [get_full_name $pin]
+  }
+  return $pins
+}
+
+# The worst slew over the given pins, wherever they are connected now.
+proc ::iqc_worst_slew { pin_names } {
+  set worst 0.0
+  foreach name $pin_names {
+    set slew [get_property [get_pins [string map {[ \\[ ] \\]} $name]] slew_max]
+    if { $slew > $worst } { set worst $slew }
+  }
+  return $worst
+}
+
+proc ::iqc_repair_long_nets { } {
+  set block [ord::get_db_block]
+  set picked {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" } { continue }
+    set loads 0
+    foreach it [$net getITerms] {
+      if { [$it isInputSignal] } { incr loads }
+    }
+    if { $loads < $::env(IQC_ROUTE_SPLIT_LOADS) } { continue }
+    set pins [::iqc_load_pins [$net getName]]
+    set slew [::iqc_worst_slew $pins]
+    if { $slew > $::env(IQC_ROUTE_SPLIT_SLEW) } {
+      lappend picked [list [$net getName] $pins $slew]
+    }
+  }
+  set cells_before [llength [$block getInsts]]
+  foreach entry $picked {
+    lassign $entry name pins slew
+    utl::info FLW 1019 "Long net $name: [llength $pins] loads, worst load slew [format %.1f $slew] ps."
+    rsz::repair_net_cmd [::iqc_sta_net $name] 0 $::env(IQC_ROUTE_SPLIT_MARGIN) 0
+  }
+  # The new nets have no global route until the flow's incremental route,
+  # so the figures after the repair are placement estimates.
+  estimate_parasitics -placement
+  foreach entry $picked {
+    lassign $entry name pins slew
+    utl::info FLW 1020 "Long net $name after repair: worst slew at its former loads\
+      [format %.1f [::iqc_worst_slew $pins]] ps at the placement estimate (was [format %.1f $slew] ps)."
+  }
+  utl::info FLW 1021 "Long nets: [llength $picked] repaired,\
+    [expr {[llength [$block getInsts]] - $cells_before}] cells added."
+}
+
+if { [info commands ::iqc_repair_design_whole] eq "" } {
+  rename ::repair_design ::iqc_repair_design_whole
+  proc ::repair_design { args } {
+    ::iqc_repair_design_whole {*}$args
+    ::iqc_repair_long_nets
+  }
+}
