@@ -24,6 +24,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if { [info commands ::iqc_repair_timing_whole] eq "" } {
   rename ::repair_timing ::iqc_repair_timing_whole
   proc ::repair_timing { args } {
+    ::iqc_report_long_nets
     ::iqc_repair_timing_whole -max_iterations $::env(IQC_ROUTE_REPAIR_ITERATIONS) {*}$args
   }
 }
@@ -105,16 +106,22 @@ proc ::iqc_repair_long_nets { } {
     utl::info FLW 1019 "Long net $name: [llength $pins] loads, worst load slew [format %.1f $slew] ps."
     rsz::repair_net_cmd [::iqc_sta_net $name] 0 $::env(IQC_ROUTE_SPLIT_MARGIN) 0
   }
-  # The new nets have no global route until the flow's incremental route,
-  # so the figures after the repair are placement estimates.
-  estimate_parasitics -placement
-  foreach entry $picked {
-    lassign $entry name pins slew
-    utl::info FLW 1020 "Long net $name after repair: worst slew at its former loads\
-      [format %.1f [::iqc_worst_slew $pins]] ps at the placement estimate (was [format %.1f $slew] ps)."
-  }
+  set ::iqc_long_nets $picked
   utl::info FLW 1021 "Long nets: [llength $picked] repaired,\
     [expr {[llength [$block getInsts]] - $cells_before}] cells added."
+}
+
+# The repaired nets' figures on the flow's global route estimate, which it
+# makes again after the incremental route that follows repair_design; read
+# at the start of the timing repair.
+proc ::iqc_report_long_nets { } {
+  if { ![info exists ::iqc_long_nets] } { return }
+  foreach entry $::iqc_long_nets {
+    lassign $entry name pins slew
+    utl::info FLW 1020 "Long net $name after repair: worst slew at its former loads\
+      [format %.1f [::iqc_worst_slew $pins]] ps (was [format %.1f $slew] ps)."
+  }
+  unset ::iqc_long_nets
 }
 
 if { [info commands ::iqc_repair_design_whole] eq "" } {
