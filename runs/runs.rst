@@ -47,6 +47,11 @@ run19     65a5df2   clock tree     -3.6       -0.004     -26.3       -          
 run19     15faa4f   global route   +1.6       0.0        +6.7        0          -      140,131   route-4.rst
 run19     8597557   sign-off       -30.7      -0.122     -0.3        -          0      140,131   route-4.rst
 run20     45e4269   global route   +40.0      0.0        +6.7        0          -      140,131   route-4.rst
+run21     8275e42   global route   +40.0      0.0        +6.7        0          -      140,131   route-5.rst
+run21     8275e42   detail route   -          -          -           -          38.2k  140,131   route-5.rst
+run21     8275e42   detail route   -          -          -           -          0      140,131   route-5.rst
+run21     8275e42   sign-off       +14.1      0.0        -0.04       -          0      140,122   route-5.rst
+run22     0afa6e6   global route   +40.0      0.0        +6.5        0          -      140,131   route-5.rst
 ========  ========  =============  =========  =========  ==========  =========  =====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the
@@ -60,4 +65,4 @@ and at its end; its sign-off row is the whole sign-off run's own figures
 cells as it counts them), on a database finished without the ECO stage.
 Run16 is run15's placement with the clock tree stage of commit aa58c40
 (``runs/route-2.rst``). Run18's sign-off row is read the same way, on a database
-finished with the ECO stage. Run19's sign-off row is read the same way; its ECO stage made Vt swaps only (hold buffers off). Run20 is run19's clock tree with the global route of commit 45e4269 (``runs/route-4.rst``).
+finished with the ECO stage. Run19's sign-off row is read the same way; its ECO stage made Vt swaps only (hold buffers off). Run20 is run19's clock tree with the global route of commit 45e4269 (``runs/route-4.rst``). Run21 is one ``make signoff`` call from an empty build; its sign-off row is read as run19's, and its ECO stage made no swap. Run22 is run20's clock tree with the global route of commits 8b97ab6 and 0afa6e6 (``runs/route-5.rst``).
