@@ -82,10 +82,10 @@ $(eval $(call stage_hash,finish,eco,$(FINISH_INPUTS),$(FINISH_SETTINGS)))
 
 # STAGES
 
-.PHONY: all synth floorplan global_place place cts global_route route eco finish clean FORCE
+.PHONY: all synth floorplan global_place place cts global_route route eco finish views clean FORCE
 FORCE:
 
-all: finish
+all: finish views
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -156,6 +156,57 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	touch $@
+
+# VIEWS
+# The integrator's views of the final database, in build/views. Each timing
+# model is written in a session of its own, with only its corner in CORNERS.
+
+VIEWS        = $(CURDIR)/build/views
+VIEWS_WORK   = $(WORK_HOME)/views
+VIEW_CORNERS = slow fast typical
+VIEW_INPUTS  = flow/view_lef.tcl flow/view_sdc.tcl flow/view_model.tcl flow/view_check.tcl \
+               $(wildcard constraints/*.sdc) constraints/iqc.upf
+VIEW_FILES   = iqc.lef iqc.spef iqc.v iqc.def iqc.gds iqc.upf \
+               $(foreach corner,$(VIEW_CORNERS),iqc_$(corner).lib) $(foreach mode,$(MODES),iqc_$(mode).sdc)
+
+# The typical corner, which the flow does not time: the platform's TT
+# libraries, with the SRAM libraries, which are typical already.
+TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+$(eval $(call stage_hash,views,finish,$(VIEW_INPUTS)))
+
+views: $(STAMPS)/views.done
+
+$(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/finish.done
+	rm -rf $@ $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	cp $(RESULTS)/6_final.spef $(VIEWS)/iqc.spef
+	cp $(RESULTS)/6_final.v $(VIEWS)/iqc.v
+	cp $(RESULTS)/6_final.def $(VIEWS)/iqc.def
+	cp $(RESULTS)/6_final.gds $(VIEWS)/iqc.gds
+	cp constraints/iqc.upf $(VIEWS)/iqc.upf
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/view_lef.tcl RUN_LOG_NAME_STEM=7_view_lef \
+	  IQC_VIEW_LEF=$(VIEWS)/iqc.lef
+	$(foreach mode,$(MODES),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/view_sdc.tcl \
+	  RUN_LOG_NAME_STEM=7_view_sdc_$(mode) IQC_VIEW_SDC=constraints/iqc_$(mode).sdc \
+	  IQC_VIEW_SDC_OUT=$(VIEWS)/iqc_$(mode).sdc;)
+
+# write_timing_model counts the set_driving_cell buffer into every arc, so the models use a copy without it
+	sed '/^set_driving_cell /d' constraints/iqc_common.sdc > $(VIEWS_WORK)/iqc_common.sdc
+	sed 's|constraints/iqc_common.sdc|$(VIEWS_WORK)/iqc_common.sdc|' constraints/iqc_func.sdc \
+	  > $(VIEWS_WORK)/iqc_func.sdc
+	grep -q '^set_driving_cell ' constraints/iqc_common.sdc
+	grep -q '$(VIEWS_WORK)/iqc_common.sdc' $(VIEWS_WORK)/iqc_func.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/view_model.tcl \
+	  RUN_LOG_NAME_STEM=7_view_model_$(corner) IQC_VIEW_SDC=$(VIEWS_WORK)/iqc_func.sdc \
+	  IQC_VIEW_LIB=$(VIEWS)/iqc_$(corner).lib CORNERS=$(corner) $(TYPICAL_LIBS);)
+
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/view_check.tcl RUN_LOG_NAME_STEM=7_view_check \
+	  IQC_VIEWS=$(VIEWS) IQC_VIEW_CORNERS='$(VIEW_CORNERS)'
+	cd $(VIEWS) && for file in $(VIEW_FILES); do \
+	  [ -s $$file ] || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
 	touch $@
 
 # CHECKS

@@ -113,7 +113,9 @@ detailed placement, with the scan chains stitched), `make cts`,
 the wires, then a list of the endpoints under the hold margin; its hold
 buffers with incremental routing are off by default, see
 `runs/route-4.rst`),
-`make finish` (final database, netlist, DEF and GDS), `make signoff`
+`make finish` (final database, netlist, DEF and GDS), `make views`
+(the integrator's views of the final database in `build/views`, part of
+`make`), `make signoff`
 (everything from a clean checkout, then `signoff run signoff/iqc.toml` whole
 and the project's own checks on the final netlist: scan shift, clamp and
 reset simulations, SLVT share, floorplan, clock branch skew and IR maps) and
