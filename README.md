@@ -11,7 +11,7 @@ coefficients into the correctors. The block is one flat level in ASAP7 at
 ![Placed instances by unit in run22's final database: correctors in blue and green, the QR array in red, back-substitution in yellow, the rest of the estimator in purple, always-on control and top-level buffers in grey, SRAM macros in black](runs/route-6.png)
 
 The specification is in `doc/` (start with `doc/plan.rst` and
-`doc/interface.rst`), the RTL in `rtl/`, the reference model in `model/`, the
+`doc/interface.rst`; `doc/integration.rst` has the notes for the chip level), the RTL in `rtl/`, the reference model in `model/`, the
 testbench in `tb/`, constraints in `constraints/`, the flow in `flow/` and
 the run records in `runs/`.
 
