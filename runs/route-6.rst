@@ -140,3 +140,20 @@ Not done
   run22's detailed route held 46 GB of the 47 GB.
 - Hold buffers on the routed database: the incremental detailed route is
   still off (``runs/route-4.rst``). Run22 needed none.
+
+Detailed route on a database read from disk
+-------------------------------------------
+
+To find why the ECO's incremental detailed route did not converge, the
+router was started on run21's routed database in a session of its own
+(an analysis script, not committed) with no edit at all: the database read
+from disk, the fill removed as the ECO removes it, and ``detailed_route``
+with one pass. It stopped 4 min 37 s into its first pass with
+
+    [ERROR DRT-1231] Pin u_est/u_qr/u_rot1/buffer\[17\]\[7\]_reg/D does not have access point
+
+on a net that nothing had touched. Before that it had laid track
+assignment for every net from the guides kept in the database (698,759
+vertical wires), so a restarted router treats the whole design as its
+work. The ECO's edits are therefore not the cause of run19's violations:
+the router's restart on a database read from disk is.
