@@ -157,3 +157,14 @@ assignment for every net from the guides kept in the database (698,759
 vertical wires), so a restarted router treats the whole design as its
 work. The ECO's edits are therefore not the cause of run19's violations:
 the router's restart on a database read from disk is.
+
+A second analysis session on the same database destroyed the wire of
+every signal net (156,018) and kept the guides (156,018 nets with
+guides), removed the fill and ran ``detailed_route`` with the flow's
+arguments at 10 threads. It routed clean, and its count after each pass
+was run21's own: 38,152, 4,985, 3,843, 190, 68, 27, 27, 0. It took
+1 h 49 min 29 s, about 2 minutes of it paused while a CI run needed the
+memory. So a hold ECO can route its buffers by a full reroute from the
+guides, at the price of a whole detailed route; the step is not yet
+written that way, and a partial reroute that destroys only the wires of
+nets that report DRT-1231 was not tried.

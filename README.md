@@ -114,7 +114,7 @@ detailed placement, with the scan chains stitched), `make cts`,
 `make eco` (setup repair on the routed database by Vt swaps, which keep
 the wires, then a list of the endpoints under the hold margin; its hold
 buffers with incremental routing are off by default, see
-`runs/route-4.rst`),
+`runs/route-4.rst` and `runs/route-6.rst`),
 `make finish` (final database, netlist, DEF and GDS), `make views`
 (the integrator's views of the final database in `build/views`, part of
 `make`), `make signoff`
