@@ -30,20 +30,20 @@ records. "Open" means not met or not measured yet.
 | testbench, 12 runs | all pass | 12 of 12 | sign-off bench, 38a1d53 | met |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30; control 20 of 22 (two proved equivalent) | sign-off mutants, 38a1d53 | met |
 | RTL coverage, all bench runs | 90% of lines and of branches | 98.4% of lines, 98.3% of branches, one point excluded | sign-off coverage, 38a1d53 | met |
-| utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.24% on the final database (`check_floorplan.py`) | run22, 7dc730a | met |
+| utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.24% on the final database (`check_floorplan.py`) | run24, 86824bc | met |
 | die | strip, 4:1 | 408.24 x 102.06 um, fixed with the slice edges in `flow/config.mk` | run9, 48d7be8 | met; outline fixed |
-| SLVT share | at most 32% of cells | 22.6% of the final database's cells | run22, 7dc730a | met |
-| scan chains | one domain each, at most 600 flops | 32 chains of 233 to 594 flops (1 clk_ring, 8 always-on, 23 PD_EST); all 32 shift as listed on the final netlist, 658 cycles (`scan_shift_sim.sh`) | run22, 7dc730a | met |
+| SLVT share | at most 32% of cells | 22.6% of the final database's cells | run24, 86824bc | met |
+| scan chains | one domain each, at most 600 flops | 32 chains of 233 to 594 flops (1 clk_ring, 8 always-on, 23 PD_EST); all 32 shift as listed on the final netlist, 658 cycles (`scan_shift_sim.sh`) | run24, 86824bc | met |
 | setup at SS in func, placed | WNS no worse than -51 ps | +50.3 ps worst slack after detailed placement, no failing endpoint (func constraints); +60.9 ps with the flow's constraints | run9 4c9d50c; run11 eef96bc | met |
-| setup, every mode and corner | no negative slack | +14.5 ps at SS, +237.1 ps at TT, +304.2 ps at FF in func (worst path `u_cfg` into `u_rstore`); run19 had -30.7 ps at SS | run22 sign-off, 7dc730a | met |
-| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch differences 11.1, 11.0 and 9.9 ps at SS, TT and FF; worst port register 22.5, 18.7 and 16.0 ps from the mean (`branch_skew.sh` on the sign-off SPEF); sign-off clocks check 24 of 24 (clock slew 46.3 ps against 60) | run22 sign-off, 7dc730a | met |
-| hold, port skew | clean | hold +16.0 ps at SS, +9.5 ps at TT, +2.1 ps at FF; port skew 42.9, 36.3 and 32.4 ps against 50.9 ps; run21 had -0.037 ps of hold at FF | run22 sign-off, 7dc730a | met |
-| slew and capacitance, every mode and corner | within Liberty and SDC limits | worst slew 307.6 ps at SS, 288.5 ps at TT, 295.1 ps at FF against 320 ps; capacitance passes | run22 sign-off, 7dc730a | met |
-| static IR drop, VDD, VDD_EST and VSS | 3% at 1.25 x peak (2.4% at peak) | VDD 0.79%, VDD_EST 1.82%, VSS 1.52% | run22 sign-off, 7dc730a | met |
-| clamp simulation on the final netlist | passes | TX outputs identical over 1,404 cycles with all 82 PD_EST outputs forced unknown, no unknown output; reset simulation: no unknown output | run22, 7dc730a | met |
-| no always-on cell reads PD_EST without a clamp | none | none on the final database (`check_floorplan.py`) | run22, 7dc730a | met |
-| layout: DRC, LVS, routing | clean | 0 router violations; sign-off DRC, LVS (metal traced to pins; the kit has no device deck) and routing pass (the DRC deck on 91 of 451 windows, as the command draws them) | run22 sign-off, 7dc730a | met |
-| clock domain crossings, register-level RTL match, equivalence | pass | crossings 9 of 9; rtl 7 of 7 (92 of 54,468 compare points by 20,000 random cycles, not proof), equiv 6 of 6, structure 6 of 6 | run22 sign-off, 7dc730a | met |
+| setup, every mode and corner | no negative slack | +12.1 ps at SS, +235.0 ps at TT, +305.3 ps at FF in func; run22 had +14.5 ps at SS | run24 sign-off, 86824bc | met |
+| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch differences 10.8, 10.7 and 9.6 ps at SS, TT and FF; worst port register 22.2, 18.5 and 15.9 ps from the mean (`branch_skew.sh` on the sign-off SPEF); sign-off clocks check 24 of 24 (clock slew 47.7 ps against 60) | run24 sign-off, 86824bc | met |
+| hold, port skew | clean | hold +15.1 ps at SS, +6.5 ps at TT, +1.6 ps at FF; worst port skew 43.1 ps against 50.9 ps; run21 had -0.037 ps of hold at FF | run24 sign-off, 86824bc | met |
+| slew and capacitance, every mode and corner | within Liberty and SDC limits | worst slew 363.0 ps at SS, 355.9 ps at TT, 367.7 ps at FF against 320 ps, 27 to 40 load pins of one net (`u_est/u_qr/u_rot1/_11943_`, `runs/route-7.rst`); capacitance passes; run22 had 307.6 ps at SS | run24 sign-off, 86824bc | not met |
+| static IR drop, VDD, VDD_EST and VSS | 3% at 1.25 x peak (2.4% at peak) | VDD 0.79%, VDD_EST 1.82%, VSS 1.52% | run24 sign-off, 86824bc | met |
+| clamp simulation on the final netlist | passes | TX outputs identical over 1,404 cycles with all 82 PD_EST outputs forced unknown, no unknown output; reset simulation: no unknown output | run24, 86824bc | met |
+| no always-on cell reads PD_EST without a clamp | none | none on the final database (`check_floorplan.py`) | run24, 86824bc | met |
+| layout: DRC, LVS, routing | clean | 0 router violations; sign-off DRC, LVS (metal traced to pins; the kit has no device deck) and routing pass (the DRC deck on 91 of 451 windows, as the command draws them) | run24 sign-off, 86824bc | met |
+| clock domain crossings, register-level RTL match, equivalence | pass | crossings 9 of 9; rtl 7 of 7 (92 of 54,468 compare points by 20,000 random cycles, not proof), equiv 6 of 6, structure 6 of 6 | run24 sign-off, 86824bc | met |
 | cells | about 50,000 planned | 140,851 at synthesis (N_ROT = 2) | abc1, ee83ecb | planned figure corrected |
 
 ## RTL freeze
@@ -67,24 +67,23 @@ check passes every item (`runs/route-4.rst`).
 
 ## Status
 
-Run22's database gives SIGNOFF PASS: `signoff run signoff/iqc.toml`
-whole, from the project folder, passed 28 checks with none open and
-`signoff/pending` empty, and the project's own checks (scan shift, clamp,
-reset, SLVT, floorplan, branch skew and IR maps) all pass on its final
-netlist and database (`runs/route-6.rst`). Setup has +14.5 ps at SS and
-hold +2.1 ps at FF. Run22 is not one `make signoff` call from an empty
-build: it took run20's results through the clock tree by content hash and
-ran the global route, detailed route, ECO, finish and sign-off at commits
-whose stage inputs equal 7dc730a's. The last such call from an empty
-build, run21 (commit 8275e42, 3 h 41 min), failed on hold by 0.037 ps
-before the global route's hold margin was raised (`runs/route-5.rst`). The
-block counts as signed off only once one `make signoff` from a clean
-checkout gives SIGNOFF PASS, and that run has not been made at this
-commit (`signoff/pending`, key `clean_signoff`). The RTL, model,
-specification and testbench are complete at full size, with 98% line and
-branch coverage, and the RTL is frozen. `make views` writes the hand-off
-views (abstract LEF, Liberty at three corners, SPEF, SDC per mode,
-netlist, DEF, GDS and UPF).
+The block is not signed off. Run24, one `make signoff NUM_CORES=10` from an
+empty build at commit 86824bc (4 h 41 min), ended with SIGNOFF FAIL on one
+check: the slew of one net in the second rotation unit,
+`u_est/u_qr/u_rot1/_11943_` (58 loads on one inverter), reads 363.0 ps at
+SS, 355.9 ps at TT and 367.7 ps at FF against 320 ps
+(`runs/route-7.rst`, `signoff/pending`). The other 27 checks passed,
+among them setup (+12.1 ps at SS) and hold (+1.6 ps at FF), and the
+project's own checks (scan shift, clamp, reset, SLVT, floorplan, branch
+skew and IR maps) all pass on its final netlist and database. The same net
+passed in run22, whose detailed route laid it differently; run22 gave
+SIGNOFF PASS but took run20's results through the clock tree
+(`runs/route-6.rst`). The global route's repair of long high-fanout nets
+did not take this net, whose estimate there stayed under the repair's
+threshold. The RTL, model, specification and testbench are complete at
+full size, with 98% line and branch coverage, and the RTL is frozen.
+`make views` writes the hand-off views (abstract LEF, Liberty at three
+corners, SPEF, SDC per mode, netlist, DEF, GDS and UPF).
 
 Known weaknesses are listed where they belong: surviving mutants in
 `doc/verification.rst`, gaps of the specification met by the testbench in
