@@ -168,9 +168,14 @@ export IQC_ROUTE_REPAIR_ITERATIONS = 1100
 export IQC_ROUTE_SETUP_MARGIN = 40
 export IQC_ROUTE_HOLD_MARGIN  = 15
 # Long high-fanout nets get a second slew repair (flow/route_pre.tcl).
+# Run24 (runs/route-7.rst) failed on one 58-load net whose estimate here
+# was 222.6 ps and whose routed slew was 363 ps at SS: routed slews on such
+# nets reach about 1.6 times this stage's estimate, so a net is picked above
+# 150 ps (320 ps over 1.6 with some room) and repaired with 50% margin
+# (target 160 ps on the estimate).
 export IQC_ROUTE_SPLIT_LOADS  = 40
-export IQC_ROUTE_SPLIT_SLEW   = 200
-export IQC_ROUTE_SPLIT_MARGIN = 40
+export IQC_ROUTE_SPLIT_SLEW   = 150
+export IQC_ROUTE_SPLIT_MARGIN = 50
 
 # DETAILED ROUTING
 # The flow's own arguments (its default end iteration of 64), with a

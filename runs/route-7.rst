@@ -86,7 +86,9 @@ An analysis session (not committed) on run24's final database swapped the
 driver to ``INVx8_ASAP7_75t_SL``, the only change that keeps every wire:
 the worst slew fell by 2.9 ps, to 364.9 ps. The slew is made by the wire's
 resistance to the far loads, not by the driver, so the net must be split,
-which needs new wires.
+which needs new wires. The routed net has 168.9 um of wire (69.2 um on M3,
+67.0 on M4, 16.8 on M2, 14.1 on M5, 1.9 on M6) and 296 vias for its 58
+loads.
 
 The global route's second slew repair (``flow/route_pre.tcl``) takes nets
 of 40 loads or more whose estimated load slew exceeds 200 ps; it took 18
