@@ -75,7 +75,7 @@ Caveats
 - The SRAMs are black boxes in the GDS (LEF pins only), as the kit
   supplies them.
 - Hold inside the block has little margin: the worst path at FF in
-  ``func`` has +1.6 ps in run24's sign-off (``runs/route-7.rst``). A
+  ``func`` has +2.9 ps in run25's sign-off (``runs/route-8.rst``). A
   chip-level run that times the block flat, with the chip's own clock
   arrival at ``clk_core`` and its own parasitics, should check hold inside
   the block again; that has not been run here.
