@@ -23,18 +23,18 @@ final HPWL, 13,344 hold buffers and -26.33 ps of hold after the clock tree,
 and at global route 280 resized cells, 10 buffers, 1 clone and 2,893 hold
 buffers, as in run20.
 
-=============  ==========================================================
-stage          result
-=============  ==========================================================
-global route   setup -27.2 to +40.0 ps; hold +6.7 ps (2,893 hold
-               buffers); 33 min 44 s at 10 threads, 5.5 GB
-detailed route violations after each pass 38,152, 4,985, 3,843, 190, 68,
-               27, 27, 0; 1 h 49 min 30 s at 10 threads, peak 48.7 GB
-ECO            no setup violation, so no Vt swap (0 kept, 0 undone); SLVT
-               23.0% of 156,120 cells; 20 endpoints under the 5 ps hold
-               margin listed (repair off), the worst two the register
-               file's ``wdata_in[14]`` and ``wdata_in[9]`` at -0.0 ps
-=============  ==========================================================
+===============  ==========================================================
+stage            result
+===============  ==========================================================
+global route     setup -27.2 to +40.0 ps; hold +6.7 ps (2,893 hold
+                 buffers); 33 min 44 s at 10 threads, 5.5 GB
+detailed route   violations after each pass 38,152, 4,985, 3,843, 190, 68,
+                 27, 27, 0; 1 h 49 min 30 s at 10 threads, peak 48.7 GB
+ECO              no setup violation, so no Vt swap (0 kept, 0 undone); SLVT
+                 23.0% of 156,120 cells; 20 endpoints under the 5 ps hold
+                 margin listed (repair off), the worst two the register
+                 file's ``wdata_in[14]`` and ``wdata_in[9]`` at -0.0 ps
+===============  ==========================================================
 
 The sign-off verdict:
 

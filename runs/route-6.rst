@@ -17,20 +17,20 @@ as run21 was.
 Detailed route, ECO and finish
 ------------------------------
 
-=============  ==========================================================
-stage          result
-=============  ==========================================================
-detailed route violations after each pass 38,967, 5,349, 4,048, 439, 221,
-               176, 131, 61, 61, 0; 1 h 44 min 58 s at 10 threads, peak
-               48.9 GB
-ECO            flow's extraction: setup +14.5 ps, hold +2.08 ps, no
-               negative slack, so no Vt swap; SLVT 22.6% of 159,597
-               cells; 6 endpoints under the 5 ps hold margin listed
-               (repair off), the worst ``u_corr0/est_wr_data_q[20]_reg/D``
-               at +2.1 ps
-finish         GDS, final database, netlist and DEF; ECO, finish,
-               sign-off and own checks together 46 min 15 s
-=============  ==========================================================
+===============  ==========================================================
+stage            result
+===============  ==========================================================
+detailed route   violations after each pass 38,967, 5,349, 4,048, 439, 221,
+                 176, 131, 61, 61, 0; 1 h 44 min 58 s at 10 threads, peak
+                 48.9 GB
+ECO              flow's extraction: setup +14.5 ps, hold +2.08 ps, no
+                 negative slack, so no Vt swap; SLVT 22.6% of 159,597
+                 cells; 6 endpoints under the 5 ps hold margin listed
+                 (repair off), the worst ``u_corr0/est_wr_data_q[20]_reg/D``
+                 at +2.1 ps
+finish           GDS, final database, netlist and DEF; ECO, finish,
+                 sign-off and own checks together 46 min 15 s
+===============  ==========================================================
 
 The router's first pass left 38,967 violations against run21's 38,152 and
 needed two passes more. The final database has 159,597 cells against
@@ -113,7 +113,7 @@ view                                   content
                                        and the vias under them are the supply
                                        pins' shapes (VDD 491, VDD_EST 1,809,
                                        VSS 2,458 shapes)
-``iqc_slow.lib``, ``iqc_typical.lib``,  timing models in func, one corner a
+``iqc_slow.lib``, ``iqc_typical.lib``  timing models in func, one corner a
 ``iqc_fast.lib``                       session, from the constraints without
                                        ``set_driving_cell``
 ``iqc_func.sdc``, ``iqc_func_estoff``  constraints resolved on the final

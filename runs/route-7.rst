@@ -28,7 +28,8 @@ ECO             a few min        flow's extraction: setup +12.13 ps, hold
                                  5 ps hold margin listed (repair off); 40
                                  slew violators listed, none repaired
 finish, sign-   about 55 min     see below
-off, own checks
+off, own
+checks
 ==============  ===============  ==========================================
 
 The global route's log matches run22's in every repair line, yet the

@@ -38,7 +38,8 @@ ECO             about 8 min      flow's extraction: setup +11.88 ps, hold
                                  5 ps hold margin listed (repair off); no
                                  slew or capacitance violator listed
 finish, sign-   about 50 min     see below
-off, own checks
+off, own
+checks
 ==============  ===============  ==========================================
 
 The run24 net ``u_est/u_qr/u_rot1/_11943_`` was taken this time at an
