@@ -209,6 +209,18 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/finish.done
 	done
 	touch $@
 
+# IR MAPS
+# Drop map, node table and bump sources of each rail, read from the ir folder
+# of a whole sign-off run and its layout/final.def. make views empties
+# build/views, so this target runs after it.
+
+IQC_IR_DIR ?= $(SIGNOFF_OUT)/ir
+
+.PHONY: views-ir
+views-ir:
+	rm -rf $(VIEWS)/ir
+	python3 scripts/ir_maps.py $(IQC_IR_DIR) --views $(VIEWS)/ir
+
 # CHECKS
 # CI runs the flow through global placement, then the flow checks in each
 # mode and the floorplan check on that database.

@@ -312,30 +312,47 @@ The sign-off command's help names the files but not their columns. The
 script accepts a header with one voltage column (``Voltage`` or ``V``) and
 either ``X`` and ``Y`` (also ``X location``, ``Y location``) for a node or
 ``X0``, ``Y0``, ``X1``, ``Y1`` for a segment, whose midpoint is then used.
-Units in parentheses may be um, V or mV, and other columns (instance,
-terminal, layer) are ignored. Any other header, a row that does not parse,
-an empty file and a missing rail fail the check. The list must be compared
-with the real header after the first whole run.
+Units in parentheses may be um, V or mV. Instance, terminal and layer
+columns are kept for the node tables, and other columns are ignored. Any
+other header, a row that does not parse, an empty file and a missing rail
+fail the check. Run25's sign-off wrote ``Instance,Terminal,Layer,X
+location,Y location,Voltage``, one row per cell supply pin.
 
 Each map spans the extent of the nodes of all three rails, 1200 pixels wide.
 A pixel shows the worst drop of the nodes in it, spread up to 30 um into
 empty pixels. The colour scale is fixed, from blue at no drop through green
 and yellow to red at the limit, with white above the limit and grey where
-there is no node.
+there is no node. A strip under the map repeats the scale with a tick every
+1 mV.
+
+With ``--views FOLDER`` (``make views-ir``) the script writes the hand-off
+views instead: the map over the die, with the bump sources in black, a node
+table ``NET.nodes.csv`` sorted by drop, and ``NET.sources.csv``. The die
+and its database units come from the ``DIEAREA`` and ``UNITS`` lines of the
+sign-off run's ``layout/final.def`` (or ``--def``). The sources come from
+the ``set ::so::sources`` line of the run's ``NET.tcl``, which must occur
+once, parse whole and place every source inside the die. Nothing is written
+when a rail, its sources or the DEF fail to read.
 
 The script was run on the files of ``tests/cases/ir/`` (nodes about 41 by
-20 um apart, ``VSS`` written as segments with its voltage in mV) in 7 s:
+20 um apart, ``VSS`` written as segments with its voltage in mV, two or three
+sources for each rail and a die of 412 x 103 um in
+``tests/cases/layout/final.def``), and on run25's sign-off results, which
+it read in 7 s as a check and in 13 s as views:
 
-=========  =====  ==========  =====  ================
-rail       nodes  worst (mV)  share  at (um)
-=========  =====  ==========  =====  ================
-VDD        66     10.68       1.53%  124.40, 41.40
-VDD_EST    36     13.46       1.92%  328.40, 61.60
-VSS        55     10.28       1.47%  246.80, 51.50
-=========  =====  ==========  =====  ================
+==============  =========  =======  ==========  =====  ==============
+input           rail       nodes    worst (mV)  share  at (um)
+==============  =========  =======  ==========  =====  ==============
+cases           VDD        66       10.68       1.53%  124.40, 41.40
+cases           VDD_EST    36       13.46       1.92%  328.40, 61.60
+cases           VSS        55       10.28       1.47%  246.80, 51.50
+run25 sign-off  VDD        82,425   5.52        0.79%  63.07, 67.50
+run25 sign-off  VDD_EST    235,934  12.73       1.82%  91.98, 21.44
+run25 sign-off  VSS        318,359  10.62       1.52%  288.22, 51.39
+==============  =========  =======  ==========  =====  ==============
 
-No routed design exists, so the script has not read a sign-off run's files
-yet. Current density (``NET.current.csv``) is not checked.
+The run25 figures equal those of the sign-off report. Current density
+(``NET.current.csv``) is not checked.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -362,9 +379,10 @@ Icarus 12 first on ``PATH``             both             "Icarus Verilog 13 or l
 
 The scan, skew and IR checks were run on bad inputs of their own. The scan
 patches apply to ``tests/cases/scan_small.v`` and its listing, and the IR
-patches to ``tests/cases/ir/``, in a copy of the repository. The generators run on the
-trial inputs described above, ``scan_stitch.py`` on the netlist written from
-the place-2 database and ``skew_est_delay.tcl`` (with ``IQC_ODB`` and
+patches to ``tests/cases/ir/``, in a copy of the repository. The damaged
+copies of run25's ``ir`` folder link its other files. The generators run on
+the trial inputs described above, ``scan_stitch.py`` on the netlist written
+from the place-2 database and ``skew_est_delay.tcl`` (with ``IQC_ODB`` and
 ``IQC_OUT``) on the trial clock tree.
 
 =======================================  ==================  ==============================================
@@ -395,6 +413,16 @@ bad input                                script              result
 ``ir_unknown_header.patch``              ir_maps.py          ``unknown header`` for ``VDD``, IR FAIL
 empty, header-only or missing ``VSS``    ir_maps.py          ``is empty``, ``has no rows``, ``cannot read``,
 file                                                         IR FAIL
+``ir_sources_unparsed.patch``            make views-ir       ``VSS.tcl: sources not understood``, IR FAIL,
+                                                             no views written (the check alone passes)
+run25's ``ir`` folder with ``VSS``       make views-ir       ``cannot read``, ``is empty``,
+missing, ``VDD_EST`` empty, ``VSS``                          ``has no rows``,
+header only or ``VDD`` cut short                             ``3 fields, the header has 6``,
+                                                             IR FAIL, no views written
+run25's ``ir`` folder without            make views-ir       ``cannot read`` (``VDD_EST.tcl``),
+``VDD_EST.tcl``, without the sources                         ``0 lines set ::so::sources``,
+line of ``VDD.tcl``, or without                              ``cannot read`` (``final.def``),
+``layout/final.def``                                         IR FAIL, no views written
 truncated netlist, missing listing or    scan_shift_sim.sh   "module body not found", "missing chain
 ``FLOW_HOME`` unset                                          listing", "FLOW_HOME is not set", exit 1
 missing database                         branch_skew.sh      ``missing database``, exit 1

@@ -2,70 +2,280 @@ Integration notes
 =================
 
 ``iqc`` is delivered as one flat hard block of 408.24 x 102.06 um with nine
-SRAM macros inside. These notes cover what the chip level needs to place,
-power, clock and time it. Ports and their protocols are in
-``doc/interface.rst``, the pins, grid and bumps in ``doc/floorplan.rst``.
+SRAM macros inside. The correctors, the ring hop, the clamps and the power
+controller sit on ``VDD``, which stays on. The estimator sits in its own
+region on ``VDD_EST``, which the SoC switches off the die. ``VSS`` is shared.
+Ports and their protocols are in the Interface specification, and the pins,
+grid and bumps in Floorplan and physical flow (sections "Pins" and "Power
+grid").
 
-Views
------
+Hand-off views
+--------------
 
-``make views`` writes the views of the final database into
-``build/views``:
+``make views`` writes the views of the final database into ``build/views``.
+It empties that folder first, so ``make views-ir`` runs after it.
 
-=========================  =====================================================
-file                       content
-=========================  =====================================================
-``iqc.lef``                abstract: pins, obstructions on M1 to M7, and the M8
-                           and M9 straps as the shapes of the supply pins
-``iqc_slow.lib``           timing model at SS, ``func`` mode
-``iqc_typical.lib``        timing model at TT, ``func`` mode
-``iqc_fast.lib``           timing model at FF, ``func`` mode
-``iqc_func.sdc``,          constraints of each mode, resolved on the final
-``iqc_func_estoff.sdc``,   database
-``iqc_shift.sdc``
-``iqc.spef``               routed parasitics (the flow's extraction)
-``iqc.v``                  netlist with scan and hold buffers
-``iqc.def``, ``iqc.gds``   layout
-``iqc.upf``                power intent: ``PD_EST`` on ``VDD_EST``, the rest on
-                           ``VDD``, one ``VSS``
-=========================  =====================================================
+===========================  ==============================  =================  =======================================
+file                         content                         target             check
+===========================  ==============================  =================  =======================================
+``iqc.lef``                  abstract, with the M8 and M9    ``make views``     read back with the technology LEF, each
+                             straps as supply pin shapes                        supply pin has shapes on M9 (run22:
+                                                                                259 pins)
+``iqc_<mode>_<corner>.lib``  timing models of ``func`` at    ``make views``     see "Timing model check"
+                             slow, typical and fast, and of
+                             ``func_estoff`` and ``shift``
+                             at slow and fast
+``iqc_<mode>.sdc``           constraints of each mode,       ``make views``     written from the constraints that
+                             resolved on the final database                     passed the sign-off sdc check (run25
+                                                                                sign-off), then checked to be non-empty
+``iqc.spef``                 the flow's extraction           ``make views``     non-empty (sign-off extracts its own)
+``iqc.v``                    netlist with scan and hold      ``make views``     scan shift, clamp and reset simulations
+                             buffers                                            on this netlist (run25)
+``iqc.def``                  layout                          ``make views``     non-empty
+``iqc.gds``                  layout, SRAMs as black boxes    ``make views``     sign-off DRC and LVS on this file
+                                                                                (run25 sign-off)
+``iqc.upf``                  power intent                    ``make views``     read by no tool here. Its domains and
+                                                                                clamps are checked on the final
+                                                                                database by ``check_floorplan.py``
+                                                                                and the clamp simulation (run25)
+``iqc_pins.csv``             pin order                       ``make views``     see "Pin order"
+``ir/NET.*``                 IR map, node table and bump     ``make views-ir``  see "Static IR drop"
+                             sources of each rail
+===========================  ==============================  =================  =======================================
 
-Each timing model is written in a session with only its own corner
-loaded. With the slow corner loaded beside the fast one, the fast model
-takes the slow clock-to-output times and hides hold misses at the top.
-The models are written from constraints without ``set_driving_cell``,
-because the model would otherwise count the driving buffer into every
-arc. They carry no power data.
+The LEF carries the M8 and M9 straps and the vias under them as the shapes
+of the supply pins, so that the chip grid and the bumps can reach them.
+The timing models carry no power data. Each is written in a session with
+only its own corner loaded, because with the slow corner loaded beside the
+fast one the fast model took the slow clock-to-output times and hid hold
+misses at the ports. The models are written from constraints without
+``set_driving_cell``, because the model would otherwise count the driving
+buffer into every arc. The resolved SDCs name the reference registers of
+the port budgets, so they must be read with the block's netlist.
+
+Note that ``make views`` was last run on run22's database, where it took
+13 minutes at 4 threads (run record "Route 6"). The views of run25's final
+database have not been written yet.
+
+Timing model check
+~~~~~~~~~~~~~~~~~~
+
+This section will hold the comparison of each timing model with the flat
+timing of the final database, from the first run that writes the models by
+mode.
+
+Pin order
+~~~~~~~~~
+
+This section will hold the description of ``iqc_pins.csv`` and its check
+against the LEF and the pin placement, from the first run that writes it.
 
 Supplies
 --------
 
-- ``VDD`` feeds the correctors, the ring, the clamps and the control, and
-  must stay on whenever ``clk_core`` runs.
-- ``VDD_EST`` feeds the estimator region, nine SRAMs included. The SoC
-  may switch it off only after ``pwr_ack`` has fallen, and must raise it
-  before ``pwr_req`` rises (``doc/interface.rst``, power handshake).
-- ``VSS`` is one net for both.
+- ``VDD`` feeds the correctors, the ring hop, the clamps and the control.
+  It must stay on whenever ``clk_core`` runs.
+- ``VDD_EST`` feeds the estimator region with its nine SRAMs. The SoC may
+  switch it off only after ``pwr_ack`` has fallen, and must raise it before
+  ``pwr_req`` rises. It must also be on whenever ``test_mode`` is high,
+  because test mode opens the clamps.
+- ``VSS`` is one net for both domains.
 
-The chip grid lands on the block's M9 straps (1.6 um wide, 5.2 um pitch).
-Sign-off read the static drop with sources on the straps under a 40 um
-bump array, centred on the die (``doc/floorplan.rst``). A chip grid that
-feeds the block differently must read the drop again.
+Both rails are 0.7 V. The chip grid lands on the block's M9 straps (1.6 um
+wide, 5.2 um pitch). The block has no power switch and no supply detector,
+so ``VDD_EST`` must have settled before ``pwr_req`` rises.
 
-Clocks and budgets
-------------------
+Power-up and power-down
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator is switched by the four-phase handshake on ``pwr_req`` and
+``pwr_ack`` (Interface specification, section "Power handshake").
+``pwr_req`` passes the port register and a second flop in ``clk_ring``,
+then a two-flop synchronizer into ``clk_core``. The sequencer in
+``pwr_ctrl`` counts ``clk_core`` cycles from the output of that
+synchronizer:
+
+=====  ======================================  ======================================
+cycle  power-up, after ``pwr_req`` rose        power-down, after ``pwr_req`` fell
+=====  ======================================  ======================================
+0      estimator clock on, its reset held      loopback intake stopped, coefficient
+                                               load abandoned
+4                                              clamps on
+8                                              estimator clock stopped
+10                                             estimator reset asserted
+12                                             ``pwr_ack`` lowered
+16     estimator reset released, then the
+       R store is cleared
+176    clamps released
+180    ``pwr_ack`` raised
+=====  ======================================  ======================================
+
+``pwr_ack`` then passes a two-flop synchronizer in ``clk_ring`` whose
+second flop is the output register. The testbench measured 210 ns from the
+rise of ``pwr_req`` to the rise of ``pwr_ack``, and 40 ns from fall to fall,
+to the nearest ring cycle (run25 sign-off, ``test=power`` on the RTL and on
+the final netlist, ``clk_core`` at 1017.2 ps and ``clk_ring`` at 10 ns).
+
+The SoC must therefore:
+
+- raise ``VDD_EST``, wait until it has settled, then raise ``pwr_req``;
+- start calibration over the ring only after ``pwr_ack`` is high;
+- lower ``pwr_req``, and remove ``VDD_EST`` only after ``pwr_ack`` has
+  fallen.
+
+A change of ``pwr_req`` during a sequence is acted on when the sequence
+ends. A core reset puts the clamps on at once, without a clock edge, and
+stops the estimator. The estimator has no retention and restarts from
+reset, while the correctors keep their coefficients.
+
+Static IR drop
+--------------
+
+The specification allows 3% on each rail at 1.25 times the peak workload.
+Static drop is linear in current, so at the peak workload the bar is
+3% / 1.25 = 2.4% of 0.7 V (16.8 mV). That is the locked limit
+``ir_drop_pct`` that sign-off applies.
+
+Sign-off takes the power of the final netlist with its extracted
+parasitics at the typical corner in ``func`` mode, with the activity of the
+testbench run ``test=workload`` at the signed-off period. That run carries
+both chains at full scale with multi-carrier signals, updates the array
+every 56 cycles and lets back-substitution load the correctors every 32
+updates (285 updates and 8 loads in 33.8 us). Its activity covered all
+554,357 pins. The SRAMs get the power of the kit Liberty (21.2 mW for the
+nine) plus the specified 2.0 mW for each 256x32 and 4.0 mW for the 128x64
+(20.0 mW), which sign-off adds to each instance. The total was 83.4 mW at
+TT, 41.2 mW of it in the macros (run25 sign-off).
+
+Each rail is solved with ideal sources at its bumps. ``flow/bumps.tcl``
+puts one source on the centre line of every M9 strap of the bump's net
+under each 16 um pad of the 40 um bump array, and the list goes to
+sign-off through ``signoff/bumps.toml``. A supply bump over the region is
+``VDD_EST``, any other ``VDD``.
+
+===========  ==========  =====  =======  ===============  ==============  ==============
+rail         power (mW)  bumps  sources  worst drop       at (um)         instance
+===========  ==========  =====  =======  ===============  ==============  ==============
+``VDD``      12.0        2      6        5.52 mV, 0.79%   63.07, 67.50    clock buffer
+``VDD_EST``  71.4        8      25       12.73 mV, 1.82%  91.98, 21.44    history SRAM
+``VSS``      83.4        10     31       10.62 mV, 1.52%  288.22, 51.39   R store SRAM
+===========  ==========  =====  =======  ===============  ==============  ==============
+
+The figures are from run25 sign-off, and ``make views-ir`` on that run's
+results gives the same worst drops. The target reads the sign-off run's
+``ir`` folder (by default ``build/signoff/iqc/ir``, or ``IQC_IR_DIR=...``)
+and the die from its ``layout/final.def``, and writes three files for
+each rail into ``build/views/ir``:
+
+- ``NET.png`` shows the drop over the die, from blue at no drop through
+  green and yellow to red at 16.8 mV, white above it and grey where the
+  rail has no node. The bump sources are black, and the strip underneath
+  is the scale with a tick every 1 mV.
+- ``NET.nodes.csv`` has one row per node (instance, terminal, layer, x and
+  y in um, voltage, drop in mV and in % of 0.7 V), worst first.
+- ``NET.sources.csv`` has the source boxes that sign-off fed the rail from,
+  in um, as its own script for that rail gives them.
+
+The target fails, and writes nothing, when a rail's voltages, its sources
+or the DEF are missing, empty or not understood. It also fails above the
+limit, after writing the files.
+
+Note that the activity is averaged over the whole run, and the estimator
+clock ran for 76% of it (the enable of ``u_est_cg``). While the estimator
+runs, ``VDD_EST`` therefore draws more than this average. Scaling its
+dynamic power (49.9 mW of the 71.4 mW) by 1 / 0.76 gives about 87 mW, which
+by the linear rule would put its drop near 2.2% and that of ``VSS`` near
+1.8%. That is an estimate. A run over a window after the power-up
+(``power.from_ns``) has not been made.
+
+A chip grid that feeds the block other than through these bumps must solve
+the drop again. The drop of the chip grid adds to the block's, so the chip
+must share the 3% between the two.
+
+Clocks and port budgets
+-----------------------
 
 ``clk_core`` (1017.2 ps) and ``clk_ring`` (10 ns) enter on the west edge.
-The port budgets count from the mean clock arrival at the block's
-registers, so the resolved SDCs give each input and output delay with
-``-reference_pin`` on one register whose arrival is nearest that mean. The
-chip's clock tree should deliver ``clk_core`` to the block's pin so that
-the chip's own port registers see the same latency as that register. Port
-registers stand within 50.9 ps of the mean.
+Every port on either clock is registered inside the block. The budgets
+count from the clock edge as it arrives at one reference register, the
+register whose arrival is nearest the mean over all registers of that
+clock. The constraints pick it with ``at_mean_arrival`` each time they are
+read, so it can differ between corners and between extractions. The
+resolved SDCs give it with ``-reference_pin``.
 
-Every input is assumed driven by a ``BUFx2_ASAP7_75t_R`` and every output
-loaded with 5 fF. In the functional modes the SoC holds ``scan_en`` and
-``test_mode`` low; in ``shift`` it holds both high.
+=========================================  =========  ==========  ===========  ===================
+ports                                      clock      input (ps)  output (ps)  modes
+=========================================  =========  ==========  ===========  ===================
+``tx0_in_*``, ``tx1_in_*``                 clk_core   410                      func, func_estoff
+``lb_iq``, ``lb_stb``, ``lb_chain``        clk_core   510                      func, func_estoff
+``tx0_out_*``, ``tx1_out_*``               clk_core               460          func, func_estoff
+``scan_in[31:1]``, ``scan_out[31:1]``      clk_core   100         100          func, func_estoff
+``scan_in[0]``, ``scan_out[0]``            clk_ring   100         100          func, func_estoff
+TX, loopback and scan ports                as above   4000        4000         shift
+``ring_in_*``, ``pwr_req``                 clk_ring   4000                     every mode
+``ring_out_*``, ``pwr_ack``                clk_ring               4000         every mode
+=========================================  =========  ==========  ===========  ===================
+
+These are the largest external delays, and every minimum is 0. An input
+budget is the time after the reference edge at which the SoC's data may
+arrive at the pin. An output budget is the time that the SoC needs after
+the pin. The scan ports carry test data only in ``shift``, so the 100 ps
+in the functional modes only keeps the stitched paths timed. ``scan_en``
+and ``test_mode`` are held low outside ``shift`` and high in it.
+``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
+through synchronizers, so they have only a 1 ns bound to the synchronizers
+and no hold check. Every input is assumed driven by a ``BUFx2_ASAP7_75t_R``
+and every output loaded with 5 fF.
+
+In run25 sign-off the reference registers and their clock arrival from the
+block's pin were:
+
+======  ===================================  ========  =============================  ========
+corner  ``clk_core`` reference               arrival   ``clk_ring`` reference         arrival
+======  ===================================  ========  =============================  ========
+SS      ``u_est/u_align/r_window[193]_reg``  709.0 ps  ``u_ring/packet[6][4]_reg``    205.8 ps
+TT      ``u_est/u_qr/u_rot1/cy[6][21]_reg``  526.7 ps  ``u_ring/packet[1][5]_reg``    146.9 ps
+FF      ``u_est/u_bs/mul_b[19]_reg``         425.0 ps  ``u_ring/packet[2][7]_reg``    114.6 ps
+======  ===================================  ========  =============================  ========
+
+The chip's clock tree should deliver ``clk_core`` to the block's pin so
+that the chip's own port registers see the same latency as this register.
+The block's port registers lie within 50.9 ps of the mean (41.7 ps at SS
+at worst, run25 sign-off). The worst port slacks in ``func`` were (run25
+sign-off):
+
+============================  ===========  ==========
+ports                         setup at SS  hold at FF
+============================  ===========  ==========
+TX inputs                     +237.3 ps    +15.7 ps
+loopback inputs               +141.7 ps    +17.7 ps
+ring inputs                   +5793.9 ps   +17.9 ps
+``pwr_req``                   +5785.5 ps   +24.7 ps
+TX outputs                    +199.3 ps    +58.9 ps
+ring outputs and ``pwr_ack``  +5791.0 ps   +59.1 ps
+============================  ===========  ==========
+
+Hold at the fast corner
+-----------------------
+
+Hold inside the block has little margin. The worst path at FF in ``func``
+has +2.9 ps, from ``u_est/u_bs/coef_wr_data[20]_reg`` through its clamp to
+``u_corr0/est_wr_data_q[20]_reg``, and ``func_estoff`` has +3.7 ps (run25
+sign-off). The ECO stage's hold buffers are off, so this is the margin of
+the routed design.
+
+The chip level must still check hold flat across the block's boundary:
+
+- time the block flat, with its netlist and parasitics, together with the
+  chip's port registers, the chip's own clock arrival at ``clk_core`` and
+  ``clk_ring`` and the chip's parasitics on the wires to the pins;
+- check hold at FF on every path between a chip register and a block port
+  register, because the budgets assume a minimum delay of 0 from the
+  reference register and the inputs keep only 15.7 ps (TX) to 24.7 ps
+  (``pwr_req``) over it;
+- check hold inside the block again in that run, at the chip's derates.
+
+No such run has been made here.
 
 Caveats
 -------
@@ -74,8 +284,9 @@ Caveats
   10% derate at every corner and are estimates.
 - The SRAMs are black boxes in the GDS (LEF pins only), as the kit
   supplies them.
-- Hold inside the block has little margin: the worst path at FF in
-  ``func`` has +2.9 ps in run25's sign-off (``runs/route-8.rst``). A
-  chip-level run that times the block flat, with the chip's own clock
-  arrival at ``clk_core`` and its own parasitics, should check hold inside
-  the block again; that has not been run here.
+- SRAM power is what the kit Liberty and the specified figures give, so the
+  power and the IR drop are estimates.
+- No single ``make signoff`` call from an empty build has ended in SIGNOFF
+  PASS yet. Run25's call failed only on a stale pending row, and the
+  sign-off command run whole again on its results gave SIGNOFF PASS (run
+  record "Route 8").

@@ -84,7 +84,9 @@ the repair now takes nets above 150 ps at that stage's estimate (166 nets
 in run25, 18 in run24). The RTL, model, specification and testbench are
 complete at full size, with 98% line and branch coverage, and the RTL is
 frozen. `make views` writes the hand-off views (abstract LEF, Liberty at
-three corners, SPEF, SDC per mode, netlist, DEF, GDS and UPF).
+three corners, SPEF, SDC per mode, netlist, DEF, GDS and UPF), and
+`make views-ir` the IR maps per rail from a whole sign-off run's results.
+`doc/integration.rst` lists them with their checks.
 
 Known weaknesses are listed where they belong: surviving mutants in
 `doc/verification.rst`, gaps of the specification met by the testbench in
@@ -117,7 +119,9 @@ buffers with incremental routing are off by default, see
 `runs/route-4.rst` and `runs/route-6.rst`),
 `make finish` (final database, netlist, DEF and GDS), `make views`
 (the integrator's views of the final database in `build/views`, part of
-`make`), `make signoff`
+`make`), `make views-ir` (drop map, node table and bump sources of each
+rail in `build/views/ir`, from `build/signoff/iqc/ir` or `IQC_IR_DIR`),
+`make signoff`
 (everything from a clean checkout, then `signoff run signoff/iqc.toml` whole
 and the project's own checks on the final netlist: scan shift, clamp and
 reset simulations, SLVT share, floorplan, clock branch skew and IR maps) and
