@@ -31,7 +31,7 @@ records. "Open" means not met or not measured yet.
 | mutants | 26 of 30, 14 of 20 control | 26 of 30; control 20 of 22 (two proved equivalent) | sign-off mutants, 38a1d53 | met |
 | RTL coverage, all bench runs | 90% of lines and of branches | 98.4% of lines, 98.3% of branches, one point excluded | sign-off coverage, 38a1d53 | met |
 | utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.24% on the final database (`check_floorplan.py`) | run25, 6f13d30 | met |
-| die | strip, 4:1 | 408.24 x 102.06 um, fixed with the slice edges in `flow/config.mk` | run9, 48d7be8 | met; outline fixed |
+| die outline, fixed at RTL freeze | strip, 4:1; at most 41,666 um2 (408.24 x 102.06 um) | 41,665 um2, 408.24 x 102.06 um, fixed with the slice edges in `flow/config.mk` (outline from run9, 48d7be8) | run25 sign-off, 6f13d30 | met |
 | SLVT share | at most 32% of cells | 22.6% of the final database's cells | run25, 6f13d30 | met |
 | scan chains | one domain each, at most 600 flops | 32 chains of 233 to 594 flops (1 clk_ring, 8 always-on, 23 PD_EST); all 32 shift as listed on the final netlist, 658 cycles (`scan_shift_sim.sh`) | run25, 6f13d30 | met |
 | setup at SS in func, placed | WNS no worse than -51 ps | +50.3 ps worst slack after detailed placement, no failing endpoint (func constraints); +60.9 ps with the flow's constraints | run9 4c9d50c; run11 eef96bc | met |
