@@ -1,4 +1,4 @@
-NUM_CORES   ?= 8
+NUM_CORES   ?= 10
 FLOW_HOME   ?= /opt/orfs/flow
 DESIGN_JSON ?= $(CURDIR)/design.json
 WORK_HOME   ?= $(CURDIR)/build/flow
@@ -31,6 +31,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage reruns when the hash of its inputs changes: file contents, the
 # sections of flow/config.mk that the stage reads, and the upstream stage's
 # hash. Dates and paths play no part, because the checkout is laid anew.
+# The thread count is part of the hash from global placement on, since the
+# placer and router results may depend on it.
 
 TOOL_VERSIONS = $(shell yosys -V 2>&1 | head -1; openroad -version 2>&1 | tail -1)
 
@@ -72,7 +74,7 @@ endef
 $(eval $(call stage_hash,netlist,,$(NETLIST_INPUTS),$(NETLIST_SETTINGS),$(TOOL_VERSIONS) $(IQC_DONT_USE)))
 $(eval $(call stage_hash,synth,netlist,$(SYNTH_INPUTS)))
 $(eval $(call stage_hash,floorplan,synth,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
-$(eval $(call stage_hash,global_place,floorplan,$(GLOBAL_INPUTS),$(PLACE_SETTINGS)))
+$(eval $(call stage_hash,global_place,floorplan,$(GLOBAL_INPUTS),$(PLACE_SETTINGS),threads $(NUM_CORES)))
 $(eval $(call stage_hash,detail_place,global_place,$(DETAIL_INPUTS),$(DETAIL_SETTINGS)))
 $(eval $(call stage_hash,cts,detail_place,$(CTS_INPUTS),$(CTS_SETTINGS)))
 $(eval $(call stage_hash,global_route,cts,$(ROUTE_INPUTS),$(ROUTE_SETTINGS)))
@@ -140,7 +142,9 @@ $(STAMPS)/global_route.done: $(STAMPS)/global_route.hash $(STAMPS)/cts.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/global_route.done
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@test -f $(IQC_ROUTE_MALLOC) || { echo "route: no $(IQC_ROUTE_MALLOC) (Debian package libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(IQC_ROUTE_MALLOC) MALLOC_CONF='$(IQC_ROUTE_MALLOC_CONF)' $(ORFS) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The ECO stage reads the routed and filled database, makes its Vt swaps

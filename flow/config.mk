@@ -184,6 +184,14 @@ export IQC_ROUTE_SPLIT_MARGIN = 50
 
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
+# The router runs with jemalloc, purging freed pages in the background.
+# Under glibc its worker threads' arenas held 2.6 to 3.1 GB each at 20% of
+# the first pass with 0.25 to 0.43 GB of it in use, and the stage peaked at
+# 47.7 GB at 10 threads (run25). The peak does not follow the thread count:
+# 15.2 GB at 10% of the first pass at 5 threads against 16.3 GB at 10.
+export IQC_ROUTE_MALLOC      = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+export IQC_ROUTE_MALLOC_CONF = background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
+
 # ECO
 # Setup repair on the routed database by Vt swaps, timed with the flow's
 # extraction (flow/eco.tcl). The margins leave room for the difference

@@ -134,5 +134,10 @@ checkout.
 The project needs the installed sign-off command `signoff` (its verdict
 SIGNOFF PASS is the only sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`
 with the asap7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5,
-Icarus Verilog 13, KLayout and Python 3 with NumPy. Nothing else is
-downloaded.
+Icarus Verilog 13, KLayout and Python 3 with NumPy, and for the detailed
+route jemalloc (Debian package `libjemalloc2`, loaded into that stage only).
+Nothing else is downloaded.
+
+Every stage runs at 10 threads (`NUM_CORES`, default 10), the count of the
+recorded runs, so `make signoff` with no arguments repeats them. The thread
+count is part of each stage's input hash from global placement on.
