@@ -285,6 +285,7 @@ own-checks:
 	IQC_ODB=$(FINAL_ODB) IQC_LISTING=$(WORK_HOME)/estimator_cells.txt \
 	  openroad -no_splash -exit scripts/estimator_cells.tcl || status=1; \
 	bash scripts/clamp_sim.sh $(FINAL_V) $(WORK_HOME)/estimator_cells.txt || status=1; \
+	NUM_CORES=$(NUM_CORES) bash scripts/est_off_sim.sh $(FINAL_V) || status=1; \
 	bash scripts/xprop_reset.sh $(FINAL_V) || status=1; \
 	python3 scripts/slvt_share.py $(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECKED_ODB=$(FINAL_ODB) || status=1; \

@@ -18,6 +18,11 @@ script                         passes when                                      
                                while the clamps are on, no output goes          of ``PD_EST`` cells after
                                unknown and the TX outputs equal those of a run  placement
                                without the force
+``scripts/est_off_sim.sh``     the supply-off runs of the bench (power, by      a netlist, then the runs
+                               default) pass on a netlist, with the probes of   (plusargs) to make
+                               ``tb/est_off.sv`` at its clamp cells
+``scripts/clamp_points.py``    with ``--check``, ``tb/est_off_points.svh``      RTL
+                               lists exactly the clamps of the RTL
 ``scripts/slvt_share.py``      SLVT cells are at most 32% of the standard       Verilog netlist or ``.odb``
                                cells
 ``scripts/scan_shift_sim.sh``  every chain of the listing shifts from           flat netlist and the flow's
@@ -31,7 +36,10 @@ script                         passes when                                      
 =============================  ===============================================  ================================
 
 Each script exits non-zero on a failure, and also when a tool, a model or its
-input is missing. The simulations need Icarus Verilog 13 or later,
+input is missing. ``est_off_sim.sh`` builds with Verilator, as sign-off
+does, from cell models that Yosys writes from the typical RVT Liberty (the
+clock gates are modelled by hand), and flattens every cell but the clamps
+and the clock gate first. The other simulations need Icarus Verilog 13 or later,
 because Icarus 12 leaves the delayed clock and data nets of the kit flop
 models undriven. They read the kit cell models from
 ``$FLOW_HOME/platforms/asap7/verilog/stdcell/`` and the SRAM models from

@@ -6,7 +6,8 @@ ports only and judges it against the interface specification and the
 reference model. It was written from the specification, without the RTL.
 Sign-off builds it with Verilator and runs it once per entry of the bench
 plusargs in ``design.json``, and ``+period_ns`` sets the ``clk_core``
-period.
+period. For the runs with the estimator's supply off, an extra bench adds
+probes at the clamps (see "Estimator supply off").
 
 Testbench
 ---------
@@ -48,6 +49,12 @@ The bench is built from these parts:
 * Power handshake. ``pwr_req`` is driven on the ring clock. ``pwr_ack`` may
   rise only after a ``pwr_req`` rise or a core reset since its last rise,
   and fall only after a ``pwr_req`` fall or a core reset since its last fall.
+* Estimator supply. ``VDD_EST`` is off from the start of a run, is raised
+  with every rise of ``pwr_req`` and is removed as soon as ``pwr_ack`` falls
+  while ``pwr_req`` is low. A core reset that lowers ``pwr_ack`` with
+  ``pwr_req`` high leaves it on. While it is off, ``scan_out[31:9]`` must
+  read zero at every falling edge of ``clk_core``, because the ``PD_EST``
+  chain ends pass through clamps.
 * Analog model, described below.
 * Loopback table. In the ``exact`` run the loopback samples come from
   ``exact_lb.hex`` instead of the analog model. Each line names the output
@@ -261,6 +268,184 @@ whatever the latencies of the array and of back-substitution:
 
 Only the order of the loads is compared, never their cycle.
 
+Estimator supply off
+--------------------
+
+In RTL the estimator keeps its values when its clock stops, so after a
+power-down it still drives known idle values into the clamps, and an open
+clamp changes nothing that the bench sees. The runs below replace the
+estimator's outputs at the clamps while ``VDD_EST`` is off, as the supply
+model of the bench gives it (see "Testbench").
+
+``tb/est_off.sv`` is bound into the bench, into every kit cell that can
+serve as a clamp (``AND2`` and ``OR2`` in sizes x2, x4 and x6, in all three
+flavours) and into the clock gate cells. Each probe compares its own
+hierarchical name, with ``/`` read as ``.`` and escapes removed, against
+the 82 clamp cells and the estimator clock gate listed in
+``tb/est_off_points.svh``. ``scripts/clamp_points.py`` writes that list
+from ``rtl/iqc.sv``, ``rtl/iso_clamp.sv``, ``rtl/iso_and.sv``,
+``rtl/iso_or.sv`` and ``rtl/clock_gate.sv``, and CI checks with
+``--check`` that the committed list follows the RTL. A run fails when a
+listed cell is not found, is found twice or clamps to the other value, when
+``+est_off`` is given and no probe was built in, and when the supply was
+never removed after a power-up.
+
+While the supply is off, each clamp takes one of two values in place of
+its estimator input:
+
+* ``+est_off=random``: a new random bit for every clamp at every falling
+  edge of ``clk_core``.
+* ``+est_off=x``: X. Verilator has two states and turns X into a fixed
+  value, so there each clamp input is driven to the opposite of its clamp
+  value instead (1 on the AND clamps, 0 on the ``idle`` clamp), and the run
+  says so in its log.
+
+The domain comes back at the first rising edge of the estimator's clock
+(the output of ``u_est_cg.u_icg``) after ``VDD_EST`` returns. The power-up
+turns that clock on at cycle 0 and holds the estimator's synchronous reset
+until cycle 16, so that edge is the first at which the estimator's
+registers are defined again, and from then on the clamps see the
+estimator's own outputs. A correct design shows no difference, because the
+clamps are on from power-down cycle 4 until power-up cycle 176. The
+power-down stops the estimator's clock at cycle 8, before ``pwr_ack``
+falls, so the probe on the clock gate also fails the run at the first edge
+of that clock while the supply is off.
+
+Note that the probe does not force the clamp's input pin. Verilator keeps a
+released input at its forced value until its driver changes, which a
+constant driver (the RTL's estimator ``scan_out``) never does. The probe
+therefore forces the clamp's output for the whole run, with the cell's own
+function of its other pin and of either the real input or the off-domain
+value, and repeats the force on every change of these.
+
+The probes reach inside the design, which the bench of ``design.json`` may
+not: the sign-off design check fails its item ``bench/inside`` on a
+``bind`` into a kit cell. The runs are therefore an extra bench in
+``signoff/iqc.toml``. Sign-off counts it in the coverage and mutant checks,
+but not at a release, and it is not part of the bench and gate-level
+checks. On netlists ``scripts/est_off_sim.sh`` runs it (see "Netlists"
+below). The main bench keeps the supply model and the ``scan_out`` check in
+all twelve runs, on the RTL and in gate-level simulation.
+
+=====================  ==============================================
+extra bench run        plusargs
+=====================  ==============================================
+power, unknown         ``+test=power +est_off=x``
+power, random          ``+test=power +est_off=random``
+reset_ring, unknown    ``+test=reset_ring +est_off=x``
+reset_ring, random     ``+test=reset_ring +est_off=random``
+=====================  ==============================================
+
+``power`` removes the supply four times with TX traffic running, two of
+the power-downs placed during a snapshot and near a load. ``reset_ring``
+removes it once, also with traffic. Both keep every check of their normal
+runs, so the TX outputs must stay bit-exact and every register read must
+be as expected.
+
+Every run passed on the RTL of 6f13d30 (the runs without a mutant in
+``build/so-mutants2``, Verilator 5.046):
+
+====================  ======  ========  ==================  =========
+run                   result  removals  cycles with values  wall time
+                                        forced at clamps
+====================  ======  ========  ==================  =========
+power, unknown        pass    4         31,308              0.62 s
+power, random         pass    4         31,308              0.79 s
+reset_ring, unknown   pass    1         10,666              0.35 s
+reset_ring, random    pass    1         10,666              0.44 s
+====================  ======  ========  ==================  =========
+
+The forced cycles include the time before the first power-up. No run saw
+an edge of the estimator's clock with the supply off. In ``power`` the
+first power-down near a load came 400 cycles ahead and found it not begun,
+and the second, 40 cycles ahead, cut it.
+
+The main bench with the ``scan_out`` check passed all twelve runs on the
+RTL (``signoff run signoff/iqc.toml --only lock,design,bench --out
+build/so-bench1 -j 4``) and in gate-level simulation of the synthesized
+netlist and of run25's final netlist, from three random starts and from
+all ones (``--only gatesim --out build/so-gatesim``, 24 of 24, 636 s). The
+twelve RTL runs took 4.05 s of simulation wall time together, against
+4.03 s for the bench of 6f13d30 under the same machine load. Coverage with
+the extra bench is unchanged at 98.44% of lines (1,518 of 1,542) and
+98.29% of branches (691 of 703) (``--only coverage --out build/so-cov2``).
+
+Netlists
+~~~~~~~~
+
+Sign-off runs the extra bench on the RTL only. ``scripts/est_off_sim.sh``
+runs the same probes on a netlist with Verilator, and ``make signoff``
+runs it on the final netlist with the power run, unknown and random, among
+its own checks ("Checks", section "Own
+checks"), from random flop values. On run25's netlists at 6f13d30 it
+found all 82 clamps and the clock gate, under names such as
+``u_iso/u_coef_wr.g_bit[29].u_clamp`` in the final netlist, where three of
+the clamps are ``AND2x6`` cells:
+
+=============  ====================================  ======  ==========  ==================
+netlist        runs                                  result  script      each run
+=============  ====================================  ======  ==========  ==================
+synthesized    power, unknown and random             pass    5.5 min     4 and 5 s
+final          power and reset_ring, unknown and     pass    10.5 min    46, 43, 24 and
+               random                                                    30 s
+=============  ====================================  ======  ==========  ==================
+
+Each ran with 4 supply removals (power) or 1 (reset_ring), the same forced
+cycles as on the RTL, and no edge of the estimator's clock with the supply
+off. The commands were ``NUM_CORES=4 bash scripts/est_off_sim.sh
+build/flow/results/asap7/iqc/base/1_2_yosys.v`` on run25's results, and
+the same with ``6_final.v`` and the four runs as arguments. Most of the
+script's time is the Verilator build.
+
+The runs leave some of the off state out, and we list it as a weakness:
+
+* Only the outputs are replaced. The estimator's SRAMs and its registers
+  without a reset keep their contents across a power-down in RTL, while
+  in silicon they come back random. A design that read stale history or R
+  store entries after a power-up would pass here. Gate-level simulation
+  starts from random values, but only at the first power-up.
+* Verilator has no X, so an unknown that reaches an always-on output
+  cannot be seen. The clamp simulation of the project's own checks covers
+  that on netlists with Icarus.
+
+Seen to fail
+~~~~~~~~~~~~
+
+We built the bench with and without ``tb/est_off.sv`` on copies of the
+repository with each bad input applied (``patch -p1``), using Verilator
+with the options of sign-off and simple models of the three kit cells:
+
+==================================  ==================================================
+bad input                           result
+==================================  ==================================================
+``est_coef_wr_clamp_open.patch``    All four supply-off runs fail on the TX outputs,
+                                    the first with "chain 1 sample 0 (edge 8003):
+                                    output 10c6fa42, expected 1685f9e1" in power
+                                    (unknown). Both runs without +est_off pass.
+``est_scan_clamp_open.patch``       "scan_out[31:9] = 7fffff with VDD_EST off" at
+                                    cycle 24 (623392 with random values). The power
+                                    run without +est_off passes.
+``swap_clamp_removed.patch``        "est_off: clamp u_iso.u_swap.g_bit[1].u_clamp not
+                                    found in the design"
+``SE`` of ``u_est_cg`` tied high    "estimator clock running with VDD_EST off" at
+                                    cycle 24, in power and reset_ring
+``+est_off=x`` without              "+est_off given, but no clamp input is driven"
+``tb/est_off.sv``
+``workload`` with ``+est_off``      "+est_off given, but VDD_EST was never removed
+                                    after a power-up"
+a hand-edited name in               clamp_points.py --check: "differs from the RTL",
+``tb/est_off_points.svh``           exit 1
+run25's synthesized netlist with    "clamp u_iso.u_coef_wr.g_bit[29].u_clamp not found
+``u_coef_wr.g_bit[29]`` renamed     in the design" at cycle 0, then "chain 0 sample 0
+and the pass pin of ``g_bit[40]``   (edge 8000): output 2f69e89f, expected 2e44e85c",
+(write valid) tied high, through    in both power runs, EST_OFF FAIL
+``est_off_sim.sh``
+==================================  ==================================================
+
+The tied ``SE`` was a change of ``rtl/clock_gate.sv`` in the copy alone
+and is not kept, since sign-off draws the same mutant. The changed netlist
+was a ``sed`` copy outside the repository.
+
 Figures
 -------
 
@@ -346,21 +531,59 @@ Mutants
 b50ee29 caught 26 of the 30 mutants drawn over all modules and passed the
 control draw. With the bench additions of "Coverage" and the RTL of b55d442,
 ``signoff run signoff/iqc.toml --only mutants`` (run cov_mut) caught the
-same 26 of 30 and 20 of 20 in the control draw. The same four survive, and
-each is listed here as a known weakness of the bench:
+same 26 of 30 and 20 of 20 in the control draw, and the sign-off run of
+run25 (6f13d30) gave the same figures with the same four survivors.
 
-* ``u_hist0`` write index reset to 128 instead of 0. The history is
-  addressed relative to the write index, so no port shows the offset.
-* The clamp enable of ``u_iso.u_coef_rd`` stuck inactive, and the pass pin
-  of one bit of the ``u_iso.u_coef_wr`` clamp stuck at 1. While the clamps
-  are on, the estimator in RTL drives known, idle values, so an open clamp
-  changes nothing that the bench sees. Such a fault shows only when the
-  estimator's outputs are unknown, which is what the clamp simulation of
-  the project's own checks forces. That simulation was not run against
-  these mutants.
-* The test enable of the estimator's clock gate stuck at 1. The estimator
-  is held in reset whenever its clock would be stopped, so a running clock
-  changes nothing at the ports.
+Two of them were open clamps, which the RTL could not show while the
+estimator drove idle values. With the supply model, the ``scan_out`` check
+and the runs of "Estimator supply off", ``signoff run signoff/iqc.toml
+--only mutants --out build/so-mutants2 -j 4`` on the RTL of 6f13d30 took
+401 s:
+
+==========================================================  ==============  ===========
+mutant                                                      run25 sign-off  so-mutants2
+==========================================================  ==============  ===========
+all modules                                                 26 of 30        28 of 30
+control logic                                               20 of 20        20 of 20
+23: ``iso_en`` stuck at 0 at the inverter that drives       survived        caught
+``pass`` in ``iso_clamp``, which opens every AND clamp
+22: ``SE`` of ``u_est_cg.u_icg`` stuck at 1                 survived        caught
+17: pass pin of ``u_iso.u_coef_wr.g_bit[29].u_clamp``       survived        survived
+stuck at 1
+10: ``u_hist0`` write index reset to 128 instead of 0       survived        survived
+==========================================================  ==============  ===========
+
+Both were caught first by ``reset_ring`` with unknown values, at cycle 24,
+while the supply is off before the first power-up. Mutant 23 failed with
+``scan_out[31:9] = 7fffff with VDD_EST off`` and mutant 22 with
+``estimator clock running with VDD_EST off``.
+
+In both draws two control mutants were proved equivalent and replaced.
+``signoff run signoff/iqc.toml --only lock,design,bench,coverage,mutants
+--out build/so-final -j 4`` on the finished files gave the same figures
+and the same two survivors (mutants 462 s under a heavier machine load).
+Sign-off notes that the design's own bench alone catches 26 of 30 (86.7%),
+and that is the figure that binds at a release, because an extra bench
+does not count there. The other three supply-off runs fail on both caught
+mutants as well, at the same check and cycle (rerun by hand from
+``mutants/runs/*.log.cmd`` with ``+signoff_mutant=22`` and ``23``).
+
+Two survive, and each is listed here as a known weakness of the bench:
+
+* ``u_hist0`` write index reset to 128 instead of 0. The history is a ring
+  of 1,024 entries addressed relative to the write index, and the
+  estimator reads only entries written since its reset (D + 16 contiguous
+  samples first), so a start at 128 only moves the samples to other rows.
+  No port shows it, with or without a power cycle.
+* The pass pin of bit 29 of the ``u_iso.u_coef_wr`` clamp stuck at 1 (bit
+  11 of the I part of the write data). The corrector registers the write
+  data on every edge but takes it into a bank only with the write valid,
+  whose own clamp holds it low in the same cycle. So a data bit that
+  leaks while the clamps are on is never written, whatever the estimator
+  drives, and no port can show it. The data clamps keep a floating input
+  out of always-on logic, which simulation does not model. A scan shift of
+  the corrector's input register would show the bit, but the mutants run
+  on the RTL without scan.
 
 Coverage
 --------
@@ -481,5 +704,7 @@ Gaps in the specification
 Not covered: saturating counters (65,535 events), a ``STICKY`` event in the
 cycle of its clearing write, ``test_mode`` and ``scan_en`` high, the
 saturation events of back-substitution (``STICKY[9:8]``, see "Coverage"),
-and the four-state behaviour of the clamps, which the clamp simulation
-covers.
+and the four-state behaviour of the clamps. Verilator has two states, so
+unknown values at the clamps are covered only by the clamp simulation of
+the project's own checks, which forces them at the estimator's outputs on
+netlists.

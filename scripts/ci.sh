@@ -69,6 +69,7 @@ exact_fresh() {
         done
 }
 step exact_vectors_fresh exact_fresh
+step clamp_points_fresh python3 scripts/clamp_points.py --check
 step schedule_proof_2 python3 model/schedule.py --n-rot 2
 step schedule_proof_3 python3 model/schedule.py --n-rot 3
 step schedule_rejects_moved_pass python3 model/schedule.py --n-rot 2 --perturb 3,5

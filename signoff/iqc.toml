@@ -117,3 +117,13 @@ workload = "test=workload"
 module = "qr_sched_pkg"
 text = ["if (n_rot == 2 && unit == 1 && position == 3) return 2;"]
 reason = "qr_array calls input_element only with positions below columns() of each unit, and every such N_ROT, unit and position triple has its own line in the table, so the final return 0 is never reached"
+
+# ESTIMATOR SUPPLY OFF
+# The bench again, with tb/est_off.sv driving the estimator's outputs at the clamps while VDD_EST
+# is off. It reaches inside the design, which the bench of design.json may not, so it runs here.
+[[extra_bench]]
+top = "iqc_tb"
+files = ["tb/iqc_tb.sv", "tb/est_off.sv"]
+inc = ["tb"]
+plusargs = ["+test=power +est_off=x", "+test=power +est_off=random", "+test=reset_ring +est_off=x",
+            "+test=reset_ring +est_off=random"]

@@ -944,6 +944,31 @@ module iqc_tb;
     end
   end
 
+  // ESTIMATOR SUPPLY
+  // VDD_EST as the SoC switches it: raised with each rise of pwr_req and removed as soon as
+  // pwr_ack has fallen with pwr_req low. With +est_off, tb/est_off.sv (extra bench) drives the
+  // estimator's outputs at the clamps while the supply is off.
+  bit    est_supply = 1'b0;
+  int    supply_removals = 0;
+  string est_off = "";
+  int    est_off_points = 0;           // clamp inputs that tb/est_off.sv drives
+
+  always @(posedge pwr_req)
+    est_supply = 1'b1;
+
+  always @(negedge pwr_ack) begin
+    if (!pwr_req && est_supply) begin
+      est_supply = 1'b0;
+      supply_removals++;
+    end
+  end
+
+  // The PD_EST chain ends reach scan_out through clamps, which hold them low while the supply is off.
+  always @(negedge clk_core) begin
+    if (judge_core && !est_supply && scan_out[31:9] !== 23'h0)
+      fail($sformatf("scan_out[31:9] = %h with VDD_EST off", scan_out[31:9]));
+  end
+
   // Drives pwr_req for the next ring edge and returns that edge's time.
   task automatic set_req(input logic value);
     @(negedge clk_ring);
@@ -2793,6 +2818,7 @@ module iqc_tb;
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
+    void'($value$plusargs("est_off=%s", est_off));
     load_vectors();
     check_reference();
     limit_ns = 250000;
@@ -2806,6 +2832,10 @@ module iqc_tb;
     run_started = 1'b1;
     wait (run_done);
     core_cycles(40);
+    if (est_off != "") begin
+      check(est_off_points > 0, "+est_off given, but no clamp input is driven (tb/est_off.sv not built in)");
+      check(supply_removals > 0, "+est_off given, but VDD_EST was never removed after a power-up");
+    end
     finish_run();
   end
 

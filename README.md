@@ -27,8 +27,8 @@ records. "Open" means not met or not measured yet.
 | array update interval | at most 56 cycles | 56 (two rotation units) | sign-off bench, 38a1d53 | met |
 | residual image after calibration | -50 dBc | -60.0 dBc (bench, 320 updates); -65 to -74 dBc (model studies) | sign-off bench 38a1d53; `model/studies.py` c3ee4e7 | met in simulation |
 | residual LO leakage after calibration | -50 dBFS | -55.3 dBFS (bench); -65 to -70 dBFS (model) | as above | met in simulation |
-| testbench, 12 runs | all pass | 12 of 12 | sign-off bench, 38a1d53 | met |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30; control 20 of 22 (two proved equivalent) | sign-off mutants, 38a1d53 | met |
+| testbench, 12 runs | all pass | 12 of 12; the 4 runs with the estimator supply off (extra bench) pass too | sign-off bench, 38a1d53; so-bench1 and so-mutants2 on 6f13d30 (`doc/verification.rst`, "Estimator supply off") | met |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30 with the supply-off runs (26 of 30 by the design's own bench, which binds at a release); control 20 of 20, two more proved equivalent | so-mutants2 on 6f13d30 (`doc/verification.rst`, "Mutants") | met |
 | RTL coverage, all bench runs | 90% of lines and of branches | 98.4% of lines, 98.3% of branches, one point excluded | sign-off coverage, 38a1d53 | met |
 | utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.24% on the final database (`check_floorplan.py`) | run25, 6f13d30 | met |
 | die outline, fixed at RTL freeze | strip, 4:1; at most 41,666 um2 (408.24 x 102.06 um) | 41,665 um2, 408.24 x 102.06 um, fixed with the slice edges in `flow/config.mk` (outline from run9, 48d7be8) | run25 sign-off, 6f13d30 | met |
@@ -123,8 +123,8 @@ buffers with incremental routing are off by default, see
 rail in `build/views/ir`, from `build/signoff/iqc/ir` or `IQC_IR_DIR`),
 `make signoff`
 (everything from a clean checkout, then `signoff run signoff/iqc.toml` whole
-and the project's own checks on the final netlist: scan shift, clamp and
-reset simulations, SLVT share, floorplan, clock branch skew and IR maps) and
+and the project's own checks on the final netlist: scan shift, clamp,
+supply-off and reset simulations, SLVT share, floorplan, clock branch skew and IR maps) and
 `make clean`. Each stage reruns only when the content of its inputs changes.
 Results go to `build/`, which should be a link to a folder outside the
 checkout.
