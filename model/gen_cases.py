@@ -66,6 +66,11 @@ file                              contents
 ``ir/VDD.voltage.csv``,           node voltages of each rail, worst drop
 ``ir/VDD_EST.voltage.csv``        1.53%, 1.92% and 1.47% of 0.7 V (``VSS`` as
 ``ir/VSS.voltage.csv``            segments, in mV)
+``ir/NET.tcl``                    the bump sources of each rail, as the line
+                                  ``set ::so::sources`` of a sign-off run's
+                                  script (M9 boxes in database units)
+``layout/final.def``              units (1000 per um) and a die of 412 x 103
+                                  um, for ``ir_maps.py --views``
 ================================  ============================================
 """
 
