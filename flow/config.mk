@@ -98,9 +98,12 @@ export MACRO_ROWS_HALO_Y = $(IQC_MACRO_HALO)
 
 export SKIP_PIN_SWAP = 1
 
-# Setup repair works on the worst tenth of the failing endpoints. The
-# estimator still misses by far more than sizing can recover, and a full
-# pass over every endpoint took hours at this size.
+# Setup repair works on the worst tenth of the failing endpoints and skips
+# the last-gasp pass. Since run9 what is left after placement is small
+# (run26 after clock tree synthesis: worst -3.56 ps, total -3.77 ps at SS),
+# so the worst tenth holds all of it; the settings stay because every
+# recorded run since run9 was made with them. A full pass over every
+# endpoint has not been measured since it took hours before run9.
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP  = 1
 
