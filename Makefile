@@ -164,15 +164,23 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done
 
 # VIEWS
 # The integrator's views of the final database, in build/views. Each timing
-# model is written in a session of its own, with only its corner in CORNERS.
+# model is written in a session of its own, with only its corner in CORNERS,
+# and compared with the block's own timing in a second session.
 
 VIEWS        = $(CURDIR)/build/views
 VIEWS_WORK   = $(WORK_HOME)/views
-VIEW_CORNERS = slow fast typical
-VIEW_INPUTS  = flow/view_lef.tcl flow/view_sdc.tcl flow/view_model.tcl flow/view_check.tcl \
+VIEW_MODELS  = func:slow func:typical func:fast func_estoff:slow func_estoff:fast shift:slow shift:fast
+VIEW_INPUTS  = flow/view_lef.tcl flow/view_sdc.tcl flow/view_model.tcl flow/view_compare.tcl \
+               flow/view_pins.tcl flow/view_check.tcl flow/pd_est.tcl \
                $(wildcard constraints/*.sdc) constraints/iqc.upf
-VIEW_FILES   = iqc.lef iqc.spef iqc.v iqc.def iqc.gds iqc.upf \
-               $(foreach corner,$(VIEW_CORNERS),iqc_$(corner).lib) $(foreach mode,$(MODES),iqc_$(mode).sdc)
+VIEW_FILES   = iqc.lef iqc.spef iqc.v iqc.def iqc.gds iqc.upf iqc_pins.csv \
+               $(foreach model,$(VIEW_MODELS),iqc_$(subst :,_,$(model)).lib) \
+               $(foreach mode,$(MODES),iqc_$(mode).sdc)
+
+# $(1) mode:corner, $(2) model (writes the model) or compare (compares it with the block)
+view_model = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/view_$(2).tcl RUN_LOG_NAME_STEM=7_view_$(2)_$(subst :,_,$(1)) \
+  IQC_VIEW_MODE=$(firstword $(subst :, ,$(1))) IQC_VIEW_SDC=$(VIEWS_WORK)/$(2)/iqc_$(firstword $(subst :, ,$(1))).sdc \
+  IQC_VIEW_LIB=$(VIEWS)/iqc_$(subst :,_,$(1)).lib CORNERS=$(lastword $(subst :, ,$(1))) $(TYPICAL_LIBS)
 
 # The typical corner, which the flow does not time: the platform's TT
 # libraries, with the SRAM libraries, which are typical already.
@@ -182,8 +190,11 @@ $(eval $(call stage_hash,views,finish,$(VIEW_INPUTS)))
 
 views: $(STAMPS)/views.done
 
+# Only the files of this target are removed, because build/views also holds
+# the IR maps of another stage (build/views/ir).
 $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/finish.done
-	rm -rf $@ $(VIEWS) $(VIEWS_WORK)
+	rm -f $@ $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	rm -rf $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	cp $(RESULTS)/6_final.spef $(VIEWS)/iqc.spef
 	cp $(RESULTS)/6_final.v $(VIEWS)/iqc.v
@@ -192,22 +203,28 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/finish.done
 	cp constraints/iqc.upf $(VIEWS)/iqc.upf
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/view_lef.tcl RUN_LOG_NAME_STEM=7_view_lef \
 	  IQC_VIEW_LEF=$(VIEWS)/iqc.lef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/view_pins.tcl RUN_LOG_NAME_STEM=7_view_pins \
+	  IQC_VIEW_PINS=$(VIEWS)/iqc_pins.csv
 	$(foreach mode,$(MODES),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/view_sdc.tcl \
 	  RUN_LOG_NAME_STEM=7_view_sdc_$(mode) IQC_VIEW_SDC=constraints/iqc_$(mode).sdc \
 	  IQC_VIEW_SDC_OUT=$(VIEWS)/iqc_$(mode).sdc;)
 
-# write_timing_model counts the set_driving_cell buffer into every arc, so the models use a copy without it
-	sed '/^set_driving_cell /d' constraints/iqc_common.sdc > $(VIEWS_WORK)/iqc_common.sdc
-	sed 's|constraints/iqc_common.sdc|$(VIEWS_WORK)/iqc_common.sdc|' constraints/iqc_func.sdc \
-	  > $(VIEWS_WORK)/iqc_func.sdc
+# write_timing_model counts the set_driving_cell buffer into every arc, and adds the output load to every
+# point of the output tables, so every mode's model is written from a copy without either (model/). The
+# comparison with the block keeps the loads (compare/). A set_load 0 in the session does not help, because
+# a port load changed in a session leaves the routed port net stale.
 	grep -q '^set_driving_cell ' constraints/iqc_common.sdc
-	grep -q '$(VIEWS_WORK)/iqc_common.sdc' $(VIEWS_WORK)/iqc_func.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/view_model.tcl \
-	  RUN_LOG_NAME_STEM=7_view_model_$(corner) IQC_VIEW_SDC=$(VIEWS_WORK)/iqc_func.sdc \
-	  IQC_VIEW_LIB=$(VIEWS)/iqc_$(corner).lib CORNERS=$(corner) $(TYPICAL_LIBS);)
+	grep -q '^set_load ' constraints/iqc_common.sdc
+	mkdir -p $(VIEWS_WORK)/model $(VIEWS_WORK)/compare
+	sed '/^set_driving_cell /d; /^set_load /d' constraints/iqc_common.sdc > $(VIEWS_WORK)/model/iqc_common.sdc
+	sed '/^set_driving_cell /d' constraints/iqc_common.sdc > $(VIEWS_WORK)/compare/iqc_common.sdc
+	$(foreach use,model compare,$(foreach mode,$(MODES),sed 's|constraints/iqc_common.sdc|$(VIEWS_WORK)/$(use)/iqc_common.sdc|' \
+	  constraints/iqc_$(mode).sdc > $(VIEWS_WORK)/$(use)/iqc_$(mode).sdc; \
+	  grep -q '$(VIEWS_WORK)/$(use)/iqc_common.sdc' $(VIEWS_WORK)/$(use)/iqc_$(mode).sdc;))
+	$(foreach model,$(VIEW_MODELS),$(call view_model,$(model),model); $(call view_model,$(model),compare);)
 
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/view_check.tcl RUN_LOG_NAME_STEM=7_view_check \
-	  IQC_VIEWS=$(VIEWS) IQC_VIEW_CORNERS='$(VIEW_CORNERS)'
+	  IQC_VIEWS=$(VIEWS) IQC_VIEW_MODELS='$(subst :,_,$(VIEW_MODELS))'
 	cd $(VIEWS) && for file in $(VIEW_FILES); do \
 	  [ -s $$file ] || { echo "views: $$file is missing or empty"; exit 1; }; \
 	done
@@ -215,8 +232,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/finish.done
 
 # IR MAPS
 # Drop map, node table and bump sources of each rail, read from the ir folder
-# of a whole sign-off run and its layout/final.def. make views empties
-# build/views, so this target runs after it.
+# of a whole sign-off run and its layout/final.def.
 
 IQC_IR_DIR ?= $(SIGNOFF_OUT)/ir
 

@@ -13,7 +13,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the final database into ``build/views``.
-It empties that folder first, so ``make views-ir`` runs after it.
+It removes only its own files before it writes them again, so the IR maps
+that ``make views-ir`` writes into ``build/views/ir`` stay.
 
 ===========================  ==============================  =================  =======================================
 file                         content                         target             check
@@ -21,7 +22,7 @@ file                         content                         target             
 ``iqc.lef``                  abstract, with the M8 and M9    ``make views``     read back with the technology LEF, each
                              straps as supply pin shapes                        supply pin has shapes on M9 (run22:
                                                                                 259 pins)
-``iqc_<mode>_<corner>.lib``  timing models of ``func`` at    ``make views``     see "Timing model check"
+``iqc_<mode>_<corner>.lib``  timing models of ``func`` at    ``make views``     see "Timing models"
                              slow, typical and fast, and of
                              ``func_estoff`` and ``shift``
                              at slow and fast
@@ -38,37 +39,196 @@ file                         content                         target             
                                                                                 clamps are checked on the final
                                                                                 database by ``check_floorplan.py``
                                                                                 and the clamp simulation (run25)
-``iqc_pins.csv``             pin order                       ``make views``     see "Pin order"
+``iqc_pins.csv``             pin order                       ``make views``     see "Pin list"
 ``ir/NET.*``                 IR map, node table and bump     ``make views-ir``  see "Static IR drop"
                              sources of each rail
 ===========================  ==============================  =================  =======================================
 
 The LEF carries the M8 and M9 straps and the vias under them as the shapes
 of the supply pins, so that the chip grid and the bumps can reach them.
-The timing models carry no power data. Each is written in a session with
-only its own corner loaded, because with the slow corner loaded beside the
-fast one the fast model took the slow clock-to-output times and hid hold
-misses at the ports. The models are written from constraints without
-``set_driving_cell``, because the model would otherwise count the driving
-buffer into every arc. The resolved SDCs name the reference registers of
-the port budgets, so they must be read with the block's netlist.
+The resolved SDCs name the reference registers of the port budgets, so they
+must be read with the block's netlist.
 
-Note that ``make views`` was last run on run22's database, where it took
-13 minutes at 4 threads (run record "Route 6"). The views of run25's final
-database have not been written yet.
+``make views`` on run25's database took 41 minutes at 3 threads (run
+record "Views 1"), most of it in the seven model and comparison sessions.
 
-Timing model check
-~~~~~~~~~~~~~~~~~~
+Timing models
+~~~~~~~~~~~~~
 
-This section will hold the comparison of each timing model with the flat
-timing of the final database, from the first run that writes the models by
-mode.
+Each model ``iqc_<mode>_<corner>.lib`` has the library name
+``iqc_<mode>_<corner>`` and one cell ``iqc`` with the 256 signal pins of
+the LEF. It is written by ``write_timing_model`` in a session of its own,
+with only its corner loaded, the routed parasitics and the mode's
+constraints. With the slow corner loaded beside the fast one, the fast model
+takes the slow clock-to-output times and hides hold misses at the top. The
+models carry no power data.
 
-Pin order
-~~~~~~~~~
+The tool needs four corrections, all made in ``flow/view_model.tcl`` or
+the ``views`` target:
 
-This section will hold the description of ``iqc_pins.csv`` and its check
-against the LEF and the pin placement, from the first run that writes it.
+- ``set_driving_cell`` is left out of the constraints of every mode,
+  because the model would otherwise count the driving buffer into every
+  arc.
+- ``set_load`` is left out as well. The tool adds the constraints' 5 fF to
+  every point of the output tables, so ``tx1_out_iq[7]`` at SS read
+  978.7 ps at 5.76 fF against the block's own 962.2 ps without derates.
+- The clock-to-output tables are moved to meet the block's own arrival at
+  each output with no load, measured before the tool runs. The tool
+  changes the port loads to fill its tables, and a port load changed in a
+  session leaves the routed port net stale in OpenSTA here: lowering the
+  load of ``tx1_out_iq[7]`` left its arrival at 961.3 ps from 0 to 5 fF,
+  and at TT ``tx0_out_iq[26]`` lost its port wire, so its table came out
+  7.4 ps under the block. The tool's slope over the load is kept.
+- The tool builds the model without ``set_timing_derate``. Every setup and
+  hold arc is therefore written again with the margin of the block's own
+  worst path from that pin, derates included. Without this the setup arc
+  of ``tx0_in_iq[5]`` at SS was -438.2 ps against -398.5 ps in the block,
+  which would let the chip place the data 40 ps too late.
+
+The tool also writes the supply ports as plain input pins. They are
+rewritten as ``pg_pin`` groups on a voltage map at the corner's voltage, so
+that the chip does not see them as signal inputs.
+
+The check arcs thus hold the block's 5% OCV and must not be derated again
+(``set_timing_derate -cell_check`` stays at 1.0 on ``iqc``). The delay arcs
+(clock to output, clock tree insertion) are nominal, and the chip's own
+cell derate on them gives the block's arrival times, since the block's
+derate is the same 5% on every cell and net. Clock uncertainty is in no
+arc.
+
+In ``func_estoff`` every ``PD_EST`` cell (121,063 of them: the group's
+members and the SRAMs and taps in its region) is taken out of timing before
+the model is written, because the model stands for ``VDD_EST`` down. The
+sign-off constraints of that mode keep the estimator clock running instead,
+so that its registers stay constrained. The check arcs are then taken from
+the block as sign-off times it, since the port budgets may refer to a
+register in ``PD_EST``. The model has no arc at ``scan_in[31:9]`` and
+``scan_out[31:9]``, and its other arcs equal those of ``func``.
+
+Comparison with the block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/view_compare.tcl`` reads each model in a new session with the final
+database, ``6_final.spef``, the model's corner and the mode's constraints
+without ``set_driving_cell``. It picks the TX input with the largest setup
+and the TX output with the latest arrival in the block, and in ``shift``
+the same for the scan ports. For each edge it prints the model's figure,
+the block's and the difference. A check arc is compared as it stands, and a
+clock-to-output arc after the late derate of ``constraints/iqc_common.sdc``
+(1.05), at the port's own load. Any difference above 2 ps fails the target.
+
+In ``func_estoff`` the script also fails when the block's path of a compared
+arc, or the capture clock path of an input, passes a ``PD_EST`` cell. It
+then lists every port whose timing cone in the block reaches a ``PD_EST``
+cell, with case analysis ignored (``get_fanout`` or ``get_fanin``,
+``-trace_arcs all``), and fails when the model has an arc at any of them.
+On run25's database it found 48 such ports at SS and at FF, none with an
+arc in either model. The script names only the first (``scan_en``), but
+the count is that of ``scan_en``, ``test_mode`` and the 23 scan inputs and
+outputs of the ``PD_EST`` chains. No compared path passed a ``PD_EST``
+cell.
+
+The run on run25's database (``runs/views-1.rst``) gave the figures below.
+The table shows the larger setup and the later clock-to-output edge of each
+compared port. Hold and the other edge were compared too, and every arc
+met the 2 ps tolerance.
+
+=========================================  ===============  ======  ==========  ==========  ===============
+arc                                        mode             corner  model (ps)  block (ps)  difference (ps)
+=========================================  ===============  ======  ==========  ==========  ===============
+``tx0_in_iq[26]`` setup (fall)             ``func``         SS      -359.65     -359.65     0.00
+``tx1_out_iq[7]`` clock to output (rise)   ``func``         SS      1009.11     1009.37     -0.26
+``tx0_in_iq[26]`` setup (fall)             ``func``         TT      -298.75     -298.75     0.00
+``tx0_out_iq[26]`` clock to output (rise)  ``func``         TT      723.82      724.32      -0.50
+``tx1_in_iq[24]`` setup (fall)             ``func``         FF      -260.88     -260.88     0.00
+``tx0_out_iq[26]`` clock to output (fall)  ``func``         FF      572.45      572.85      -0.40
+``tx0_in_iq[26]`` setup (fall)             ``func_estoff``  SS      -359.65     -359.65     0.00
+``tx1_out_iq[7]`` clock to output (rise)   ``func_estoff``  SS      1009.11     1009.37     -0.26
+``tx1_in_iq[24]`` setup (fall)             ``func_estoff``  FF      -260.88     -260.88     0.00
+``tx0_out_iq[26]`` clock to output (fall)  ``func_estoff``  FF      572.45      572.85      -0.40
+``tx0_in_iq[26]`` setup (fall)             ``shift``        SS      -359.65     -359.65     0.00
+``tx1_out_iq[7]`` clock to output (rise)   ``shift``        SS      1009.11     1009.37     -0.26
+``scan_in[2]`` setup (fall)                ``shift``        SS      -384.56     -384.56     0.00
+``scan_out[8]`` clock to output (fall)     ``shift``        SS      899.45      899.62      -0.16
+``tx1_in_iq[24]`` setup (fall)             ``shift``        FF      -260.88     -260.88     0.00
+``tx0_out_iq[26]`` clock to output (fall)  ``shift``        FF      572.45      572.85      -0.40
+``scan_in[3]`` setup (fall)                ``shift``        FF      -266.53     -266.53     0.00
+``scan_out[8]`` clock to output (fall)     ``shift``        FF      544.69      544.88      -0.19
+=========================================  ===============  ======  ==========  ==========  ===============
+
+
+Pin list
+~~~~~~~~
+
+``flow/view_pins.tcl`` finds every pin of the final database and writes one
+row per pin shape: name, direction, edge, layer, the centre in um and the
+order along the edge. North and south count from west to east, west and
+east from south to north, and supply shapes are counted with the signal
+pins. A shape that touches no die edge, or two, stops the script.
+``flow/view_check.tcl`` then requires that every row has a shape of that
+pin in ``iqc.lef`` on the same layer with its centre within 5 nm, that
+every LEF shape is in the list, and that the direction and the nearest edge
+agree. The LEF's supply pins also hold the M8 and M9 straps, which are
+wires in the database, so supply shapes on those layers that the list
+lacks are counted, not failed.
+
+The run on run25's database listed 1,918 shapes: 256 signal pins of one
+shape each and 1,662 supply shapes. Buses run from bit 31, at the west end
+of the north and south edges and at the south end of the west edge. Nothing
+but supply shapes is on the east edge.
+
+====  =======  ===============  ===============================================  ===================
+edge  layer    interface        pins, in order                                   span (um)
+====  =======  ===============  ===============================================  ===================
+N     M5       TX in, chain 0   ``tx0_in_stb``, ``tx0_in_iq[31:0]``              x 15.756 to 48.012
+N     M5       TX in, chain 1   ``tx1_in_stb``, ``tx1_in_iq[31:0]``              x 50.412 to 82.668
+S     M5       TX out, chain 0  ``tx0_out_stb``, ``tx0_out_iq[31:0]``            x 15.756 to 48.012
+S     M5       TX out, chain 1  ``tx1_out_stb``, ``tx1_out_iq[31:0]``            x 50.412 to 82.668
+S     M5       loopback         ``lb_chain``, ``lb_stb``, ``lb_iq[31:0]``        x 82.908 to 84.492
+W     M4       scan             ``scan_out[31:0]``, ``scan_in[31:0]``,           y 1.914 to 73.674
+                                ``test_mode``, ``scan_en``
+W     M4       clocks, resets   ``rst_ring_n``, ``clk_ring``, ``clk_core``,      y 74.778 to 78.090
+                                ``rst_core_n``
+W     M4       power handshake  ``pwr_ack``, ``pwr_req``                         y 79.194 to 80.298
+W     M4       ring             ``ring_out_valid``, ``ring_out_data[7:0]``,      y 81.402 to 100.170
+                                ``ring_in_valid``, ``ring_in_data[7:0]``
+W     M1, M2,  supply           ``VDD``, ``VSS``: rail ends on M1 and M2         whole edge
+      M6, M8                    (188 ``VDD``, 189 ``VSS`` each), strap ends
+                                on M6 (19 each) and M8 (19 ``VDD``, 20 ``VSS``)
+E     M1, M2,  supply           ``VDD_EST`` and ``VSS``, as on the west edge     whole edge
+      M6, M8
+====  =======  ===============  ===============================================  ===================
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+The generators in ``tests/checks_bad/`` were run on copies of run25's
+views, and the script on each copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - script
+     - result
+   * - ``iqc_func_slow.lib`` with the setup arc of ``tx0_in_iq[26]`` moved by 10 ps (``model_arc_shifted.py``)
+     - view_compare.tcl
+     - ``iqc_func_slow: 2 differences with the block`` (both edges 10.00 ps over), exit 2
+   * - ``iqc_pins.csv`` with ``tx1_in_iq[3]`` moved by 0.1 um (``pin_moved.py``)
+     - view_check.tcl
+     - ``iqc_pins.csv and iqc.lef differ in 2 places``, exit 2
+   * - ``iqc_shift_fast.lib`` empty (``model_damaged.py --empty``)
+     - view_check.tcl
+     - ``iqc_shift_fast.lib is missing or empty``, exit 2
+   * - ``iqc_func_typical.lib`` removed
+     - view_check.tcl
+     - ``iqc_func_typical.lib is missing or empty``, exit 2
+   * - cell renamed in ``iqc_func_estoff_slow.lib`` (``model_damaged.py --cell``)
+     - view_check.tcl
+     - ``no cell iqc in iqc_func_estoff_slow.lib``, exit 2
+   * - pin ``pwr_ack`` left out of ``iqc_func_fast.lib`` (``model_damaged.py --drop-pin``)
+     - view_check.tcl
+     - ``iqc_func_fast.lib has 255 pins, iqc.lef 256 signal pins``, exit 2
 
 Supplies
 --------

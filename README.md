@@ -83,9 +83,10 @@ from one 58-load net that the global route's long-net repair did not take;
 the repair now takes nets above 150 ps at that stage's estimate (166 nets
 in run25, 18 in run24). The RTL, model, specification and testbench are
 complete at full size, with 98% line and branch coverage, and the RTL is
-frozen. `make views` writes the hand-off views (abstract LEF, Liberty at
-three corners, SPEF, SDC per mode, netlist, DEF, GDS and UPF), and
-`make views-ir` the IR maps per rail from a whole sign-off run's results.
+frozen. `make views` writes the hand-off views (abstract LEF, pin list,
+Liberty models of each mode, SPEF, SDC per mode, netlist, DEF, GDS and UPF)
+and compares the models with the block's own timing, and `make views-ir`
+writes the IR maps per rail from a whole sign-off run's results.
 `doc/integration.rst` lists them with their checks.
 
 Known weaknesses are listed where they belong: surviving mutants in
