@@ -7,10 +7,21 @@ export TMPDIR=/tmp
 export OPENBLAS_NUM_THREADS=1
 LOGS=build/ci
 mkdir -p "$LOGS"
+rm -f "$LOGS"/*.status
 passed=0
 failed=0
 failures=()
 misses=()
+
+# THREADS
+# The counts are fixed, never read from the machine, so that every runner
+# makes the same run. The function group runs beside synthesis and gets fewer.
+FLOW_CORES=${CI_FLOW_CORES:-10}
+FUNCTION_CORES=${CI_FUNCTION_CORES:-4}
+
+# The early run times three modes at three corners, one session each. With
+# fewer than nine cores the last sessions wait for a second round.
+EARLY_CORES=9
 
 # A project check that fails and has a row of its own name in signoff/pending
 # is a listed miss: it is printed and named before the closing line, counts
@@ -19,14 +30,30 @@ listed() {
     [ -f signoff/pending ] && grep -Eq "^$1[[:space:]]" signoff/pending
 }
 
-step() {
+# A check writes its log and then its exit status and seconds, so that one
+# run in the background is judged in the same way later.
+run() {
     local name=$1
     shift
-    local log="$LOGS/$name.log"
     local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
+    "$@" > "$LOGS/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$LOGS/$name.status"
+}
+
+# A missing status means that the check never ended, which fails it.
+report() {
+    local name=$1
+    local log="$LOGS/$name.log"
+    local status=1
+    local seconds=0
+    if [ -f "$LOGS/$name.status" ]; then
+        read -r status seconds < "$LOGS/$name.status"
+    else
+        echo "no status written for $name" >> "$log"
+    fi
+    if [ "$status" = 0 ]; then
         passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        echo "PASS $name ($seconds s)"
         if listed "$name"; then
             echo "    signoff/pending still lists $name: remove the row"
             failed=$((failed + 1))
@@ -34,26 +61,65 @@ step() {
         fi
     elif listed "$name"; then
         misses+=("$name")
-        echo "MISS $name ($((SECONDS - start)) s), listed in signoff/pending; last lines of $log:"
+        echo "MISS $name ($seconds s), listed in signoff/pending; last lines of $log:"
         tail -n 8 "$log" | sed 's/^/    /'
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        echo "FAIL $name ($seconds s), last lines of $log:"
         tail -n 15 "$log" | sed 's/^/    /'
     fi
+}
+
+step() {
+    run "$@"
+    report "$1"
 }
 
 # SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
 # The function run starts first, in the background, because mutants repeat
 # the bench many times and need none of the flow.
-signoff_function() {
-    signoff run signoff/iqc.toml --only "$SIGNOFF_FUNCTION" --out build/signoff/ci_function
-}
 SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}
-export SIGNOFF_FUNCTION
-signoff_function > "$LOGS/signoff_function.log" 2>&1 &
+run signoff_function signoff run signoff/iqc.toml --only "$SIGNOFF_FUNCTION" \
+    -j "$FUNCTION_CORES" --out build/signoff/ci_function &
 function_pid=$!
+
+# FLOW AND ITS CHECKS
+# The flow runs in the background while the benches below run in front.
+# Synthesis is made first, so that the netlist simulations, which read only
+# 1_2_yosys.v, run beside floorplan and placement. The checks of the placed
+# database then run side by side.
+placed=$PWD/build/flow/results/asap7/iqc/base/3_3_place_gp.odb
+netlist=build/flow/results/asap7/iqc/base/1_2_yosys.v
+
+netlist_simulations() {
+    run xprop_reset bash scripts/xprop_reset.sh "$netlist" &
+    run clamp_sim bash scripts/clamp_sim.sh "$netlist" &
+    wait
+}
+
+simulations_started=0
+place_flow() {
+    make synth NUM_CORES="$FLOW_CORES" || return 1
+    netlist_simulations &
+    simulations_started=1
+    make global_place NUM_CORES="$FLOW_CORES"
+}
+
+flow_and_checks() {
+    run flow_global_place place_flow
+    if [ "$simulations_started" = 0 ]; then
+        netlist_simulations &
+    fi
+
+    run check_place make check-place CHECKED_ODB="$placed" NUM_CORES="$FLOW_CORES" &
+    run check_floorplan make check-floorplan CHECKED_ODB="$placed" NUM_CORES="$FLOW_CORES" &
+    run signoff_early signoff run signoff/iqc.toml --early "$placed" -j "$EARLY_CORES" &
+    run slvt_share python3 scripts/slvt_share.py "$placed" &
+    wait
+}
+flow_and_checks &
+flow_pid=$!
 
 # MODEL AND UNIT BENCHES
 for test in tests/model/test_*.py tests/unit/qr_array/test_model.py; do
@@ -77,28 +143,27 @@ for unit in aon estimator qr_array; do
     step "unit_$unit" bash "tests/unit/$unit/run.sh"
 done
 
-# FLOW THROUGH GLOBAL PLACEMENT
-placed=$PWD/build/flow/results/asap7/iqc/base/3_3_place_gp.odb
-step flow_global_place make global_place
-step check_place make check-place CHECKED_ODB="$placed"
-step check_floorplan make check-floorplan CHECKED_ODB="$placed"
-step signoff_early signoff run signoff/iqc.toml --early "$placed"
-step slvt_share python3 scripts/slvt_share.py "$placed"
-
-# OWN NETLIST SIMULATIONS
-netlist=build/flow/results/asap7/iqc/base/1_2_yosys.v
-step xprop_reset bash scripts/xprop_reset.sh "$netlist"
-step clamp_sim bash scripts/clamp_sim.sh "$netlist"
+# FLOW RESULTS
+wait "$flow_pid"
+for name in flow_global_place check_place check_floorplan signoff_early slvt_share \
+            xprop_reset clamp_sim; do
+    report "$name"
+done
 
 # SIGN-OFF RESULT
-start=$SECONDS
-if wait "$function_pid"; then
+wait "$function_pid"
+status=1
+seconds=0
+if [ -f "$LOGS/signoff_function.status" ]; then
+    read -r status seconds < "$LOGS/signoff_function.status"
+fi
+if [ "$status" = 0 ]; then
     passed=$((passed + 1))
-    echo "PASS signoff_function"
+    echo "PASS signoff_function ($seconds s)"
 else
     failed=$((failed + 1))
     failures+=("signoff_function")
-    echo "FAIL signoff_function"
+    echo "FAIL signoff_function ($seconds s)"
 fi
 tail -n 25 "$LOGS/signoff_function.log"
 

@@ -111,6 +111,30 @@ placed database, the project's own netlist checks, and
 `signoff run signoff/iqc.toml --only lock,design,bench,coverage,mutants`. It ends with
 one `N passed, N failed` line.
 
+The steps run side by side where their inputs allow. The function group and
+the flow start together in the background while the model and unit benches
+run in front. The flow makes synthesis first, so that the two netlist
+simulations, which read only `1_2_yosys.v`, run beside floorplan and global
+placement. The four checks of the placed database then run together. Each
+result is printed with its time, in the order of the list above, once every
+step has ended. `scripts/ci.sh` fixes the thread counts: 10 for the flow and
+its checks, 4 for the function group and 9 for the early sign-off run, whose
+three modes at three corners are nine sessions. `CI_FLOW_CORES` and
+`CI_FUNCTION_CORES` lower the first two on a smaller machine. Global
+placement gave the same placement (master, location and orientation of
+every instance) at 3, 6 and 10 threads, so the flow count changes only the
+time.
+
+We timed `.ci/run` on clean clones of commit 8aaa2b6 with the flow at 6
+threads, on a machine that other jobs were loading, so the times are upper
+bounds. It took 1738 s before this arrangement and 916 s after it, of which
+the flow through global placement took 1065 s and 789 s. The flow follows
+the load (global placement alone took 425 to 751 s at 6 threads in these
+runs), while the time outside it fell from 673 s to 127 s. CI itself, with
+the steps still one after another and the flow at 10 threads, took 1205 s
+on commit 3f5a1f3 (of which 723 s in the flow through global placement),
+against 36 to 45 minutes with the flow at 4 threads before.
+
 Other targets: `make synth`, `make floorplan`, `make place` (global and
 detailed placement, with the scan chains stitched), `make cts`,
 `make global_route`, `make route` (detailed routing and fill),
