@@ -275,6 +275,7 @@ clean:
 PICTURE_ODB ?= $(RESULTS)/3_3_place_gp.odb
 .PHONY: picture
 picture:
+	mkdir -p $(WORK_HOME)
 	IQC_ODB=$(PICTURE_ODB) IQC_LISTING=$(WORK_HOME)/layout_instances.txt \
 	  openroad -no_splash -exit flow/layout_instances.tcl
 	python3 flow/layout_picture.py $(WORK_HOME)/layout_instances.txt $(WORK_HOME)/layout.png

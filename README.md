@@ -133,7 +133,11 @@ the load (global placement alone took 425 to 751 s at 6 threads in these
 runs), while the time outside it fell from 673 s to 127 s. CI itself, with
 the steps still one after another and the flow at 10 threads, took 1205 s
 on commit 3f5a1f3 (of which 723 s in the flow through global placement),
-against 36 to 45 minutes with the flow at 4 threads before.
+against 36 to 45 minutes with the flow at 4 threads before. A dry run of
+`.ci/run` on a clean clone of 5ac343c, with an empty HOME and at the lowest
+priority beside a full flow run and two sign-off runs, passed 20 of 20 in
+1734 s (flow through global placement 1501 s), so that figure is an upper
+bound for this arrangement.
 
 Other targets: `make synth`, `make floorplan`, `make place` (global and
 detailed placement, with the scan chains stitched), `make cts`,
