@@ -12,11 +12,11 @@ iqc,core_area_um2,41444.5
 iqc,die_area_um2,41665
 iqc,excepted_endpoints,528
 iqc,exceptions,10
-iqc,hold_slack_ns,0.002863
+iqc,hold_slack_ns,0.002553
 iqc,max_delays_ns,1
 iqc,period_ns,1.0172
-iqc,power_mw,83.4487
-iqc,setup_slack_ns,0.011876
+iqc,power_mw,83.4465
+iqc,setup_slack_ns,0.018888
 iqc,synth_cells,140122
 iqc,timed_endpoints,108428
-iqc,wire_length_um,794187
+iqc,wire_length_um,794134

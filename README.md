@@ -8,7 +8,7 @@ transmitted samples, solves for the residual impairment and loads new
 coefficients into the correctors. The block is one flat level in ASAP7 at
 983.04 MHz (1017.2 ps), with nine SRAM macros.
 
-![Placed instances by unit in run25's final database: correctors in blue and green, the QR array in red, back-substitution in yellow, the rest of the estimator in purple, always-on control and top-level buffers in grey, SRAM macros in black](runs/route-8.png)
+![Placed instances by unit in run26's final database: correctors in blue and green, the QR array in red, back-substitution in yellow, the rest of the estimator in purple, always-on control and top-level buffers in grey, SRAM macros in black](runs/route-9.png)
 
 The specification is in `doc/` (start with `doc/plan.rst` and
 `doc/interface.rst`; `doc/integration.rst` has the notes for the chip level), the RTL in `rtl/`, the reference model in `model/`, the
@@ -30,20 +30,20 @@ records. "Open" means not met or not measured yet.
 | testbench, 12 runs | all pass | 12 of 12; the 4 runs with the estimator supply off (extra bench) pass too | sign-off bench, 38a1d53; so-bench1 and so-mutants2 on 6f13d30 (`doc/verification.rst`, "Estimator supply off") | met |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30 with the supply-off runs (26 of 30 by the design's own bench, which binds at a release); control 20 of 20, two more proved equivalent | so-mutants2 on 6f13d30 (`doc/verification.rst`, "Mutants") | met |
 | RTL coverage, all bench runs | 90% of lines and of branches | 98.4% of lines, 98.3% of branches, one point excluded | sign-off coverage, 38a1d53 | met |
-| utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.24% on the final database (`check_floorplan.py`) | run25, 6f13d30 | met |
-| die outline, fixed at RTL freeze | strip, 4:1; at most 41,666 um2 (408.24 x 102.06 um) | 41,665 um2, 408.24 x 102.06 um, fixed with the slice edges in `flow/config.mk` (outline from run9, 48d7be8) | run25 sign-off, 6f13d30 | met |
-| SLVT share | at most 32% of cells | 22.6% of the final database's cells | run25, 6f13d30 | met |
-| scan chains | one domain each, at most 600 flops | 32 chains of 233 to 594 flops (1 clk_ring, 8 always-on, 23 PD_EST); all 32 shift as listed on the final netlist, 658 cycles (`scan_shift_sim.sh`) | run25, 6f13d30 | met |
+| utilization as specified (scan-inserted cell area over free area) | 54 +/- 1% | 54.24% on the final database (`check_floorplan.py`) | run26, 4174a3f | met |
+| die outline, fixed at RTL freeze | strip, 4:1; at most 41,666 um2 (408.24 x 102.06 um) | 41,665 um2, 408.24 x 102.06 um, fixed with the slice edges in `flow/config.mk` (outline from run9, 48d7be8) | run26 sign-off, d20a96b | met |
+| SLVT share | at most 32% of cells | 22.6% of the final database's cells | run26, 4174a3f | met |
+| scan chains | one domain each, at most 600 flops | 32 chains of 233 to 594 flops (1 clk_ring, 8 always-on, 23 PD_EST); all 32 shift as listed on the final netlist, 658 cycles (`scan_shift_sim.sh`) | run26, 4174a3f | met |
 | setup at SS in func, placed | WNS no worse than -51 ps | +50.3 ps worst slack after detailed placement, no failing endpoint (func constraints); +60.9 ps with the flow's constraints | run9 4c9d50c; run11 eef96bc | met |
-| setup, every mode and corner | no negative slack | +11.9 ps at SS, +236.9 ps at TT, +304.6 ps at FF in func; run24 had +12.1 ps at SS | run25 sign-off, 6f13d30 | met |
-| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch differences 11.5, 11.2 and 10.2 ps at SS, TT and FF; worst port register 22.8, 19.0 and 16.5 ps from the mean (`branch_skew.sh` on the sign-off SPEF); sign-off clocks check 24 of 24 (clock slew 49.2 ps against 60) | run25 sign-off, 6f13d30 | met |
-| hold, port skew | clean | hold +14.2 ps at SS, +9.0 ps at TT, +2.9 ps at FF; worst port skew 41.7 ps against 50.9 ps; run21 had -0.037 ps of hold at FF | run25 sign-off, 6f13d30 | met |
-| slew and capacitance, every mode and corner | within Liberty and SDC limits | worst slew 283.4 ps at SS, 266.0 ps at TT, 281.5 ps at FF against 320 ps; capacitance 13.7 fF at worst against 23.0 fF; run24 had 363.0 ps at SS on one net (`runs/route-7.rst`) | run25 sign-off, 6f13d30 | met |
-| static IR drop, VDD, VDD_EST and VSS | 3% at 1.25 x peak (2.4% at peak) | VDD 0.79%, VDD_EST 1.82%, VSS 1.52% | run25 sign-off, 6f13d30 | met |
-| clamp simulation on the final netlist | passes | TX outputs identical over 1,404 cycles with all 82 PD_EST outputs forced unknown, no unknown output; reset simulation: no unknown output | run25, 6f13d30 | met |
-| no always-on cell reads PD_EST without a clamp | none | none on the final database (`check_floorplan.py`) | run25, 6f13d30 | met |
-| layout: DRC, LVS, routing | clean | 0 router violations; sign-off DRC, LVS (metal traced to pins; the kit has no device deck) and routing pass (the DRC deck on 91 of 451 windows, as the command draws them) | run25 sign-off, 6f13d30 | met |
-| clock domain crossings, register-level RTL match, equivalence | pass | crossings 9 of 9; rtl 7 of 7 (94 of 54,468 compare points by 20,000 random cycles, not proof), equiv 6 of 6, structure 6 of 6 | run25 sign-off, 6f13d30 | met |
+| setup, every mode and corner | no negative slack | +18.9 ps at SS, +243.6 ps at TT, +305.3 ps at FF in func; run25 had +11.9 ps at SS on the same netlist | run26 sign-off, d20a96b | met |
+| clock trees: branches within 40 ps, port registers within 50.9 ps | SS, TT, FF | branch differences 11.0, 10.8 and 9.9 ps at SS, TT and FF; worst port register 21.9, 18.3 and 15.9 ps from the mean (`branch_skew.sh` on the sign-off SPEF); sign-off clocks check 24 of 24 (clock slew 53.6 ps against 60) | run26 sign-off, d20a96b | met |
+| hold, port skew | clean | hold +13.4 ps at SS, +7.5 ps at TT, +2.6 ps at FF; worst port skew 41.4 ps against 50.9 ps; run25 had +2.9 ps at FF | run26 sign-off, d20a96b | met |
+| slew and capacitance, every mode and corner | within Liberty and SDC limits | worst slew 284.5 ps at SS, 251.9 ps at TT, 266.2 ps at FF against 320 ps; capacitance 13.7 fF at worst against 23.0 fF; run24 had 363.0 ps at SS on one net (`runs/route-7.rst`) | run26 sign-off, d20a96b | met |
+| static IR drop, VDD, VDD_EST and VSS | 3% at 1.25 x peak (2.4% at peak) | VDD 0.79%, VDD_EST 1.82%, VSS 1.52% | run26 sign-off, d20a96b | met |
+| clamp simulation on the final netlist | passes | TX outputs identical over 1,404 cycles with all 82 PD_EST outputs forced unknown, no unknown output; supply-off bench (`power` run, clamp inputs opposite and random) passes; reset simulation: no unknown output | run26, 4174a3f | met |
+| no always-on cell reads PD_EST without a clamp | none | none on the final database (`check_floorplan.py`) | run26, 4174a3f | met |
+| layout: DRC, LVS, routing | clean | 0 router violations; sign-off DRC, LVS (metal traced to pins; the kit has no device deck) and routing pass (the DRC deck on 91 of 451 windows, as the command draws them) | run26 sign-off, d20a96b | met |
+| clock domain crossings, register-level RTL match, equivalence | pass | crossings 9 of 9; rtl 7 of 7 (94 of 54,468 compare points by 20,000 random cycles, not proof), equiv 6 of 6, structure 6 of 6 | run26 sign-off, d20a96b | met |
 | cells | about 50,000 planned | 140,851 at synthesis (N_ROT = 2) | abc1, ee83ecb | planned figure corrected |
 
 ## RTL freeze
@@ -67,21 +67,27 @@ check passes every item (`runs/route-4.rst`).
 
 ## Status
 
-Run25, one `make signoff NUM_CORES=10` from an empty build at commit
-6f13d30 (01:20 to 06:20, 5 h), rebuilt every result and ran the sign-off
-command whole. Every check and item passed but one: the pending row of
-run24's slew miss, which the command fails once nothing under it fails.
-With that row removed (commit f4b81e2), `signoff run signoff/iqc.toml`
-run whole again on run25's results gave SIGNOFF PASS: 28 checks passed, none
-failed (`runs/route-8.rst`). No single `make signoff` call from an empty
-build has yet ended in SIGNOFF PASS: one at f4b81e2 or later has not been
-run, and `signoff/pending` keeps that open. Setup is +11.9 ps at SS, hold +2.9 ps at FF, the
-worst slew 283.4 ps against 320 ps, and the project's own checks (scan
-shift, clamp and reset simulations, SLVT, floorplan, branch skew and IR
-maps) all pass on its final netlist and database. Run24's slew miss came
-from one 58-load net that the global route's long-net repair did not take;
-the repair now takes nets above 150 ps at that stage's estimate (166 nets
-in run25, 18 in run24). The RTL, model, specification and testbench are
+Run26, one `make signoff` call with no arguments from an empty build at
+commit 4174a3f (10 threads, pinned), rebuilt every result from 09:00 to
+13:35. The machine's stop ended the call when the sign-off command had passed 25
+of its 28 checks, with none failed. `make signoff` called
+again on the same build at d20a96b, which changes no flow input, reran no
+stage and gave SIGNOFF PASS: 28 checks passed, none failed, and the
+project's own checks (scan shift, clamp, supply-off and reset simulations,
+SLVT, floorplan, branch skew, IR maps) all passed (`runs/route-9.rst`).
+Setup is +18.9 ps at SS, hold +2.6 ps at FF, the worst slew 284.5 ps
+against 320 ps. A single uninterrupted call is not yet recorded.
+
+The detailed route is the run's peak of memory: 41.7 GiB in run26 with
+jemalloc's background purging, against 46.6 GiB in run25 with glibc. The
+router keeps every finished worker of a checkerboard batch (about 660
+workers of 60 MB) until the batch ends, so the peak does not follow the
+thread count, and the goal of about 40 GB is not met. The flow does not
+repeat bit for bit from global placement on: run25 and run26, from equal
+inputs, differ by 7.0 ps of setup at SS and 0.3 ps of hold at FF
+(`runs/route-9.rst`, "Repeatability").
+
+The RTL, model, specification and testbench are
 complete at full size, with 98% line and branch coverage, and the RTL is
 frozen. `make views` writes the hand-off views (abstract LEF, pin list,
 Liberty models of each mode, SPEF, SDC per mode, netlist, DEF, GDS and UPF)
