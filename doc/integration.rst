@@ -50,7 +50,9 @@ The resolved SDCs name the reference registers of the port budgets, so they
 must be read with the block's netlist.
 
 ``make views`` on run25's database took 41 minutes at 3 threads (run
-record "Views 1"), most of it in the seven model and comparison sessions.
+record "Views 1"), most of it in the seven model and comparison sessions,
+and on run26's, the release database, 36 min 39 s at 10 threads with a
+peak of 4.1 GiB (run record "Release 1.0").
 
 Timing models
 ~~~~~~~~~~~~~
@@ -122,40 +124,33 @@ arc, or the capture clock path of an input, passes a ``PD_EST`` cell. It
 then lists every port whose timing cone in the block reaches a ``PD_EST``
 cell, with case analysis ignored (``get_fanout`` or ``get_fanin``,
 ``-trace_arcs all``), and fails when the model has an arc at any of them.
-On run25's database it found 48 such ports at SS and at FF, none with an
-arc in either model. The script names only the first (``scan_en``), but
+On run25's and on run26's databases it found 48 such ports at SS and at
+FF, none with an arc in either model. The script names only the first (``scan_en``), but
 the count is that of ``scan_en``, ``test_mode`` and the 23 scan inputs and
 outputs of the ``PD_EST`` chains. No compared path passed a ``PD_EST``
 cell.
 
-The run on run25's database (``runs/views-1.rst``) gave the figures below.
-The table shows the larger setup and the later clock-to-output edge of each
-compared port. Hold and the other edge were compared too, and every arc
-met the 2 ps tolerance.
+On run26's database, the release database, every model met the 2 ps
+tolerance (the table is made by ``runs/scripts/view_table.py`` from the
+comparison logs). Only clock-to-output arcs differ at all, by less than a
+picosecond. The check arcs agree to the hundredth, as they must, since
+they are written from the block's own paths (see "Timing models"), so
+their comparison shows the rewrite and the readback, not an independent
+model.
 
-=========================================  ===============  ======  ==========  ==========  ===============
-arc                                        mode             corner  model (ps)  block (ps)  difference (ps)
-=========================================  ===============  ======  ==========  ==========  ===============
-``tx0_in_iq[26]`` setup (fall)             ``func``         SS      -359.65     -359.65     0.00
-``tx1_out_iq[7]`` clock to output (rise)   ``func``         SS      1009.11     1009.37     -0.26
-``tx0_in_iq[26]`` setup (fall)             ``func``         TT      -298.75     -298.75     0.00
-``tx0_out_iq[26]`` clock to output (rise)  ``func``         TT      723.82      724.32      -0.50
-``tx1_in_iq[24]`` setup (fall)             ``func``         FF      -260.88     -260.88     0.00
-``tx0_out_iq[26]`` clock to output (fall)  ``func``         FF      572.45      572.85      -0.40
-``tx0_in_iq[26]`` setup (fall)             ``func_estoff``  SS      -359.65     -359.65     0.00
-``tx1_out_iq[7]`` clock to output (rise)   ``func_estoff``  SS      1009.11     1009.37     -0.26
-``tx1_in_iq[24]`` setup (fall)             ``func_estoff``  FF      -260.88     -260.88     0.00
-``tx0_out_iq[26]`` clock to output (fall)  ``func_estoff``  FF      572.45      572.85      -0.40
-``tx0_in_iq[26]`` setup (fall)             ``shift``        SS      -359.65     -359.65     0.00
-``tx1_out_iq[7]`` clock to output (rise)   ``shift``        SS      1009.11     1009.37     -0.26
-``scan_in[2]`` setup (fall)                ``shift``        SS      -384.56     -384.56     0.00
-``scan_out[8]`` clock to output (fall)     ``shift``        SS      899.45      899.62      -0.16
-``tx1_in_iq[24]`` setup (fall)             ``shift``        FF      -260.88     -260.88     0.00
-``tx0_out_iq[26]`` clock to output (fall)  ``shift``        FF      572.45      572.85      -0.40
-``scan_in[3]`` setup (fall)                ``shift``        FF      -266.53     -266.53     0.00
-``scan_out[8]`` clock to output (fall)     ``shift``        FF      544.69      544.88      -0.19
-=========================================  ===============  ======  ==========  ==========  ===============
+=========================  =====  ================================================  ==========
+model                      arcs   largest difference (arc)                          verdict
+=========================  =====  ================================================  ==========
+``iqc_func_estoff_fast``       6  -0.92 ps (tx0_out_iq[26] clock to output, rise)   within 2.0
+``iqc_func_estoff_slow``       6  -0.26 ps (tx1_out_iq[7] clock to output, rise)    within 2.0
+``iqc_func_fast``              6  -0.92 ps (tx0_out_iq[26] clock to output, rise)   within 2.0
+``iqc_func_slow``              6  -0.26 ps (tx1_out_iq[7] clock to output, rise)    within 2.0
+``iqc_func_typical``           6  -0.18 ps (tx1_out_iq[9] clock to output, rise)    within 2.0
+``iqc_shift_fast``            12  -0.92 ps (tx0_out_iq[26] clock to output, rise)   within 2.0
+``iqc_shift_slow``            12  -0.26 ps (tx1_out_iq[7] clock to output, rise)    within 2.0
+=========================  =====  ================================================  ==========
 
+The arc-by-arc figures of run25's database are in ``runs/views-1.rst``.
 
 Pin list
 ~~~~~~~~
@@ -398,6 +393,14 @@ TT      ``u_est/u_qr/u_rot1/cy[6][21]_reg``  526.7 ps  ``u_ring/packet[1][5]_reg
 FF      ``u_est/u_bs/mul_b[19]_reg``         425.0 ps  ``u_ring/packet[2][7]_reg``    114.6 ps
 ======  ===================================  ========  =============================  ========
 
+The constraints pick the reference register on each run, so the resolved
+SDCs of a run name its own. Those of run26, the release run, are
+``u_corr0/coef_i[1][58]_reg``, ``u_est/u_qr/u_rot0/buffer[6][4]_reg`` and
+``u_est/u_qr/u_bnd/cx[9][20]_reg`` for ``clk_core`` at SS, TT and FF, and
+``u_ring/packet[5][4]_reg``, ``u_ring/packet[1][0]_reg`` and
+``u_ring/packet[2][7]_reg`` for ``clk_ring``. Their arrivals were not
+tabulated here.
+
 The chip's clock tree should deliver ``clk_core`` to the block's pin so
 that the chip's own port registers see the same latency as this register.
 The block's port registers lie within 50.9 ps of the mean (41.7 ps at SS
@@ -418,10 +421,12 @@ ring outputs and ``pwr_ack``  +5791.0 ps   +59.1 ps
 Hold at the fast corner
 -----------------------
 
-Hold inside the block has little margin. The worst path at FF in ``func``
-has +2.9 ps, from ``u_est/u_bs/coef_wr_data[20]_reg`` through its clamp to
-``u_corr0/est_wr_data_q[20]_reg``, and ``func_estoff`` has +3.7 ps (run25
-sign-off). The ECO stage's hold buffers are off, so this is the margin of
+Hold inside the block has little margin. In run25 sign-off the worst path
+at FF in ``func`` had +2.9 ps, from ``u_est/u_bs/coef_wr_data[20]_reg``
+through its clamp to ``u_corr0/est_wr_data_q[20]_reg``, and ``func_estoff``
++3.7 ps. In run26, the release run, it is +2.6 ps in every mode, from
+``u_est/u_qr/u_bnd/cx[9][0]_reg`` to the scan input of
+``u_est/u_qr/u_rot0/buffer[1][41]_reg``. The ECO stage's hold buffers are off, so this is the margin of
 the routed design.
 
 The chip level must still check hold flat across the block's boundary:

@@ -74,6 +74,32 @@ printed its verdict:
   [INFO FLW-1053] iqc_shift_slow matches the block within 2.0 ps on 12 arcs.
   [INFO FLW-1053] iqc_shift_fast matches the block within 2.0 ps on 12 arcs.
 
+The larger setup and the later clock-to-output edge of each compared
+port, with its difference from the block:
+
+=========================================  ===============  ======  ==========  ==========  ===============
+arc                                        mode             corner  model (ps)  block (ps)  difference (ps)
+=========================================  ===============  ======  ==========  ==========  ===============
+``tx0_in_iq[26]`` setup (fall)             ``func``         SS      -359.65     -359.65     0.00
+``tx1_out_iq[7]`` clock to output (rise)   ``func``         SS      1009.11     1009.37     -0.26
+``tx0_in_iq[26]`` setup (fall)             ``func``         TT      -298.75     -298.75     0.00
+``tx0_out_iq[26]`` clock to output (rise)  ``func``         TT      723.82      724.32      -0.50
+``tx1_in_iq[24]`` setup (fall)             ``func``         FF      -260.88     -260.88     0.00
+``tx0_out_iq[26]`` clock to output (fall)  ``func``         FF      572.45      572.85      -0.40
+``tx0_in_iq[26]`` setup (fall)             ``func_estoff``  SS      -359.65     -359.65     0.00
+``tx1_out_iq[7]`` clock to output (rise)   ``func_estoff``  SS      1009.11     1009.37     -0.26
+``tx1_in_iq[24]`` setup (fall)             ``func_estoff``  FF      -260.88     -260.88     0.00
+``tx0_out_iq[26]`` clock to output (fall)  ``func_estoff``  FF      572.45      572.85      -0.40
+``tx0_in_iq[26]`` setup (fall)             ``shift``        SS      -359.65     -359.65     0.00
+``tx1_out_iq[7]`` clock to output (rise)   ``shift``        SS      1009.11     1009.37     -0.26
+``scan_in[2]`` setup (fall)                ``shift``        SS      -384.56     -384.56     0.00
+``scan_out[8]`` clock to output (fall)     ``shift``        SS      899.45      899.62      -0.16
+``tx1_in_iq[24]`` setup (fall)             ``shift``        FF      -260.88     -260.88     0.00
+``tx0_out_iq[26]`` clock to output (fall)  ``shift``        FF      572.45      572.85      -0.40
+``scan_in[3]`` setup (fall)                ``shift``        FF      -266.53     -266.53     0.00
+``scan_out[8]`` clock to output (fall)     ``shift``        FF      544.69      544.88      -0.19
+=========================================  ===============  ======  ==========  ==========  ===============
+
 The model sessions rewrote 571 check arcs of ``func`` (479 of
 ``func_estoff``, 475 of ``shift``), by 7.80 to 46.59 ps at SS and 4.93 to
 28.53 ps at FF, and moved 216 clock-to-output tables by at most 16.14 ps

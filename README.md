@@ -105,6 +105,19 @@ select at a negative offset that Verilator 5.046 simulates wrongly. The one
 such write in the RTL (`snap_rii` in `cordic_bnd`) is written through
 constant slices instead, which means the same in every tool.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, on run26's layout
+(`runs/release-1.0.rst`). `signoff run signoff/iqc.toml --release` on
+run26's results, at 5ac343c with `signoff/pending` empty, gave
+SIGNOFF PASS iqc: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults. `make views` and `make views-ir` on the same database
+wrote every file of the hand-off list, read them back, and met the
+block's timing within 2 ps in every model. Run26 rebuilt every result
+from an empty build, but its `make signoff` call was cut by a machine
+stop during the sign-off part and called again on the same build, so no
+single uninterrupted call is behind the release.
+
 ## Running it
 
 The test command, which CI runs through `.ci/run`:
