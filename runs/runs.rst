@@ -67,6 +67,10 @@ run26     4174a3f   global route   +42.7      0.0        +6.5        0          
 run26     4174a3f   detail route   -          -          -           -          38.8k  140,131   route-9.rst
 run26     4174a3f   detail route   -          -          -           -          0      140,131   route-9.rst
 run26     d20a96b   sign-off       +18.9      0.0        +2.6        -          0      140,122   route-9.rst
+run27     871bef3   global route   +42.7      0.0        +6.5        0          -      140,131   route-10.rst
+run27     871bef3   detail route   -          -          -           -          38.9k  140,131   route-10.rst
+run27     871bef3   detail route   -          -          -           -          0      140,131   route-10.rst
+run27     871bef3   sign-off       +8.2       0.0        +2.2        -          0      140,122   route-10.rst
 ========  ========  =============  =========  =========  ==========  =========  =====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the
@@ -80,4 +84,4 @@ and at its end; its sign-off row is the whole sign-off run's own figures
 cells as it counts them), on a database finished without the ECO stage.
 Run16 is run15's placement with the clock tree stage of commit aa58c40
 (``runs/route-2.rst``). Run18's sign-off row is read the same way, on a database
-finished with the ECO stage. Run19's sign-off row is read the same way; its ECO stage made Vt swaps only (hold buffers off). Run20 is run19's clock tree with the global route of commit 45e4269 (``runs/route-4.rst``). Run21 is one ``make signoff`` call from an empty build; its sign-off row is read as run19's, and its ECO stage made no swap. Run22 is run20's clock tree with the global route of commits 8b97ab6 and 0afa6e6 (``runs/route-5.rst``). Its detailed route, ECO, finish and sign-off ran at 7dc730a, which reran no earlier stage; its sign-off row is read as run19's, from the run in the project folder that gave SIGNOFF PASS (``runs/route-6.rst``). Run23, one ``make signoff`` call from an empty build at 7dc730a, was stopped at the clock tree for memory and has no row. Run24 is one ``make signoff`` call from an empty build at 86824bc; its sign-off row is read as run19's, and it failed on the slew of one net (``runs/route-7.rst``). Run25 is one ``make signoff`` call from an empty build at 6f13d30; its sign-off row is read as run19's, from the sign-off command run whole again on the same results at f4b81e2, once the pending slew row that no longer failed was removed (``runs/route-8.rst``). Run26 is one ``make signoff`` call from an empty build at 4174a3f, cut by the machine's stop during its sign-off part; its sign-off row is read as run19's, from ``make signoff`` called again at d20a96b on the same build, which reran no stage (``runs/route-9.rst``).
+finished with the ECO stage. Run19's sign-off row is read the same way; its ECO stage made Vt swaps only (hold buffers off). Run20 is run19's clock tree with the global route of commit 45e4269 (``runs/route-4.rst``). Run21 is one ``make signoff`` call from an empty build; its sign-off row is read as run19's, and its ECO stage made no swap. Run22 is run20's clock tree with the global route of commits 8b97ab6 and 0afa6e6 (``runs/route-5.rst``). Its detailed route, ECO, finish and sign-off ran at 7dc730a, which reran no earlier stage; its sign-off row is read as run19's, from the run in the project folder that gave SIGNOFF PASS (``runs/route-6.rst``). Run23, one ``make signoff`` call from an empty build at 7dc730a, was stopped at the clock tree for memory and has no row. Run24 is one ``make signoff`` call from an empty build at 86824bc; its sign-off row is read as run19's, and it failed on the slew of one net (``runs/route-7.rst``). Run25 is one ``make signoff`` call from an empty build at 6f13d30; its sign-off row is read as run19's, from the sign-off command run whole again on the same results at f4b81e2, once the pending slew row that no longer failed was removed (``runs/route-8.rst``). Run26 is one ``make signoff`` call from an empty build at 4174a3f, cut by the machine's stop during its sign-off part; its sign-off row is read as run19's, from ``make signoff`` called again at d20a96b on the same build, which reran no stage (``runs/route-9.rst``). Run27 is one uninterrupted ``make signoff`` call from an empty build at 871bef3, without swap; its sign-off row is read as run19's (``runs/route-10.rst``).

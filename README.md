@@ -76,16 +76,25 @@ stage and gave SIGNOFF PASS: 28 checks passed, none failed, and the
 project's own checks (scan shift, clamp, supply-off and reset simulations,
 SLVT, floorplan, branch skew, IR maps) all passed (`runs/route-9.rst`).
 Setup is +18.9 ps at SS, hold +2.6 ps at FF, the worst slew 284.5 ps
-against 320 ps. A single uninterrupted call is not yet recorded.
+against 320 ps. The targets table and the release are from run26.
 
-The detailed route is the run's peak of memory: 41.7 GiB in run26 with
-jemalloc's background purging, against 46.6 GiB in run25 with glibc. The
+Run27, one uninterrupted `make signoff` call with no arguments from an
+empty build at 871bef3, with `signoff/pending` empty and no swap on the
+47 GiB machine, ran from 14:32 to 19:48 and ended in SIGNOFF PASS:
+28 checks passed, none failed, with setup +8.2 ps at SS, hold +2.2 ps at
+FF and the worst slew 290.0 ps, and every own check passed
+(`runs/route-10.rst`). It peaked at 42.7 GiB, in the detailed route.
+
+The detailed route is the run's peak of memory: 41.7 GiB in run26 and
+42.7 GiB in run27 with jemalloc's background purging, against 46.6 GiB in
+run25 with glibc. The
 router keeps every finished worker of a checkerboard batch (about 660
 workers of 60 MB) until the batch ends, so the peak does not follow the
 thread count, and the goal of about 40 GB is not met. The flow does not
-repeat bit for bit from global placement on: run25 and run26, from equal
-inputs, differ by 7.0 ps of setup at SS and 0.3 ps of hold at FF
-(`runs/route-9.rst`, "Repeatability").
+repeat bit for bit from global placement on: over run25, run26 and run27
+on the same netlist, setup at SS spreads over 10.7 ps (+8.2 to +18.9 ps)
+and hold at FF over 0.7 ps (+2.2 to +2.9 ps) (`runs/route-9.rst` and
+`runs/route-10.rst`, "Repeatability").
 
 The RTL, model, specification and testbench are
 complete at full size, with 98% line and branch coverage, and the RTL is
