@@ -90,7 +90,11 @@ file                                  bytes
 Not done
 --------
 
-- No single uninterrupted ``make signoff`` call is behind this release.
+- No single uninterrupted ``make signoff`` call is behind this release's
+  own layout. Run27 (``runs/route-10.rst``), made later from an empty build
+  at 871bef3 in one call, passed sign-off and every own check, with setup
+  10.7 ps lower at SS than run26; ``--release`` and the views were not run
+  on it.
 - The detailed route peaked at 41.7 GiB, above the goal of about 40 GB.
 - Hold at FF is +2.6 ps in the block alone; the chip-level flat hold check
   of ``doc/integration.rst`` has not been run.

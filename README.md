@@ -125,7 +125,8 @@ wrote every file of the hand-off list, read them back, and met the
 block's timing within 2 ps in every model. Run26 rebuilt every result
 from an empty build, but its `make signoff` call was cut by a machine
 stop during the sign-off part and called again on the same build, so no
-single uninterrupted call is behind the release.
+single uninterrupted call is behind the release's own layout; run27 has
+since shown one, from an empty build at 871bef3, ending in SIGNOFF PASS.
 
 ## Running it
 
