@@ -40,7 +40,7 @@ one pass earlier.
 Sign-off
 --------
 
-With ``../shared`` reachable from the clone the lock check ran and passed.
+The lock check ran and passed.
 The verdict:
 
     SIGNOFF FAIL iqc (not signed off): 27 passed; failed: electrical;
