@@ -165,9 +165,11 @@ on commit 3f5a1f3 (of which 723 s in the flow through global placement),
 against 36 to 45 minutes with the flow at 4 threads before. A dry run of
 `.ci/run` on a clean clone of 5ac343c, with an empty HOME and at the lowest
 priority beside a full flow run and two sign-off runs, passed 20 of 20 in
-1734 s (flow through global placement 1501 s), and one of a45e1d3 beside
-a detailed route passed 20 of 20 in 1096 s (984 s), so these figures are
-upper bounds for this arrangement.
+1734 s (flow through global placement 1501 s). One of a45e1d3 beside a
+detailed route passed 20 of 20 in 1096 s (984 s), and one of 8523d81 with
+the machine otherwise idle in 1269 s (1105 s). The flow through global
+placement sets the time, and it varies by about a fifth between runs
+whatever the load, so CI takes about 18 to 21 minutes here.
 
 Other targets: `make synth`, `make floorplan`, `make place` (global and
 detailed placement, with the scan chains stitched), `make cts`,
