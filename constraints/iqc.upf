@@ -40,7 +40,7 @@ set_port_attributes -ports {clk_core clk_ring rst_core_n rst_ring_n tx0_in_iq tx
 # cells, so implementation must not insert others.
 
 set_isolation iso_est_low -domain PD_EST -applies_to outputs \
-  -elements {u_est/coef_rd_chain u_est/coef_rd_index u_est/coef_wr_valid u_est/coef_wr_chain
+  -elements {u_est/coef_lock u_est/coef_rd_chain u_est/coef_rd_index u_est/coef_wr_valid u_est/coef_wr_chain
     u_est/coef_wr_index u_est/coef_wr_data u_est/coef_swap u_est/coef_swap_chain u_est/events
     u_est/scan_out} \
   -isolation_supply SS_AON -clamp_value 0 \

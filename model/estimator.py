@@ -286,10 +286,19 @@ def load(active, v, c_tap, c_dc, alpha):
     """New shadow coefficients (index 0..6 taps, 7 DC) and their saturation flags."""
     out = []
     flags = []
+    image = (0, 0)
     for index in range(UNKNOWNS):
-        scale = c_dc if index == TAPS else c_tap
-        product = cmul(scale, v[index])
-        target = (round_shift(-product[0], 16), round_shift(-product[1], 16))
+        if index == TAPS:
+            # The transmitter images the DC term through the sum of its
+            # image taps, which is minus the sum of the tap targets.
+            product = cmul(c_dc, v[index])
+            imaged = cmul(image, conj(active[index]))
+            doubled = (2 * product[0] - imaged[0], 2 * product[1] - imaged[1])
+            target = (round_shift(-doubled[0], 17), round_shift(-doubled[1], 17))
+        else:
+            product = cmul(c_tap, v[index])
+            target = (round_shift(-product[0], 16), round_shift(-product[1], 16))
+            image = (image[0] + saturate(target[0], COEF_BITS)[0], image[1] + saturate(target[1], COEF_BITS)[0])
         new = []
         clipped = False
         for part in range(2):

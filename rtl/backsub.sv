@@ -19,6 +19,7 @@ module backsub (
   input  logic         upd_chain,
   output logic         snap_req,         // never in a frame_start cycle
   output logic         snap_chain,       // taken with snap_req
+  output logic         snap_cancel,      // the waiting request is withdrawn
   input  logic         snap_ready,
   input  logic [207:0] snap_rii,
   output logic         snap_rd_req,
@@ -26,6 +27,8 @@ module backsub (
   input  logic         snap_rd_valid,
   input  logic [51:0]  snap_rd_data,
   input  logic [35:0]  coef_rd_data,
+  input  logic         coef_ready,       // chain's bank held, no swap pending
+  output logic         coef_lock,        // load in progress
   output logic         coef_rd_chain,
   output logic [2:0]   coef_rd_index,
   output logic         coef_wr_valid,
@@ -50,6 +53,7 @@ module backsub (
     COPY,
     CHECK,
     SOLVE,
+    LOCK,
     LOAD,
     SWAP
   } state_t;
@@ -119,6 +123,10 @@ module backsub (
   // register below is loaded, so it is driven from cfg_chain directly.
   assign snap_req = request;
   assign snap_chain = cfg_chain;
+
+  // A change of chain withdraws a request whose update has not entered, in
+  // the array as well, so that the new chain gets requests of its own.
+  assign snap_cancel = (state == WAIT) && !entered && (cfg_chain != chain);
 
   logic [35:0] c_tap;
   logic [35:0] c_dc;
@@ -357,8 +365,19 @@ module backsub (
   logic [35:0]        scale;
   logic signed [17:0] active_re;
   logic signed [17:0] active_im;
+  logic               dc_index;
+  logic [3:0]         difference_step;
+  logic [3:0]         write_step;
+  logic [3:0]         last_step;
 
-  assign scale = (index == 3'd7) ? c_dc : c_tap;
+  assign scale = dc_index ? c_dc : c_tap;
+
+  // The DC term takes four more products, for the image of the active DC
+  // term (see LOAD ARITHMETIC), so its steps run four cycles longer.
+  assign dc_index = (index == 3'd7);
+  assign difference_step = dc_index ? 4'd12 : 4'd8;
+  assign write_step = difference_step + 4'd1;
+  assign last_step = difference_step + 4'd2;
 
   // ISSUE
   logic [51:0]        value;
@@ -377,8 +396,8 @@ module backsub (
   assign value_im = value[25:0];
   assign factor_re = 22'(v_re[column[2:0]]);
   assign factor_im = 22'(v_im[column[2:0]]);
-  assign scale_re = 26'(signed'(scale[35:18]));
-  assign scale_im = 26'(signed'(scale[17:0]));
+  assign scale_re = dc_index ? 26'(signed'(scale[35:18])) <<< 1 : 26'(signed'(scale[35:18]));
+  assign scale_im = dc_index ? 26'(signed'(scale[17:0])) <<< 1 : 26'(signed'(scale[17:0]));
   assign load_re = 22'(v_re[index]);
   assign load_im = 22'(v_im[index]);
 
@@ -459,15 +478,48 @@ module backsub (
           issue_b = load_re;
         end
       endcase
+    end else if ((state == LOAD) && dc_index && (load_step >= 4'd4) && (load_step <= 4'd7)) begin
+      issue = 1'b1;
+      case (load_step[1:0])
+        2'd0: begin
+          issue_tag = ACC_RE_SUB;
+          issue_a = 26'(image_re);
+          issue_b = 22'(active_re);
+        end
+        2'd1: begin
+          issue_tag = ACC_RE_SUB;
+          issue_a = 26'(image_im);
+          issue_b = 22'(active_im);
+        end
+        2'd2: begin
+          issue_tag = ACC_IM_SUB;
+          issue_a = 26'(image_im);
+          issue_b = 22'(active_re);
+        end
+        default: begin
+          issue_tag = ACC_IM_ADD;
+          issue_a = 26'(image_re);
+          issue_b = 22'(active_im);
+        end
+      endcase
     end
   end
 
   assign clear_acc = (state == LOAD) && (load_step == 4'd0);
 
   // LOAD ARITHMETIC
-  // target = round(-(c * v) / 2^16), then w + (target - w) / 2^alpha.
+  // Taps: target = round(-(c_tap * v) / 2^16), then w + (target - w) / 2^alpha.
+  // The transmitter also images the DC term, through the sum K of its image
+  // taps, which the tap targets give as -S. The DC target is therefore
+  // round(-(c_dc * v_dc) / 2^16 + S * conj(c_active) / 2^17), whose fixed
+  // point under the load cancels d + c + K * conj(c). It is formed at twice
+  // the scale, so that the product needs no shift.
   logic signed [49:0] target_re;
   logic signed [49:0] target_im;
+  logic signed [17:0] target_clip_re;
+  logic signed [17:0] target_clip_im;
+  logic signed [20:0] image_re;         // S, the sum of the tap targets
+  logic signed [20:0] image_im;
   logic signed [25:0] difference_re;
   logic signed [25:0] difference_im;
   logic signed [25:0] moved_re;
@@ -476,8 +528,10 @@ module backsub (
   logic signed [17:0] new_im;
   logic               new_clipped;
 
-  assign target_re = (50'sd32768 - acc_re) >>> 16;
-  assign target_im = (50'sd32768 - acc_im) >>> 16;
+  assign target_re = dc_index ? (50'sd65536 - acc_re) >>> 17 : (50'sd32768 - acc_re) >>> 16;
+  assign target_im = dc_index ? (50'sd65536 - acc_im) >>> 17 : (50'sd32768 - acc_im) >>> 16;
+  assign target_clip_re = (target_re > 50'sd131071) ? 18'sd131071 : ((target_re < -50'sd131072) ? -18'sd131072 : target_re[17:0]);
+  assign target_clip_im = (target_im > 50'sd131071) ? 18'sd131071 : ((target_im < -50'sd131072) ? -18'sd131072 : target_im[17:0]);
   assign moved_re = 26'(active_re) + (difference_re >>> cfg_bs_alpha);
   assign moved_im = 26'(active_im) + (difference_im >>> cfg_bs_alpha);
 
@@ -506,9 +560,19 @@ module backsub (
       active_re <= coef_rd_data[35:18];
       active_im <= coef_rd_data[17:0];
     end
-    if ((state == LOAD) && (load_step == 4'd8)) begin
+    if ((state == LOAD) && (load_step == difference_step)) begin
       difference_re <= 26'(target_re) - 26'(active_re);
       difference_im <= 26'(target_im) - 26'(active_im);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == LOCK) begin
+      image_re <= 21'd0;
+      image_im <= 21'd0;
+    end else if ((state == LOAD) && !dc_index && (load_step == difference_step)) begin
+      image_re <= image_re + 21'(target_clip_re);
+      image_im <= image_im + 21'(target_clip_im);
     end
   end
 
@@ -548,7 +612,7 @@ module backsub (
 
   assign any_floor = floor_seen || below_floor;
   assign any_zero = zero_seen || zero;
-  assign abort = coef_changed_now && ((state == CHECK) || (state == SOLVE) || (state == LOAD) || (state == SWAP));
+  assign abort = coef_changed_now && ((state == CHECK) || (state == SOLVE) || (state == LOCK) || (state == LOAD) || (state == SWAP));
 
   always_ff @(posedge clk) begin
     if (rst || stop) begin
@@ -577,6 +641,8 @@ module backsub (
           WAIT: begin
             if (entered) begin
               state <= COPY;
+            end else if (snap_cancel) begin
+              state <= IDLE;
             end
           end
           COPY: begin
@@ -645,7 +711,7 @@ module backsub (
               default: begin
                 if (pipe_empty) begin
                   if (row == 3'd0) begin
-                    state <= LOAD;
+                    state <= LOCK;
                     index <= 3'd0;
                     load_step <= 4'd0;
                   end else begin
@@ -657,9 +723,14 @@ module backsub (
               end
             endcase
           end
+          LOCK: begin
+            if (coef_ready) begin
+              state <= LOAD;
+            end
+          end
           LOAD: begin
             load_step <= load_step + 4'd1;
-            if (load_step == 4'd10) begin
+            if (load_step == last_step) begin
               load_step <= 4'd0;
               index <= index + 3'd1;
               if (index == 3'd7) begin
@@ -676,10 +747,21 @@ module backsub (
   end
 
   // OUTPUTS
+  // The lock holds the chain's active bank from before the first read of an
+  // active coefficient until the swap, so that no ring swap lands under the
+  // load.
   always_ff @(posedge clk) begin
-    if ((state == LOAD) && (load_step == 4'd0)) begin
+    if ((state == LOCK) || ((state == LOAD) && (load_step == 4'd0))) begin
       coef_rd_index <= index;
       coef_rd_chain <= chain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_lock <= 1'b0;
+    end else begin
+      coef_lock <= ((state == LOCK) || (state == LOAD)) && !stop && !abort;
     end
   end
 
@@ -691,13 +773,13 @@ module backsub (
       wr_pending <= 1'b0;
       swap_pending <= 1'b0;
     end else begin
-      wr_pending <= (state == LOAD) && (load_step == 4'd9) && !stop && !abort;
+      wr_pending <= (state == LOAD) && (load_step == write_step) && !stop && !abort;
       swap_pending <= (state == SWAP) && !stop && !abort;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((state == LOAD) && (load_step == 4'd9)) begin
+    if ((state == LOAD) && (load_step == write_step)) begin
       coef_wr_chain <= chain;
       coef_wr_index <= index;
       coef_wr_data <= {new_re, new_im};
@@ -725,7 +807,7 @@ module backsub (
       ev_reciprocal <= (state == CHECK) && (row_select == 3'd0) && !any_floor && any_zero && !abort;
       ev_break <= break_discard;
       ev_coef <= coef_discard;
-      ev_load_saturated <= (state == LOAD) && (load_step == 4'd9) && new_clipped && !abort;
+      ev_load_saturated <= (state == LOAD) && (load_step == write_step) && new_clipped && !abort;
       ev_solution_saturated <= (state == SOLVE) && (((step == SHIFT_RE) || (step == SHIFT_IM)) && numerator_clipped
                                || tag_valid[4] && ((tag[4] == SOLUTION_RE) || (tag[4] == SOLUTION_IM)) && solution_clipped);
       ev_load_done <= (state == SWAP) && !abort;

@@ -13,6 +13,8 @@ module corrector (
   input  logic [2:0]  est_wr_index,
   input  logic [35:0] est_wr_data,      // {I[17:0], Q[17:0]}
   input  logic        est_swap,
+  input  logic        est_lock,         // a load of this chain is in progress
+  output logic        est_ready,        // bank held, no swap pending
   input  logic [2:0]  est_rd_index,
   output logic [35:0] est_rd_data,      // active bank, combinational
 
@@ -77,6 +79,8 @@ module corrector (
   logic [2:0]  est_wr_index_q;
   logic [35:0] est_wr_data_q;
   logic        est_swap_q;
+  logic        est_lock_q;
+  logic        est_lock_qq;
   logic        reg_wr_valid_q;
   logic        reg_wr_valid_qq;
   logic [2:0]  reg_wr_index_q;
@@ -105,6 +109,8 @@ module corrector (
     if (rst) begin
       est_wr_valid_q <= 1'b0;
       est_swap_q <= 1'b0;
+      est_lock_q <= 1'b0;
+      est_lock_qq <= 1'b0;
       reg_wr_valid_q <= 1'b0;
       reg_wr_valid_qq <= 1'b0;
       reg_swap_q <= 1'b0;
@@ -114,6 +120,8 @@ module corrector (
     end else begin
       est_wr_valid_q <= est_wr_valid;
       est_swap_q <= est_swap;
+      est_lock_q <= est_lock;
+      est_lock_qq <= est_lock_q;
       reg_wr_valid_q <= reg_wr_valid;
       reg_wr_valid_qq <= reg_wr_valid_q;
       reg_swap_q <= reg_swap;
@@ -124,6 +132,10 @@ module corrector (
   end
 
   // BANK SELECT AND SWAP
+  // The shadow bank counts as partial from the rise of the estimator's lock,
+  // which comes before its first read of an active coefficient. The
+  // estimator reads only once no swap is pending, so the bank that it reads
+  // stays active until its own swap.
   logic bank_sel;
   logic swap_pending;
   logic partial;
@@ -131,8 +143,10 @@ module corrector (
   logic partial_after_ring;
   logic ring_swap_taken;
   logic sample_bank;
+  logic lock_start;
 
-  assign partial_after_est = est_swap_q ? 1'b0 : (est_wr_valid_q ? 1'b1 : partial);
+  assign lock_start = est_lock_q && !est_lock_qq;
+  assign partial_after_est = est_swap_q ? 1'b0 : ((est_wr_valid_q || lock_start) ? 1'b1 : partial);
   assign partial_after_ring = reg_whole_qq ? 1'b0 : partial_after_est;
   assign ring_swap_taken = reg_swap_qq && !partial_after_ring;
   assign sample_bank = swap_pending ? !bank_sel : bank_sel;
@@ -143,7 +157,9 @@ module corrector (
       swap_pending <= 1'b0;
       partial <= 1'b0;
       swap_refused <= 1'b0;
+      est_ready <= 1'b0;
     end else begin
+      est_ready <= est_lock_q && !lock_start && !swap_pending;
       partial <= partial_after_ring;
       swap_refused <= reg_swap_qq && partial_after_ring;
       swap_pending <= est_swap_q || ring_swap_taken || (swap_pending && !accept);

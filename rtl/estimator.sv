@@ -33,6 +33,8 @@ module estimator #(
   input  logic         ref_cfg_wr,
   input  logic [1:0]   coef_cfg_wr,
   input  logic [35:0]  coef_rd_data,
+  input  logic         coef_ready,
+  output logic         coef_lock,
   output logic         coef_rd_chain,
   output logic [2:0]   coef_rd_index,
   output logic         coef_wr_valid,
@@ -188,6 +190,7 @@ module estimator #(
   // QR-RLS ARRAY
   logic         snap_req;
   logic         snap_chain;
+  logic         snap_cancel;
   logic         snap_ready;
   logic [207:0] snap_rii;
   logic         snap_rd_req;
@@ -208,6 +211,7 @@ module estimator #(
     .upd_x(upd_x),
     .snap_req(snap_req),
     .snap_chain(snap_chain),
+    .snap_cancel(snap_cancel),
     .snap_ready(snap_ready),
     .snap_rii(snap_rii),
     .snap_rd_req(snap_rd_req),
@@ -247,6 +251,7 @@ module estimator #(
     .upd_chain(upd_chain),
     .snap_req(snap_req),
     .snap_chain(snap_chain),
+    .snap_cancel(snap_cancel),
     .snap_ready(snap_ready),
     .snap_rii(snap_rii),
     .snap_rd_req(snap_rd_req),
@@ -254,6 +259,8 @@ module estimator #(
     .snap_rd_valid(snap_rd_valid),
     .snap_rd_data(snap_rd_data),
     .coef_rd_data(coef_rd_data),
+    .coef_ready(coef_ready),
+    .coef_lock(coef_lock),
     .coef_rd_chain(coef_rd_chain),
     .coef_rd_index(coef_rd_index),
     .coef_wr_valid(coef_wr_valid),

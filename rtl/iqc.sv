@@ -33,7 +33,8 @@ module iqc #(
   // RESETS
   logic rst_core;        // clk_core, from the synchronizer
   logic rst_ring;        // clk_ring
-  logic rst_core_ring;   // core reset in clk_ring
+  logic rst_core_ring;   // core reset in clk_ring, from the synchronizer
+  logic rst_core_hop;    // the same, registered once more
   logic rst_corr0;
   logic rst_corr1;
   logic rst_cfg;
@@ -63,6 +64,13 @@ module iqc #(
     rst_corr1 <= rst_core;
     rst_cfg <= rst_core;
     rst_pwr <= rst_core;
+  end
+
+  // The synchronizer asserts its output between edges. The ring hop and the
+  // power handshake flops use it as data, so it is registered once more to
+  // reach all of them on the same edge.
+  always_ff @(posedge clk_ring) begin
+    rst_core_hop <= rst_core_ring;
   end
 
   // SCAN
@@ -96,7 +104,7 @@ module iqc #(
   ring_hop #(.NODE_ID(NODE_ID)) u_ring (
     .clk(clk_ring),
     .rst(rst_ring),
-    .core_rst(rst_core_ring),
+    .core_rst(rst_core_hop),
     .ring_in_data(ring_in_data),
     .ring_in_valid(ring_in_valid),
     .ring_out_data(ring_out_data),
@@ -122,7 +130,7 @@ module iqc #(
     .rst(rst_pwr),
     .rst_async(rst_core),
     .clk_ring(clk_ring),
-    .rst_ring_core(rst_core_ring),
+    .rst_ring_core(rst_core_hop),
     .test_mode(test_mode),
     .pwr_req(pwr_req),
     .pwr_ack(pwr_ack),
@@ -134,6 +142,7 @@ module iqc #(
   );
 
   // ESTIMATOR OUTPUTS AND CLAMPS
+  logic        est_coef_lock;
   logic        est_coef_rd_chain;
   logic [2:0]  est_coef_rd_index;
   logic        est_coef_wr_valid;
@@ -145,6 +154,7 @@ module iqc #(
   logic [10:0] est_events;
   logic        est_idle;
   logic [22:0] est_scan_out;
+  logic        coef_lock;
   logic        coef_rd_chain;
   logic [2:0]  coef_rd_index;
   logic        coef_wr_valid;
@@ -158,6 +168,7 @@ module iqc #(
 
   iso_clamp u_iso (
     .iso_en(iso_en),
+    .est_coef_lock(est_coef_lock),
     .est_coef_rd_chain(est_coef_rd_chain),
     .est_coef_rd_index(est_coef_rd_index),
     .est_coef_wr_valid(est_coef_wr_valid),
@@ -169,6 +180,7 @@ module iqc #(
     .est_events(est_events),
     .est_idle(est_idle),
     .est_scan_out(est_scan_out),
+    .coef_lock(coef_lock),
     .coef_rd_chain(coef_rd_chain),
     .coef_rd_index(coef_rd_index),
     .coef_wr_valid(coef_wr_valid),
@@ -187,6 +199,7 @@ module iqc #(
   logic [1:0]  swap_refused;
   logic [1:0]  bank_active;
   logic [1:0]  shadow_partial;
+  logic [1:0]  coef_ready_chain;
   logic [35:0] active_data0;
   logic [35:0] active_data1;
   logic [17:0] reg_rd_data0;
@@ -213,6 +226,8 @@ module iqc #(
     .est_wr_index(coef_wr_index),
     .est_wr_data(coef_wr_data),
     .est_swap(coef_swap && !coef_swap_chain),
+    .est_lock(coef_lock && !coef_rd_chain),
+    .est_ready(coef_ready_chain[0]),
     .est_rd_index(coef_rd_index),
     .est_rd_data(active_data0),
     .reg_wr_valid(reg_wr_valid[0]),
@@ -242,6 +257,8 @@ module iqc #(
     .est_wr_index(coef_wr_index),
     .est_wr_data(coef_wr_data),
     .est_swap(coef_swap && coef_swap_chain),
+    .est_lock(coef_lock && coef_rd_chain),
+    .est_ready(coef_ready_chain[1]),
     .est_rd_index(coef_rd_index),
     .est_rd_data(active_data1),
     .reg_wr_valid(reg_wr_valid[1]),
@@ -261,9 +278,11 @@ module iqc #(
 
   // ACTIVE COEFFICIENT READ
   logic [35:0] coef_rd_data;
+  logic        coef_ready;
 
   always_ff @(posedge clk_core) begin
     coef_rd_data <= coef_rd_chain ? active_data1 : active_data0;
+    coef_ready <= coef_rd_chain ? coef_ready_chain[1] : coef_ready_chain[0];
   end
 
   // REGISTERS
@@ -379,6 +398,8 @@ module iqc #(
     .ref_cfg_wr(ref_cfg_wr),
     .coef_cfg_wr(coef_cfg_wr),
     .coef_rd_data(coef_rd_data),
+    .coef_ready(coef_ready),
+    .coef_lock(est_coef_lock),
     .coef_rd_chain(est_coef_rd_chain),
     .coef_rd_index(est_coef_rd_index),
     .coef_wr_valid(est_coef_wr_valid),

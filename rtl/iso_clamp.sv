@@ -1,6 +1,7 @@
 // Clamps on every estimator output at the power-domain boundary.
 module iso_clamp (
   input  logic        iso_en,
+  input  logic        est_coef_lock,
   input  logic        est_coef_rd_chain,
   input  logic [2:0]  est_coef_rd_index,
   input  logic        est_coef_wr_valid,
@@ -12,6 +13,7 @@ module iso_clamp (
   input  logic [10:0] est_events,
   input  logic        est_idle,
   input  logic [22:0] est_scan_out,
+  output logic        coef_lock,
   output logic        coef_rd_chain,
   output logic [2:0]  coef_rd_index,
   output logic        coef_wr_valid,
@@ -30,10 +32,10 @@ module iso_clamp (
   assign pass = ~iso_en;
 
   // CLAMP TO 0
-  iso_and #(.WIDTH(4)) u_coef_rd (
-    .data_in({est_coef_rd_chain, est_coef_rd_index}),
+  iso_and #(.WIDTH(5)) u_coef_rd (
+    .data_in({est_coef_lock, est_coef_rd_chain, est_coef_rd_index}),
     .pass(pass),
-    .data_out({coef_rd_chain, coef_rd_index})
+    .data_out({coef_lock, coef_rd_chain, coef_rd_index})
   );
 
   iso_and #(.WIDTH(41)) u_coef_wr (

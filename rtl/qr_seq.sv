@@ -13,6 +13,7 @@ module qr_seq
   input  logic                 upd_chain,
   input  logic                 snap_req,
   input  logic                 snap_chain,
+  input  logic                 snap_cancel,
   output logic                 snap_ready,
   input  logic                 snap_rd_req,
   input  logic [5:0]           snap_rd_index,
@@ -115,6 +116,8 @@ module qr_seq
         armed <= 1'b0;
         capturing <= 1'b1;
         copies <= '0;
+      end else if (snap_cancel) begin
+        armed <= 1'b0;
       end else if (snap_req && !capturing) begin
         armed <= 1'b1;
         armed_chain <= snap_chain;

@@ -48,6 +48,8 @@ module estimator #(parameter int N_ROT = 3) (
   input  logic         ref_cfg_wr,
   input  logic [1:0]   coef_cfg_wr,
   input  logic [35:0]  coef_rd_data,
+  input  logic         coef_ready,
+  output logic         coef_lock,
   output logic         coef_rd_chain,
   output logic [2:0]   coef_rd_index,
   output logic         coef_wr_valid,
@@ -65,6 +67,7 @@ module estimator #(parameter int N_ROT = 3) (
   always_ff @(posedge clk) begin
     if (rst) begin
       step <= 9'd0;
+      coef_lock <= 1'b1;
       coef_rd_chain <= 1'b1;
       coef_rd_index <= 3'd7;
       coef_wr_valid <= 1'b1;
@@ -77,6 +80,7 @@ module estimator #(parameter int N_ROT = 3) (
       idle <= 1'b0;
     end else begin
       if (step != 9'h1FF && !stop) step <= step + 9'd1;
+      coef_lock <= 1'b0;
       coef_rd_chain <= cfg_chain;
       coef_rd_index <= 3'd0;
       coef_wr_valid <= (step >= 9'd200) && (step < 9'd208);

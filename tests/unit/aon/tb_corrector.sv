@@ -13,6 +13,8 @@ module tb_corrector;
   logic [2:0]  est_wr_index = '0;
   logic [35:0] est_wr_data = '0;
   logic        est_swap = 1'b0;
+  logic        est_lock = 1'b0;
+  logic        est_ready;
   logic [2:0]  est_rd_index = '0;
   logic [35:0] est_rd_data;
   logic        reg_wr_valid = 1'b0;

@@ -13,6 +13,7 @@ module qr_array #(
   input  logic [467:0] upd_x,
   input  logic         snap_req,
   input  logic         snap_chain,
+  input  logic         snap_cancel,
   output logic         snap_ready,
   output logic [207:0] snap_rii,
   input  logic         snap_rd_req,
@@ -69,6 +70,9 @@ module qr_array #(
         assert (!armed && !captured) else $error("second snapshot while one is live");
         armed <= 1'b1;
         armed_chain <= snap_chain;
+      end
+      if (snap_cancel) begin
+        armed <= 1'b0;
       end
       if (armed && frame_start && upd_valid && (upd_chain == armed_chain)) begin
         armed <= 1'b0;

@@ -22,6 +22,9 @@ module tb_backsub #(
   logic         frame_start;
   logic         snap_req;
   logic         snap_chain;
+  logic         snap_cancel;
+  logic         coef_lock;
+  logic         coef_ready;
   logic         snap_ready;
   logic [207:0] snap_rii;
   logic         snap_rd_req;
@@ -44,8 +47,8 @@ module tb_backsub #(
   qr_array #(.N_ROT(N_ROT)) u_qr (
     .clk(clk), .rst(rst), .cfg_sqrt_lambda(18'd0), .cfg_rii_init(26'd0), .init_done(init_done),
     .frame_start(frame_start), .upd_valid(1'b1), .upd_chain(cfg_chain), .upd_x(468'd0),
-    .snap_req(snap_req), .snap_chain(snap_chain), .snap_ready(snap_ready), .snap_rii(snap_rii),
-    .snap_rd_req(snap_rd_req), .snap_rd_index(snap_rd_index), .snap_rd_valid(snap_rd_valid),
+    .snap_req(snap_req), .snap_chain(snap_chain), .snap_cancel(snap_cancel), .snap_ready(snap_ready),
+    .snap_rii(snap_rii), .snap_rd_req(snap_rd_req), .snap_rd_index(snap_rd_index), .snap_rd_valid(snap_rd_valid),
     .snap_rd_data(snap_rd_data), .busy(qr_busy)
   );
 
@@ -54,7 +57,8 @@ module tb_backsub #(
     .cfg_bs_period(cfg_bs_period), .cfg_bs_alpha(cfg_bs_alpha), .cfg_rii_floor(cfg_rii_floor),
     .cfg_c_tap(cfg_c_tap), .cfg_c_dc(cfg_c_dc), .coef_cfg_wr(coef_cfg_wr), .broken(broken), .frozen(1'b0),
     .frame_start(frame_start), .upd_valid(1'b1), .upd_chain(cfg_chain), .snap_req(snap_req),
-    .snap_chain(snap_chain), .snap_ready(snap_ready), .snap_rii(snap_rii), .snap_rd_req(snap_rd_req),
+    .snap_chain(snap_chain), .snap_cancel(snap_cancel), .snap_ready(snap_ready), .snap_rii(snap_rii),
+    .snap_rd_req(snap_rd_req), .coef_ready(coef_ready), .coef_lock(coef_lock),
     .snap_rd_index(snap_rd_index), .snap_rd_valid(snap_rd_valid), .snap_rd_data(snap_rd_data),
     .coef_rd_data(coef_rd_data), .coef_rd_chain(coef_rd_chain), .coef_rd_index(coef_rd_index),
     .coef_wr_valid(coef_wr_valid), .coef_wr_chain(coef_wr_chain), .coef_wr_index(coef_wr_index),
@@ -68,6 +72,7 @@ module tb_backsub #(
 
   always_ff @(posedge clk) begin
     coef_rd_data <= active[coef_rd_chain][coef_rd_index];
+    coef_ready <= coef_lock;
   end
 
   localparam int CASE_WORDS = 7 + 8 + 36 + 8 + 8 + 2;

@@ -32,7 +32,7 @@ module tb_estimator #(
     .cfg_bs_period(16'd256), .cfg_bs_alpha(3'd2), .cfg_rii_floor(26'd64), .cfg_rii_init(26'd1024),
     .cfg_e_min(cfg_e_min), .cfg_align_taps(cfg_align_taps), .cfg_lb_dc(cfg_lb_dc), .cfg_lb_image(cfg_lb_image),
     .cfg_c_tap(72'd0), .cfg_c_dc(72'd0), .ref_cfg_wr(1'b0), .coef_cfg_wr(2'b00), .coef_rd_data(36'd0),
-    .coef_rd_chain(), .coef_rd_index(), .coef_wr_valid(), .coef_wr_chain(), .coef_wr_index(), .coef_wr_data(),
+    .coef_ready(1'b0), .coef_lock(), .coef_rd_chain(), .coef_rd_index(), .coef_wr_valid(), .coef_wr_chain(), .coef_wr_index(), .coef_wr_data(),
     .coef_swap(), .coef_swap_chain(), .events(events), .idle(idle)
   );
 

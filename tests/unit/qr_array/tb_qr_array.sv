@@ -39,6 +39,7 @@ module tb_qr_array;
     .upd_x(upd_x),
     .snap_req(snap_req),
     .snap_chain(snap_chain),
+    .snap_cancel(1'b0),
     .snap_ready(snap_ready),
     .snap_rii(snap_rii),
     .snap_rd_req(snap_rd_req),
