@@ -305,6 +305,7 @@ own-checks:
 	NUM_CORES=$(NUM_CORES) bash scripts/est_off_sim.sh $(FINAL_V) || status=1; \
 	bash scripts/xprop_reset.sh $(FINAL_V) || status=1; \
 	python3 scripts/slvt_share.py $(FINAL_ODB) || status=1; \
+	IQC_ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/reset_loads.tcl || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECKED_ODB=$(FINAL_ODB) || status=1; \
 	bash scripts/branch_skew.sh $(FINAL_ODB) $(SIGNOFF_OUT)/parasitics || status=1; \
 	python3 scripts/ir_maps.py $(SIGNOFF_OUT)/ir || status=1; \

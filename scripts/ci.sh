@@ -116,6 +116,7 @@ flow_and_checks() {
     run check_floorplan make check-floorplan CHECKED_ODB="$placed" NUM_CORES="$FLOW_CORES" &
     run signoff_early signoff run signoff/iqc.toml --early "$placed" -j "$EARLY_CORES" &
     run slvt_share python3 scripts/slvt_share.py "$placed" &
+    run reset_loads env IQC_ODB="$placed" openroad -no_splash -exit scripts/reset_loads.tcl &
     wait
 }
 flow_and_checks &
@@ -146,7 +147,7 @@ done
 # FLOW RESULTS
 wait "$flow_pid"
 for name in flow_global_place check_place check_floorplan signoff_early slvt_share \
-            xprop_reset clamp_sim; do
+            reset_loads xprop_reset clamp_sim; do
     report "$name"
 done
 

@@ -82,10 +82,14 @@ reason = "scan chains are stitched after placement; functional modes hold scan_e
 # power handshake cross by four-phase handshakes ('Interface specification',
 # sections 'Ring' and 'Power handshake').
 
+# The crossing search ends at the synchronizers, so it does not see how their
+# outputs are used. scripts/reset_loads.tcl checks that each output reaches
+# only registered copies.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-reason = "asserted asynchronously, released through a two-flop synchronizer in clk_core and another in clk_ring ('IQ corrector with QR-RLS estimator', 'Clocks, resets and modes')"
+to = ["u_rst_core.meta_reg", "u_rst_core.rst_reg", "u_rst_core_ring.meta_reg", "u_rst_core_ring.rst_reg"]
+reason = "asserted asynchronously, released through a two-flop synchronizer in clk_core and another in clk_ring, each followed by a registered copy for its loads ('IQ corrector with QR-RLS estimator', 'Clocks, resets and modes')"
 
 [[crossing]]
 scheme = "reset"
