@@ -431,6 +431,8 @@ Interface timing
   ``snap_req``. A request while a capture is in progress, or in
   the frame-start cycle that starts one, is ignored. Only one snapshot is
   live, in words 36 to 63 and 100 to 107 for either chain.
+* ``snap_cancel`` disarms a capture that has not started. It is ignored in
+  the frame-start cycle in which the armed update enters.
 * The captured update pushes each new r_ij and z_i into the snapshot FIFO
   (depth 7 at U = 40, 4 at U = 56) as it writes its live word, and the FIFO
   drains into idle write slots. ``snap_ready`` is high for one cycle when

@@ -22,6 +22,8 @@ port                 dir   width  use
                                   ``ref_break``)
 ``est_wr_*``         in    40     estimator shadow write: valid, index, {I, Q}
 ``est_swap``         in    1      estimator swap request
+``est_lock``         in    1      estimator load of this chain in progress
+``est_ready``        out   1      lock held and no swap pending, registered
 ``est_rd_index``     in    3      active coefficient read, index 7 is the DC term
 ``est_rd_data``      out   36     active coefficient {I, Q}, combinational
 ``reg_wr_*``         in    23     register shadow write: valid, index, part (0 I,
@@ -36,7 +38,10 @@ port                 dir   width  use
 ===================  ====  =====  ==================================================
 
 The top registers ``est_rd_data`` of the chain named by ``coef_rd_chain``,
-so the estimator sees its data one cycle after the request.
+so the estimator sees its data one cycle after the request. ``est_ready``
+of that chain passes one more register in the top on its way to
+``coef_ready``, and ``est_lock`` is the estimator's ``coef_lock`` for that
+chain alone.
 
 Pipeline
 --------
@@ -153,6 +158,9 @@ the input is high when edge e rises, the corrector behaves as follows:
 input at edge e            effect
 =========================  ===========================================================
 ``est_wr_valid``           written into the shadow bank on edge e + 1, partial set
+``est_lock``, rising       partial set on edge e + 1
+``est_lock``, held         ``est_ready`` high after edge e + 1 when ``est_lock`` was also
+                           high at edge e - 1 and no swap is pending after edge e
 ``reg_wr_valid``           written into the shadow bank on edge e + 2
 ``est_swap``               applies from the first sample whose port edge is after e,
                            partial cleared
@@ -166,8 +174,8 @@ input at edge e            effect
 A request at the same edge as a strobe therefore applies to the next
 sample. For a cycle-exact model we process each edge f in this order:
 
-#. the estimator write and swap of edge f (a swap clears a partial flag
-   set by a write of the same edge),
+#. the estimator write, lock rise and swap of edge f (a swap clears a
+   partial flag set by a write or a lock rise of the same edge),
 #. the register write, whole mark and swap of edge f - 1, where a swap is
    refused while the flag is set and ``swap_refused`` pulses after
    edge f + 1,
@@ -175,9 +183,13 @@ sample. For a cycle-exact model we process each edge f in this order:
    as it stands after the steps above,
 #. the swap requests of edge f, which become pending.
 
+``est_ready`` is formed from the pending flag as it stands before these
+steps.
+
 The testbench holds the design to this order with random writes, swaps and
 strobes, and with a swap at each of the eight phases of the strobe for both
-sources.
+sources. It keeps ``est_lock`` low, so the lock and ``est_ready`` are not
+checked there.
 
 A swap waits for a sample. While it waits, ``bank_active``, the ``ACTIVE``
 registers and ``STATUS`` still show the bank in use, and the ``SHADOW``

@@ -6,8 +6,8 @@ It keeps the transmitted samples of both chains, aligns the calibrated chain
 with the loopback, feeds one update per loopback sample into the QR-RLS
 array, and every B updates solves the array's triangular system and moves
 the corrector's coefficients towards the result. The array itself
-(``u_qr``) is described in ``array.rst``. This chapter covers the other
-units:
+(``u_qr``) is described in the chapter "QR-RLS array". This chapter covers
+the other units:
 
 =============  ============  ===================================================
 instance       module        function
@@ -170,11 +170,11 @@ is split as d = 2h + b with h = d >> 1 and b its lowest bit, and squared as
 beside it.
 
 A sample whose E is at least ``E_MIN`` is accepted. The count of accepted
-samples runs to ``REG_PERIOD``, and the accepted sample that reaches it is
-replaced by a regularization update and restarts the count (a period of 0
-means no regularization, and the count saturates at 65535). The accepted
-update waits in the update register and enters the array at the next frame
-start, with ``upd_chain`` equal to the chain at intake.
+samples runs to ``REG_PERIOD``, and the accepted sample that reaches or
+passes it is replaced by a regularization update and restarts the count (a
+period of 0 means no regularization, and the count saturates at 65535). The
+accepted update waits in the update register and enters the array at the
+next frame start, with ``upd_chain`` equal to the chain at intake.
 
 =====================  ===================================  ==================
 array element          loopback update                      regularization
@@ -212,13 +212,22 @@ Snapshot
 ~~~~~~~~
 
 ``backsub`` counts the updates of the calibrated chain that enter the
-array. When the count reaches B (``BS_PERIOD``), back-substitution is
-enabled, the estimator is not frozen and no snapshot is live, it pulses
-``snap_req`` for the calibrated chain, captures that chain's c_tap and c_dc
-and restarts the count. It never requests in a frame-start cycle, so the
-captured update K is the first update of the chain to enter in a later
-frame. Only one snapshot is live at a time. If the previous one is still
-being solved or loaded when the count reaches B, the request waits for it.
+array. The count runs on across a change of chain. Once the count has
+reached B (``BS_PERIOD``) while back-substitution is enabled, the estimator
+is not frozen and no snapshot is live, it pulses ``snap_req`` for the
+calibrated chain, captures that chain's c_tap and c_dc and restarts the
+count. It never requests in a frame-start cycle, so the captured update K
+is the first update of the chain to enter in a later frame. Only one
+snapshot is live at a time. If the previous one is still being solved or
+loaded when the count reaches B, the request waits for it. A request that
+waited is made when the wait ends, and its K follows the same rule. After a
+freeze, K is the update of the sample that ended the freeze or the next
+one, depending on the array's frame phase.
+
+A change of ``CAL_CTRL.chain`` before K has entered withdraws the request.
+``backsub`` returns to idle and pulses ``snap_cancel``, which disarms the
+capture in the array. The next request comes once B updates of the new
+chain have been counted.
 
 The snapshot is discarded, with its event and without any write, when:
 
@@ -235,11 +244,12 @@ any R_ii equal to 0 (only reachable with a floor of 0)   2 reciprocal
                                                          saturated
 =======================================================  ==================
 
-The first two are checked at ``snap_ready``, with the break first. The R_ii
-are then scanned from row 8 to row 1 in eight cycles, before any value is
-read. A change of c_tap or c_dc during the solve or load ends the work at
-once. If shadow writes were made already, the bank stays partial and no
-swap follows.
+The first two are checked at ``snap_ready``, with the break first, so a
+snapshot with both is discarded as a reference break alone. The R_ii are
+then scanned from row 8 to row 1 in eight cycles, before any value is read.
+A write of c_tap or c_dc after ``snap_ready`` ends the work at once. If
+``coef_lock`` had risen, the bank stays partial, with or without a shadow
+write, and no swap follows.
 
 Solve
 ~~~~~
@@ -280,18 +290,39 @@ the saturated value.
 Load
 ~~~~
 
-For index k = 0..6 (tap k, from row k + 1) and 7 (DC term, row 8), with
-c = c_tap or c_dc as captured at the request:
+When the solve ends, ``backsub`` enters LOCK and raises ``coef_lock`` in the
+next cycle, with ``coef_rd_chain`` naming the chain. ``coef_lock`` is a
+register output and is clamped to 0 with the read bus. The corrector marks
+its shadow bank partial on the rise and answers ``coef_ready`` once no swap
+of the chain is pending, four cycles after the rise at the earliest.
+``backsub`` reads no active coefficient before ``coef_ready``, so LOCK
+lasts at least six cycles. ``coef_lock`` stays high through the load and
+falls in the cycle of ``coef_swap``.
 
-    w_t = round( -(c * v), 16 )
+For the taps, index k = 0..6 (from row k + 1), with c_tap as captured at
+the request:
+
+    w_t = round( -(c_tap * v_k), 16 )
+
+For the DC term, index 7 (row 8), with c_dc as captured, c the active DC
+term and S the sum of the seven tap targets of this load, each saturated to
+18 bits:
+
+    c_t = round( -(2 c_dc * v_dc - S * conj(c)), 17 )
+
+Each coefficient w (c for the DC term) then moves towards its target:
+
     w_new = saturate_18( w + floor( (w_t - w) / 2^BS_ALPHA ) )
 
 w is the active coefficient, read through ``coef_rd_chain`` and
-``coef_rd_index`` and taken one cycle after the request. Each index takes
-eleven cycles: the read, four products, the two-step update and the write to
-the shadow bank through ``coef_wr_*``. A coefficient whose I or Q part
-saturates gives a load-saturated event (bit 4). After index 7,
-``coef_swap`` is pulsed for the chain, with the load-done event (bit 9).
+``coef_rd_index`` and taken one cycle after the request. Each tap index
+takes eleven cycles: the read, four products, the two-step update and the
+write to the shadow bank through ``coef_wr_*``. The DC index takes fifteen,
+because S conj(c) needs four more products. ``BS_ALPHA`` is read for each
+index, at its update step, so a write during a load applies from the next
+index at the latest. A coefficient whose I or Q part saturates gives a
+load-saturated event (bit 4). After index 7, ``coef_swap`` is pulsed for
+the chain, with the load-done event (bit 9).
 
 Scaling
 ~~~~~~~
@@ -300,10 +331,19 @@ The regressor's constant element is half of full scale, so the DC term of
 the desired value is v_dc / 2. With h the loop gain from the TX output to
 the loopback, a TX image k and a TX offset d show in the desired value as
 v = (h / conj(h)) * k and v_dc = 2 h d. With c_tap = conj(h) / h and
-c_dc = 1 / (2h), w_t = -k and c_t = -d, which cancel them whatever the loop
-phase. The history holds the transmitted samples, so v estimates the
-analog impairment itself and the targets are absolute. alpha only sets how
-fast the load follows them.
+c_dc = 1 / (2h), w_t = -k, which cancels the image whatever the loop phase,
+and c_dc v_dc = d.
+
+The transmitter also images the DC term. With K the sum of its image taps,
+which the tap targets give as S = -K, the output DC is c + K conj(c) + d,
+and the DC target is -d - K conj(c). Its fixed point under the load is
+
+    c = -(d - K conj(d)) / (1 - abs(K)^2)
+
+which cancels the leakage together with the transmitter's image of the DC
+term, whatever the loop phase. The history holds the transmitted samples,
+so v estimates the analog impairment itself and the targets are absolute.
+alpha only sets how fast the load follows them.
 
 Timing of one snapshot
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -311,29 +351,30 @@ Timing of one snapshot
 From the request, K enters within one frame. Row 8 of K runs in its 14th to
 16th frames at U = 40, and the copy ends 607 cycles after the start of the
 frame in which K entered (668 at U = 56), so we take 16 frames for the
-array. The solve then takes about 36 reads plus
-the reciprocal of the first rows, and the load 89 cycles. The smallest B is
-32, so all of this must fit in 32 frames when every frame carries an
+array. The solve then takes about 36 reads plus the reciprocal of the first
+rows, and the lock and the load at least 99 cycles. The smallest B is 32,
+so all of this must fit in 32 frames when every frame carries an
 update (1280 cycles at U = 40, 1792 at U = 56). We measured it with a
 stand-in for the array that answers each snapshot read after a fixed
-latency:
+latency, and with ``coef_ready`` one cycle after ``coef_lock`` (three cycles
+earlier than in the block):
 
 ====================  ====================  ====================
 array read latency    request to swap,      request to swap,
 (cycles)              U = 40                U = 56
 ====================  ====================  ====================
-1                     1034                  1306
-8                     1137                  1409
-12                    1265                  1537
-13                    1301                  1573
-19                    1517                  1789
-20                    1553                  1825
-30                    1913                  2185
+1                     1041                  1313
+8                     1144                  1416
+12                    1272                  1544
+13                    1308                  1580
+18                    1488                  1760
+19                    1524                  1796
+30                    1920                  2192
 ====================  ====================  ====================
 
 Each cycle of read latency adds 36 cycles. The snapshot fits in B = 32
 updates while the array answers a read within 12 cycles at U = 40 and
-within 19 cycles at U = 56. A slower array is not an error: the next
+within 18 cycles at U = 56. A slower array is not an error: the next
 request then waits for the solve, and the snapshot period grows beyond B.
 
 Power-down and reset
@@ -346,8 +387,8 @@ follows ten cycles later.
   an update waiting for its frame start does not enter.
 * A snapshot that is being copied or solved is abandoned with no event.
 * A load stops at once. No write and no swap leave ``backsub`` from the
-  cycle ``stop`` is high, so the shadow bank stays partial if a write was
-  made.
+  cycle ``stop`` is high, and the shadow bank stays partial once
+  ``coef_lock`` has risen, with or without a write.
 
 After the reset every count, the frozen state and the regularization index
 start from 0, the history is treated as empty (count 0) and no snapshot is
@@ -386,6 +427,7 @@ Assumptions on the array
 * A new snapshot read may be requested in the cycle ``snap_rd_valid`` of
   the previous one is high.
 * ``snap_rii`` holds from ``snap_ready`` until the next capture.
+* ``snap_cancel`` disarms a capture that has not started.
 
 Verification
 ------------

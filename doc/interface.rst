@@ -59,7 +59,9 @@ are accepted and count as a break in the reference (see Loopback).
 Each accepted sample x[n] produces exactly one output sample, with
 ``txN_out_stb`` high for one cycle, a constant 12 cycles after the edge that
 accepted it. Both chains have the same latency. Between samples
-``txN_out_iq`` holds its last value.
+``txN_out_iq`` holds its last value. Samples in flight when ``rst_core_n``
+falls produce no output, except that ``txN_out_stb`` can still be high after
+the first ``clk_core`` edge that follows the fall.
 
 The output is
 
@@ -86,11 +88,16 @@ request in the same cycle as a strobe applies to the next sample). All taps
 and the DC term of one output sample come from one bank. Swap requests
 that arrive before that sample merge into one swap.
 
-The shadow bank becomes partial when the estimator writes a coefficient of
-it, and whole again when the estimator requests its swap. A swap requested
-from the ring while the bank is partial is refused and sets the chain's
-swap-refused bit. Writing 1 to ``CORR_CTRL.shadow_whole`` marks the bank
-whole again. Both banks reset to zero.
+The shadow bank becomes partial when the estimator starts a load of the
+chain, before the load reads its first active coefficient, and whole again
+when the estimator requests the load's swap. A swap requested from the ring
+while the bank is partial is refused and sets the chain's swap-refused bit.
+The ``CORR_CTRL`` write itself gets a normal response. A ring swap taken
+before the load starts, or an estimator swap still pending, applies first,
+with the next accepted sample, and the load waits for it. With the TX idle
+the load therefore waits for the next sample. Writing 1 to
+``CORR_CTRL.shadow_whole`` marks the bank whole again. Both banks reset to
+zero.
 
 A swap waits for the next accepted sample, so with the TX idle it can wait
 indefinitely. Until that sample, ``ACTIVE`` and ``STATUS`` show the bank in
@@ -108,11 +115,14 @@ The loopback carries one sample of the calibrated chain every ``U`` cycles
 is taken when ``lb_stb`` is high at a rising edge of ``clk_core``. It is
 used for an array update only when all of these hold:
 
-* the estimator is on, and ``CAL_CTRL.intake`` is 1;
+* the estimator is on, and ``CAL_CTRL.intake`` is 1 (a sample before
+  ``pwr_ack`` rises may be used or ignored, and its events may go
+  uncounted);
 * ``lb_chain`` equals ``CAL_CTRL.chain`` (otherwise the wrong-chain count
   goes up);
-* it comes at least ``U`` cycles after the last sample that was taken
-  (otherwise the overrun count goes up);
+* no loopback frame is open (otherwise the overrun count goes up). A sample
+  that passes the chain test and finds no frame open opens one of ``U``
+  cycles;
 * the calibrated chain has output more than D + 16 contiguous samples
   (otherwise the sample is ignored);
 * the DC-free energy of the regressor, the sum of ``|r[m-e] - r[m-e-1]|^2``
@@ -120,15 +130,17 @@ used for an array update only when all of these hold:
   up and the array is frozen for that frame).
 
 The count of contiguous samples of a chain is cleared when an output sample
-is more than 8 cycles after the previous one (from the ninth cycle after the
-last strobe), when an input strobe of the chain is dropped, and, for both
-chains, when ``CAL_CTRL``, ``DELAY`` or an alignment tap is written.
+is more than 8 cycles after the previous one, when an input strobe of the
+chain is dropped, and, for both chains, when ``CAL_CTRL``, ``DELAY`` or an
+alignment tap is written. For the first case, a loopback sample taken at
+edge s + 9 or later, where the chain's last ``txN_out_stb`` was high after
+edge s, finds the count cleared.
 
 A loopback sample taken at edge t is paired with reference index m = n - 1,
 where n is the index of the last output sample of the calibrated chain whose
 ``txN_out_stb`` was high after an edge before t. The desired value is
 y' - r[m] and the regressor is conj(r[m]) ... conj(r[m-6]) and a constant,
-as given in ``estimator.rst``.
+as given in the chapter "Estimator", section "Loopback intake".
 
 Estimator settings
 ------------------
@@ -140,8 +152,9 @@ The SoC measures the loopback path before a calibration and programs it:
   that the aligned reference r equals the expected loopback sample without
   impairments. The block expects 0.3 <= abs(h) <= 1.
 * ``C_TAP`` is conj(h) / h and ``C_DC`` is 1 / (2h) for the chain. With
-  these the loaded taps cancel the image and the DC term cancels the LO
-  leakage, whatever the loop phase.
+  these the loaded taps cancel the image, and the DC term converges to the
+  value that cancels the LO leakage together with the transmitter's image
+  of it, whatever the loop phase.
 * ``LB_DC`` is measured with the loopback input disconnected, and
   ``LB_IMAGE`` with an independent tone into the receiver (or from two
   estimates taken with the loopback phase turned by 90 degrees). Measured
@@ -179,7 +192,7 @@ byte  contents
 0     0x00, the ring master
 1     opcode | 0x80, with bit 6 set for an error response
 2-3   register address as requested
-4-7   read data (read), written data (write), zero on error
+4-7   read data (read), the request's data bytes (write), zero on error
 ====  ================================================================
 
 A response is sent only after ``ring_in_valid`` has been low for one cycle,
@@ -194,11 +207,15 @@ outstanding. Outcomes when requests meet:
 * While the core is in reset, each request for this block gets an error
   response at once and ``RING_RESET_ERRS`` counts it. A request that is
   being executed when the core reset asserts gets an error response and is
-  counted too.
+  counted too. Requests for the registers from 0xFF0, and requests with an
+  unknown opcode or with bits 7:4 of byte 2 set, are answered as at any
+  other time and are not counted.
 * An access to an unmapped address, or a write to a read-only register,
   gets an error response and changes nothing. So do an unknown opcode, an
   address byte 2 with bits 7:4 set, a write of ``DELAY`` outside 2 to 1000
-  and a write of ``BS_PERIOD`` below 32.
+  and a write of ``BS_PERIOD`` below 32. Both ranges are judged on the field
+  (``DELAY[9:0]``, ``BS_PERIOD[15:0]``). Bits above a field are ignored, in
+  every register.
 
 A response can follow forwarded bytes with no gap on the output. A ring
 reset during an access can leave the access done with no response.
@@ -224,7 +241,9 @@ once the estimator is running. The SoC lowers ``pwr_req``; the block clamps
 the estimator's outputs and answers with ``pwr_ack`` low, after which the SoC
 may remove VDD_EST.
 
-Power-up, in ``clk_core`` cycles after the synchronized rise of ``pwr_req``:
+Cycle 0 is the first ``clk_core`` edge that samples the synchronized
+``pwr_req`` high (low for a power-down), and cycle c is c edges later.
+Power-up:
 
 =====  ============================================================
 cycle  action
@@ -235,7 +254,7 @@ cycle  action
 180    ``pwr_ack`` raised (then synchronized into ``clk_ring``)
 =====  ============================================================
 
-Power-down, after the synchronized fall of ``pwr_req``:
+Power-down:
 
 =====  ============================================================
 cycle  action
@@ -250,18 +269,20 @@ cycle  action
 ``pwr_req`` passes two ``clk_ring`` flops (the port register and a flop on
 the synchronized core reset) and a two-flop synchronizer into ``clk_core``.
 ``pwr_ack`` leaves a ``clk_core`` flop and passes a two-flop synchronizer in
-``clk_ring``, whose second flop is the output register. The cycle counts
-above start at the output of the ``clk_core`` synchronizer.
+``clk_ring``, whose second flop is the output register.
 
 A change of ``pwr_req`` during a sequence is acted on when the sequence
 ends, so ``pwr_ack`` rises at the end of a power-up and falls after the
-power-down that follows. A ring reset alone leaves the power state as it is. A core reset alone
-puts the clamps on at once, stops and resets the estimator and lowers
-``pwr_ack``; a power-up follows if ``pwr_req`` is still high.
+power-down that follows. A ring reset alone leaves the power state and the
+handshake as they are. ``pwr_req`` is still sampled, and a change is acted
+on. A core reset alone puts the clamps on at once, stops and resets the
+estimator and lowers ``pwr_ack``; a power-up follows if ``pwr_req`` is
+still high.
 
-A load that is abandoned leaves the shadow bank partial, and no swap
-happens. A snapshot or back-substitution that is cut off is lost. The
-estimator restarts from reset and the corrector keeps its coefficients.
+A load that is abandoned leaves the shadow bank partial, even when it made
+no write, and no swap happens. A snapshot or back-substitution that is cut
+off is lost. The estimator restarts from reset and the corrector keeps its
+coefficients.
 
 Registers
 ---------
@@ -282,13 +303,15 @@ address  name                 type  fields
                                     refused, [4] snapshot discarded, R_ii floor,
                                     [5] discarded, reference break, [6] discarded,
                                     reciprocal saturated, [7] discarded, c_tap or c_dc
-                                    changed, [8] load saturated, [9] solution
-                                    saturated
+                                    written (any write, of the same value too),
+                                    [8] load saturated, [9] solution saturated
 0x003    ``CAL_CTRL``         RW    [0] chain, [1] intake, [2] back-substitution
-                                    enable
+                                    enable (reset 0)
 0x004    ``DELAY``            RW    [9:0] coarse delay D, 2 to 1000 (reset 64)
 0x005    ``SQRT_LAMBDA``      RW    [17:0] sqrt(lambda), units 2^-18
-                                    (reset 261632)
+                                    (reset 261632). A write applies from the next
+                                    row pass, so an update in the array may use
+                                    both values.
 0x006    ``REG_PERIOD``       RW    [15:0] N_REG, accepted samples per
                                     regularization update, 0 = none (reset 64)
 0x007    ``REG_AMP``          RW    [15:0] sqrt(delta), sample units (reset 2048)
@@ -305,14 +328,17 @@ address  name                 type  fields
 0x00F    ``UPDATES``          RO    [31:0] array updates started, regularization
                                     updates included
 0x010    ``ALIGN_TAP_I[k]``   RW    [15:0] fractional-delay tap k at 0x010 + 2k, I,
-                                    units 2^-14
+                                    units 2^-14 (reset 0)
 0x011    ``ALIGN_TAP_Q[k]``   RW    [15:0] tap k at 0x011 + 2k, Q (k = 0..7)
-0x020    ``LB_DC_I/Q``        RW    0x020, 0x021: [15:0] d_lb, sample units
-0x022    ``LB_IMAGE_I/Q``     RW    0x022, 0x023: [15:0] k_lb, units 2^-15
+                                    (reset 0)
+0x020    ``LB_DC_I/Q``        RW    0x020, 0x021: [15:0] d_lb, sample units (reset 0)
+0x022    ``LB_IMAGE_I/Q``     RW    0x022, 0x023: [15:0] k_lb, units 2^-15 (reset 0)
 0x024    ``C_TAP0_I/Q``       RW    0x024, 0x025: [17:0] c_tap, chain 0, units 2^-16
+                                    (reset 0)
 0x026    ``C_DC0_I/Q``        RW    0x026, 0x027: [17:0] c_dc, chain 0, units 2^-16
-0x028    ``C_TAP1_I/Q``       RW    0x028, 0x029: chain 1
-0x02A    ``C_DC1_I/Q``        RW    0x02A, 0x02B: chain 1
+                                    (reset 0)
+0x028    ``C_TAP1_I/Q``       RW    0x028, 0x029: chain 1 (reset 0)
+0x02A    ``C_DC1_I/Q``        RW    0x02A, 0x02B: chain 1 (reset 0)
 0x030    ``CORR_CTRL``        WO    [0] swap chain 0, [1] swap chain 1,
                                     [4] shadow_whole chain 0, [5] chain 1
 0x040+   ``SHADOW0``          RW    0x040 + 2k: I, 0x041 + 2k: Q, [17:0], k = 0..7
@@ -343,8 +369,11 @@ requests that meet                             outcome
 ring write to a shadow coefficient and an      the estimator's write is made first and
 estimator write, same cycle                    the ring write in the next cycle, so
                                                the ring's value stays
-swap request and estimator load                a ring swap during a load is refused
-                                               (bank partial); the load's own swap
+swap request and estimator load                a ring swap from the start of the load
+                                               is refused (bank partial); a swap taken
+                                               or pending before it applies first, with
+                                               the next accepted sample, and the load
+                                               waits for it; the load's own swap
                                                applies from the next sample
 history write and read, same bank              the write goes first; the read waits one
                                                cycle (the schedule leaves room)
@@ -352,7 +381,9 @@ R store update and snapshot traffic            updates own their slots; snapshot
                                                and reads use only idle slots
 chain, D or tap change with updates in         updates in flight finish with their own
 flight                                         chain tag and regressors; intake waits
-                                               for D + 16 contiguous samples
+                                               for D + 16 contiguous samples; a change
+                                               of chain withdraws a snapshot request
+                                               whose update has not entered the array
 power-down during snapshot, solve or load      the work is lost; a load already begun
                                                leaves the bank partial, with no swap
 strobes closer than 8 cycles                   sample dropped, strobe-error bit set
