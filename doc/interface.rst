@@ -96,8 +96,8 @@ The ``CORR_CTRL`` write itself gets a normal response. A ring swap taken
 before the load starts, or an estimator swap still pending, applies first,
 with the next accepted sample, and the load waits for it. With the TX idle
 the load therefore waits for the next sample. Writing 1 to
-``CORR_CTRL.shadow_whole`` marks the bank whole again. Both banks reset to
-zero.
+``CORR_CTRL.shadow_whole`` marks the bank whole again, during a load too,
+and a ring swap after such a mark is taken. Both banks reset to zero.
 
 A swap waits for the next accepted sample, so with the TX idle it can wait
 indefinitely. Until that sample, ``ACTIVE`` and ``STATUS`` show the bank in
