@@ -60,6 +60,13 @@ The array can be chosen with ``--array``:
   rounded to integers.
 * ``fixed``: the bit-exact array as well (``qr_array.py``).
 
+The transmitter images the corrector's DC term c through its image taps, so
+the DC at its output is c + K conj(c) + d, with K the sum of the image taps
+and d the leakage. In all three models the DC target of a load is therefore
+-d - K conj(c), with c the active DC term and K taken as minus the sum of the
+seven tap targets. Repeated loads settle at c = -(d - K conj(d)) / (1 - abs(K)^2),
+where the output DC is zero.
+
 The model keeps these simplifications. The loop delay is a whole number of
 samples and the alignment filter is a single tap equal to h, so the
 reference matches the loopback exactly apart from the impairments. The
@@ -127,45 +134,62 @@ committed ones.
 Studies
 -------
 
-The table was produced by ``python3 model/studies.py --array fixed --jobs 2``
-(about eight minutes) on the bit-exact array and estimator, with the reset
-values above and a decimation of seven. The figures are residual image in
-dBc and LO leakage in dBFS, and where two chains are judged the worse of
-the two is given. A study marked "miss" reproduces a fault of the review
-with the fix removed, and its result is "ok" when the targets are missed.
-The floating-point and rounded runs (``--array float`` and ``rounded``) were
-last run before the energy freeze became DC-free and the decimation seven,
-and are not shown.
+The table was produced by ``python3 model/studies.py --array fixed``, then
+``--array float`` and ``--array rounded``, each on one core (about four
+minutes for the bit-exact run and one minute for each of the others), with
+the reset values above and a decimation of seven. The figures are residual
+image in dBc and then LO leakage in dBFS, and where two chains are judged the
+worse of the two is given. A study marked "miss" reproduces a fault of the
+review with the fix removed, and its result is "ok" when the targets are
+missed.
 
-=====================  ============================================  =====  ============  ======
-study                  setup                                         want   fixed         result
-=====================  ============================================  =====  ============  ======
-uncorrected            all coefficients zero                         miss   -31.1 -35.0   ok
-one_carrier            one carrier, 8,000 frames                     meet   -74.0 -65.8   ok
-two_carriers           two carriers, 8,000 frames                    meet   -70.5 -68.4   ok
-zeros_updating         20,855 updates of zeros after power-up,       meet   -68.1 -68.4   ok
-                       freeze off, then 6,000 frames of signal
-zeros_frozen           21,000 frames of zeros, freeze on (no         meet   -68.1 -68.8   ok
-                       update), then 6,000 frames of signal
-zeros_unprotected      as zeros_updating, no regularization, no      miss   -52.0 -51.3   ok
-                       R_ii floor
-b1_after_powerup       B = 1, load in the next frame, 4,000 frames   meet   -65.3 -69.9   ok
-smallest_b_d1000       B = 32, D = 1,000, 6,000 frames               meet   -67.5 -67.9   ok
-receiver_dc_image      receiver image -40 dBc, DC -46 dBFS,          meet   -72.5 -68.8   ok
-                       corrected by d_lb and k_lb
-receiver_uncorrected   the same without d_lb and k_lb                miss   -40.1 -40.2   ok
-silence                4,000 frames of signal, 8,000 of zeros,       meet   -67.2 -69.4   ok
-                       freeze on
-silence_unfrozen       the same, freeze off                          miss   -29.5 -72.7   ok
-chain_ctap             chain 0 to 1, C_TAP1 and C_DC1 written in     meet   -65.7 -65.1   ok
-                       frame K + 1 of a chain 0 snapshot
-chain_ctap_late        the same in frame K + 20                      meet   -67.2 -65.8   ok
-chain_ctap_shared      frame K + 20, one shared c_tap and c_dc       miss   -59.7 -39.6   ok
-fixed_against_float    bit-exact and floating-point array on the     meet   -64.5 -69.1   ok
-                       same rows, 4,000 frames
-=====================  ============================================  =====  ============  ======
+=====================  ==================================  =====  ===========  ===========  ===========  ======
+study                  setup                               want   fixed        float        rounded      result
+=====================  ==================================  =====  ===========  ===========  ===========  ======
+uncorrected            all coefficients zero               miss   -31.1 -35.0  -31.1 -35.0  -31.1 -35.0  ok
+one_carrier            one carrier, 8,000 frames           meet   -73.7 -92.7  -73.6 -92.9  -73.8 -92.7  ok
+two_carriers           two carriers, 8,000 frames          meet   -71.0 -80.8  -71.3 -92.9  -71.2 -92.7  ok
+zeros_updating         20,855 updates of zeros after       meet   -67.9 -80.8  -68.6 -80.8  -67.8 -85.9  ok
+                       power-up, freeze off, then 6,000
+                       frames of signal
+zeros_frozen           21,000 frames of zeros, freeze on   meet   -67.6 -81.8  -68.7 -92.7  -67.9 -94.0  ok
+                       (no update), then 6,000 frames of
+                       signal
+zeros_unprotected      as zeros_updating, no               miss   -54.6 -83.7  -57.3 -11.1  -60.2 -60.7  ok
+                       regularization, no R_ii floor
+b1_after_powerup       B = 1, load in the next frame,      meet   -65.2 -78.5  -65.4 -85.9  -65.8 -85.9  ok
+                       4,000 frames
+smallest_b_d1000       B = 32, D = 1,000, 6,000 frames     meet   -67.7 -80.7  -67.8 -79.5  -68.4 -79.5  ok
+receiver_dc_image      receiver image -40 dBc, DC -46      meet   -72.2 -73.8  -72.7 -76.2  -71.8 -76.0  ok
+                       dBFS, corrected by d_lb and k_lb
+receiver_uncorrected   the same without d_lb and k_lb      miss   -40.1 -41.0  -40.1 -41.0  -40.1 -41.0  ok
+silence                4,000 frames of signal, 8,000 of    meet   -67.1 -73.8  -67.5 -75.1  -67.2 -74.0  ok
+                       zeros, freeze on
+silence_unfrozen       the same, freeze off                miss   -29.3 -77.1  -31.1 -86.6  -31.1 -86.6  ok
+chain_ctap             chain 0 to 1, C_TAP1 and C_DC1      meet   -65.8 -79.0  -66.5 -83.5  -66.5 -82.3  ok
+                       written in frame K + 1 of a chain
+                       0 snapshot
+chain_ctap_late        the same in frame K + 20            meet   -67.4 -79.0  -67.5 -86.3  -67.3 -82.3  ok
+chain_ctap_shared      frame K + 20, one shared c_tap      miss   -59.8 -39.5  -60.0 -39.5  -59.8 -39.5  ok
+                       and c_dc
+fixed_against_float    bit-exact and floating-point        meet   -64.6 -70.7  -64.6 -70.7  -64.6 -70.7  ok
+                       array on the same rows, 4,000
+                       frames
+imaged_dc              image -22 dBc, leakage -22 dBFS,    meet   -58.2 -80.8  -57.8 -82.1  -57.8 -78.4  ok
+                       40 loads on each of two chains
+imaged_dc_24           the same at -24 dBc and -24 dBFS    meet   -57.3 -79.7  -57.9 -80.9  -58.0 -80.9  ok
+=====================  ==================================  =====  ===========  ===========  ===========  ======
 
-All sixteen studies met their expectation, and the command exited with 0.
+All eighteen studies met their expectation in each of the three runs, and
+each command exited with 0.
+
+``imaged_dc`` and ``imaged_dc_24`` use two chains of their own. Each has a
+single image tap k and a leakage d of the same level at random phases, so
+that abs(k d) is -44 dBFS or -48 dBFS. The loop gain is 0.3 on chain 0 and
+1.0 on chain 1, at random phases. Both chains carry three carriers at 0.2
+rms, B is 64, and the alignment taps, ``C_TAP`` and ``C_DC`` are set from h
+as in "Estimator settings" of the interface. Chain 0 is calibrated for 40
+loads and then chain 1 for 40 loads.
 
 Besides the two targets, some studies check more:
 
@@ -181,12 +205,21 @@ Besides the two targets, some studies check more:
   ahead.
 * ``b1_after_powerup`` and ``smallest_b_d1000`` need no saturated load or
   solution.
+* ``imaged_dc`` and ``imaged_dc_24`` need exactly 40 loads on each chain and
+  no saturated load or solution.
 * ``fixed_against_float`` feeds every row of a four-carrier loop to both
   arrays and solves both snapshots with the bit-exact back-substitution. It
   needs the two solutions within -60 dBc (taps, as the power of the
   difference) and -60 dBFS (DC term) of each other after the first 1,000
-  updates. They were within -66.2 dBc and -79.7 dBFS. It always runs the
+  updates. They were within -68.9 dBc and -78.6 dBFS. It always runs the
   bit-exact array, so its row is the same in all three runs.
+
+``tests/model/test_load.py`` checks the floating-point load targets against
+the bit-exact load (within 1 LSB for the taps and 4 LSB for the DC term,
+which sums seven rounded tap targets), checks that repeated loads settle
+where the DC at the TX output is zero, and runs ``imaged_dc`` and
+``imaged_dc_24`` on the floating-point and the bit-exact array against both
+targets.
 
 Findings
 --------
@@ -202,7 +235,7 @@ Zero samples and the ridge.
   tap solutions wander to 0.19 of full scale, and after 20,797 updates the
   image is at -14.2 dBc and the leakage at -49.3 dBFS. In floating point the
   same run stays at -28.1 dBc. With ``REG_AMP`` = 2048 the ridge holds R_ii
-  near 8,000, the bit-exact run stays at -30.4 dBc and -68.4 dBFS with parts
+  near 8,000, the bit-exact run stays at -30.0 dBc and -80.8 dBFS with parts
   of at most 7,236, and the other studies are not affected (one carrier
   -72.2 dBc, two carriers -72.6 dBc, both bit-exact). ``REG_AMP`` now
   resets to 2048, and the energy freeze, on by default, avoids the case as
@@ -217,20 +250,33 @@ Chain change.
   chain 0 corrected. ``chain_ctap_shared`` models a single c_tap and c_dc
   read at load time: chain 0 then takes a quarter step towards a target
   rotated and scaled by the other chain's loop gain, and its leakage rises
-  to -39.6 dBFS.
+  to -39.5 dBFS.
 
 Silence without the freeze.
   The forgetting factor and the ridge pull the taps towards zero, and the
-  image returns to -29.0 dBc (float) or -10.8 dBc (bit-exact) after 8,000
+  image returns to -31.1 dBc (float) or -29.3 dBc (bit-exact) after 8,000
   frames of zeros.
 
 Regularization and floor.
   ``zeros_unprotected`` shows the fault of the review: coefficient parts up
-  to full scale, saturated solutions, and the image at -0.9 dBc (float) or
-  +1.6 dBc (bit-exact) right after the zeros.
+  to full scale, saturated solutions, and the image at -4.4 dBc (float) or
+  +0.5 dBc (bit-exact) right after the zeros. In the float run the sum of
+  the tap targets grows beyond 1 in magnitude during the zeros, and the DC
+  term follows it to a leakage of -11.1 dBFS, because its target includes
+  K conj(c).
+
+Image of the DC term.
+  The leakage figures of the studies expected to meet lie between -70 and
+  -94 dBFS, below the -67 dBFS that abs(K d) reaches with the chain 0
+  impairments, and ``imaged_dc`` holds -80.8 dBFS with abs(K d) at -44 dBFS.
+  The image figures of ``imaged_dc`` and ``imaged_dc_24`` are those of
+  chain 0, and chain 1 reaches -68 dBc. The loop gain of 0.3 on chain 0
+  leaves the loopback noise 10 dB higher against the reference than on
+  chain 1. Note that the DC update converges only while abs(K) is below 1,
+  which ``zeros_unprotected`` breaks during its zeros.
 
 What was not run: fractional loop delays and a mismatched alignment filter,
 strobe gaps and dropped strobes (the testbench covers the reference breaks),
-other noise than white noise, N_ROT = 2, and the exact load latency of the
-RTL. The bit-exact array and estimator are taken as they stood when the
-fixed run was made.
+other noise than white noise, a decimation of five (N_ROT = 3), and the
+exact load latency of the RTL. The bit-exact array and estimator are taken
+as they stood when the fixed run was made.

@@ -207,6 +207,43 @@ def fixed_against_float(build):
                    f"snapshots, solutions differ by {taps:.1f} dBc (taps) and {dc:.1f} dBFS (DC) at most"
 
 
+def imaged_dc(build, level=-22.0, seed=41):
+    """One image tap and a leakage of the same level, with |h| at both ends of its range."""
+    rng = np.random.default_rng(seed)
+    magnitude = 10 ** (level / 20)
+    chains = []
+    for scale in (0.3, 1.0):
+        gain = scale * np.exp(1j * rng.uniform(-np.pi, np.pi))
+        image, leakage = magnitude * np.exp(1j * rng.uniform(-np.pi, np.pi, 2))
+        chains.append(analog.Chain(image_taps=[image], leakage=leakage, gain=gain, delay=1000,
+                                   noise_dbfs=NOISE, seed=seed + len(chains)))
+    frames = 6400
+    stimuli = []
+    for chain in range(2):
+        signal = stimulus(seed + 10 + chain, frames, "three")
+        stimuli.append(signal * 0.2 / np.sqrt(np.mean(np.abs(signal) ** 2)))
+    loop = build(chains, stimuli, system.Settings(bs_period=64), active=(0, 1))
+
+    for chain in range(2):
+        loop.select_chain(chain)
+        counters = loop.state[chain].counters
+        while counters.loads < 40 and loop.frame < frames:
+            loop.run(1)
+    first, second = outcome(loop, 0, "three"), outcome(loop, 1, "three")
+    result = dict(second)
+    result["image"] = max(first["image"], second["image"])
+    result["leakage"] = max(first["leakage"], second["leakage"])
+    for key in ("updates", "loads", "discards", "saturated"):
+        result[key] += first[key]
+    result["largest"] = max(first["largest"], second["largest"])
+    return result, f"image {level:.0f} dBc, leakage {level:.0f} dBFS, |h| 0.3 on chain 0 and 1.0 on chain 1, " \
+                   f"B = 64, 40 loads on each chain in turn, worse of both chains"
+
+
+def imaged_dc_24(build):
+    return imaged_dc(build, level=-24.0)
+
+
 def uncorrected(build):
     chain = analog.typical(0)
     zero = np.zeros(8, dtype=np.int64)
@@ -235,6 +272,8 @@ CASES = [
     ("chain_ctap_late", chain_ctap_late, True, lambda r: not r["unchanged"] and r["discards"] == 0),
     ("chain_ctap_shared", chain_ctap_shared, False, None),
     ("fixed_against_float", fixed_against_float, True, lambda r: r["taps_gap"] < -60 and r["dc_gap"] < -60),
+    ("imaged_dc", imaged_dc, True, lambda r: r["loads"] == 80 and r["saturated"] == 0),
+    ("imaged_dc_24", imaged_dc_24, True, lambda r: r["loads"] == 80 and r["saturated"] == 0),
 ]
 
 

@@ -75,6 +75,21 @@ def quantize(value, lsb):
     return complex(round(value.real / lsb), round(value.imag / lsb)) * lsb
 
 
+def saturate_coef(values):
+    low, high = corrector.COEF_MIN / corrector.COEF_ONE, corrector.COEF_MAX / corrector.COEF_ONE
+    return np.clip(values.real, low, high) + 1j * np.clip(values.imag, low, high)
+
+
+def load_targets(v, c_tap, c_dc, active_dc):
+    """Targets of taps 0..6 and the DC term, in coefficient units (w / 2^17)."""
+    taps = saturate_coef(-c_tap * np.asarray(v[:7]))
+
+    # The transmitter images the DC term through the sum of its image taps,
+    # which is minus the sum of the tap targets.
+    image = -np.sum(taps)
+    return np.concatenate([taps, [-c_dc * v[7] - image * np.conj(active_dc)]])
+
+
 # CLOSED LOOP
 
 @dataclass
@@ -210,9 +225,9 @@ class Loop:
             c_tap, c_dc = pending["c_tap"], pending["c_dc"]
         else:
             c_tap, c_dc = self.c_tap[self.calibrated], self.c_dc[self.calibrated]
-        target = np.concatenate([-c_tap * v[:7], [-c_dc * v[7]]])
-        target_i, target_q = corrector.coef_from_float(target)
         active_i, active_q = self.correctors[chain].active_coefficients()
+        target = load_targets(v, c_tap, c_dc, complex(active_i[7], active_q[7]) / corrector.COEF_ONE)
+        target_i, target_q = corrector.coef_from_float(target)
         step = 2 ** -self.settings.bs_alpha
         new_i = np.round(active_i + step * (target_i - active_i))
         new_q = np.round(active_q + step * (target_q - active_q))
