@@ -70,12 +70,12 @@
       "+test=reset_ring",
       "+test=power",
       "+test=gaps",
-      "+test=swap",
+      "+test=swap,load_swap",
       "+test=protocol",
-      "+test=converge",
+      "+test=converge,dc_image",
       "+test=registers",
       "+test=silence",
-      "+test=chain_ctap",
+      "+test=chain_ctap,chain_change",
       "+test=exact"
     ]
   },

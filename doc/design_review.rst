@@ -67,14 +67,14 @@ First review
      - medium
      - The history holds the transmitted samples, the target is absolute and
        the load moves towards it by a power-of-two step.
-     - model study ``smallest_b_d1000``; bench run ``test=converge``
+     - model study ``smallest_b_d1000``; bench run ``test=converge,dc_image``
    * - 6
      - A swap requested mid-sample gives one output sample the old taps and
        the new DC term.
      - medium
      - The bank select travels with each sample; a swap applies from the
        first sample accepted after the request.
-     - bench run ``test=swap`` (a swap at each of the eight phases)
+     - bench run ``test=swap,load_swap`` (a swap at each of the eight phases)
    * - 7
      - The loopback receiver's own DC and image are taken for TX impairments.
      - medium
@@ -121,7 +121,7 @@ Second reading
      - One snapshot is live at a time and either chain uses words 36 to 63
        and 100 to 107.
      - ``qr_array`` unit bench (snapshot of each chain, live words
-       unchanged); bench run ``test=chain_ctap``
+       unchanged); bench run ``test=chain_ctap,chain_change``
    * - S2
      - Silence on the transmitter lets forgetting and regularization pull
        the solution to zero, and the next load removes the correction.
@@ -143,4 +143,4 @@ Second reading
      - medium
      - c_tap and c_dc are held per chain, captured at snapshot start, and a
        load is discarded when they change before it completes.
-     - model study ``chain_ctap``; bench run ``test=chain_ctap``
+     - model study ``chain_ctap``; bench run ``test=chain_ctap,chain_change``

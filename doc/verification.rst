@@ -61,9 +61,10 @@ The bench is built from these parts:
   index n of the calibrated chain, and the sample is driven for the edge 16
   cycles after the TX strobe of n, so it pairs with m = n - 1.
 
-A watchdog ends every run after 250 us of simulated time. A missing vector
-file, a missing ``+period_ns`` or an unknown test name fails the run at
-once. Before judging the design the bench checks its own formula against
+A run may name several tests (``+test=swap,load_swap``), each started from
+its own bring-up. A watchdog ends each test after 250 us of simulated time
+(750 us for ``load_swap``). A missing vector file, a missing ``+period_ns``
+or an unknown or empty test name fails the run at once. Before judging the design the bench checks its own formula against
 all 4,096 model outputs.
 
 Analog model
@@ -171,6 +172,28 @@ run                what it checks
                    coefficient while the estimator loads that bank: every
                    bank that becomes active must be the load's, with that
                    coefficient either the load's or a value the ring wrote.
+``load_swap``      Runs after ``swap``, in the run ``test=swap,load_swap``.
+                   Chain 1 is calibrated with zero ``C_TAP1`` and ``C_DC1``,
+                   alpha 2^-7 and B = 158 (about 8,800 cycles between loads,
+                   B = 226 at U = 40), so every load is predicted exactly.
+                   Before each load the shadow bank is written with a bank
+                   of the other sign (every component near 5,000 or -5,000),
+                   and a ``CORR_CTRL`` swap of chain 1 is sent. Over 64 loads
+                   the swaps reach the corrector from 256 to 12 cycles before
+                   the load's swap, each at the ring edge farthest from those
+                   of the earlier trials. Twelve swaps with no load running
+                   time the ring path first. After each load ``STICKY``,
+                   ``STATUS`` and ``ACTIVE1`` are read. The swap must either
+                   be applied by the next sample, with the load computed
+                   from the new bank and no swap-refused bit, or be refused
+                   with ``STICKY[3]``, with the load computed from the bank
+                   in use. Within a sample of the load's swap it may merge
+                   with it instead. A bank whose coefficients come from both
+                   signs fails, and so do a swap neither applied nor refused,
+                   a refusal more than 200 cycles before the load's swap and
+                   a partial bank after it. The sweep must hold applied and
+                   refused swaps and leave no step above 8 cycles. The
+                   watchdog allows this test 750 us.
 ``protocol``       Strobes 3 and 7 cycles after an accepted one are dropped
                    (no output, ``STICKY`` bit of the chain, updates pause for
                    D + 16 samples), and 9 cycles apart is accepted.
@@ -193,6 +216,16 @@ run                what it checks
                    residual image and leakage of the loaded bank must fall
                    below -50 dBc and -50 dBFS within 2,000 updates, with no
                    coefficient at its rail and no saturation bit.
+``dc_image``       Runs after ``converge``, in the run
+                   ``test=converge,dc_image``. Transmitter image -21.7 dBc
+                   and leakage -22 dBFS, so that the image of the leakage
+                   is -43.5 dBFS, loop gain 0.45 at 250 degrees, D = 100,
+                   fractional delay, receiver DC and image, B = 32, alpha
+                   1/2. The residual image and leakage of the loaded bank
+                   must fall below -50 dBc and -50 dBFS within four stretches
+                   of the loop (44,000 cycles), with no coefficient at its
+                   rail and no saturation bit. A DC term that cancels the
+                   leakage alone (c = -d) leaves -43.5 dBFS.
 ``registers``      ``ID`` and every reset value, field widths, sign extension
                    of the signed fields, ``CORR_CTRL`` reading 0, error
                    responses for read-only writes, unmapped addresses, an
@@ -221,6 +254,19 @@ run                what it checks
                    alone. With ``RII_FLOOR`` at 2^26 - 1 no load may happen
                    for three periods and ``STICKY[4]`` must be set, and a
                    load must follow once the floor is back at 64.
+``chain_change``   Runs after ``chain_ctap``, in the run
+                   ``test=chain_ctap,chain_change``. Both chains have zero
+                   c_tap and c_dc, B = 32 and alpha 2^-7. A pilot times the
+                   first load of chain 0 from the intake enable. Chain 0's
+                   loopback is then stopped once ``UPDATES`` is a multiple
+                   of 32, so that its request waits for an update that does
+                   not come, and about 400 cycles later chain 1 is
+                   calibrated with its loopback running. Chain 1 must load
+                   once, counted in ``EST_COUNTS``, within two frames and a
+                   slot of the pilot's time from the change. The same is
+                   repeated with chain 1's request waiting and the chain
+                   changed to 0 and, 400 cycles later, back to 1. Chain 0
+                   must keep its bank and ``STICKY`` must stay clear.
 ``exact``          The estimator end to end, bit for bit against the model
                    (see below). Chain 1 is calibrated with D = 1,000, B = 32,
                    alpha 1/2, non-zero ``C_TAP1``, ``C_DC1``, ``LB_DC`` and
@@ -695,11 +741,11 @@ Gaps in the specification
 * The first ring edge at which a byte is taken after a ring reset was not
   stated. We measured it on the design (the third rising edge) and wrote it
   into the interface specification, section "Ring".
-* A load lasts 89 cycles, less than one ring access, so ``STATUS[3]`` is not
-  read during a load alone. It is checked at 0 while updates are in flight,
+* A load lasts at least 99 cycles with its lock, less than one ring access,
+  so ``STATUS[3]`` is not read during a load alone. It is checked at 0 while updates are in flight,
   which keeps the estimator busy for 666 cycles after each one.
-* Reset values of ``ALIGN_TAP``, ``LB_DC``, ``LB_IMAGE``, ``C_TAP`` and
-  ``C_DC`` are not stated and are not checked.
+* The reset values of ``ALIGN_TAP``, ``LB_DC``, ``LB_IMAGE``, ``C_TAP`` and
+  ``C_DC`` (0) are not checked.
 
 Not covered: saturating counters (65,535 events), a ``STICKY`` event in the
 cycle of its clearing write, ``test_mode`` and ``scan_en`` high, the

@@ -370,6 +370,10 @@ module iqc_tb;
   longint  switch_edge [2];                  // accepting edge of the first sample of the last switch
   longint  before_switch_edge [2];           // accepting edge of the last sample before it
   longint  prior_switch_edge [2];            // accepting edge of the switch before the last
+  bit      logging [2];                      // record every switch in the queues below
+  bank_t   logged_bank [2][$];
+  longint  logged_edge [2][$];
+  longint  logged_before [2][$];
   longint  last_out_edge [2];
   bit      vector_valid [2];
   longint  vector_checked [2];
@@ -474,6 +478,11 @@ module iqc_tb;
     prior_switch_edge[c] = switch_edge[c];
     switch_edge[c] = clock_edge;
     before_switch_edge[c] = last_out_edge[c];
+    if (logging[c]) begin
+      logged_bank[c].push_back(bank_now[c]);
+      logged_edge[c].push_back(clock_edge);
+      logged_before[c].push_back(last_out_edge[c]);
+    end
   endtask
 
   task automatic judge_sample(input int c, input longint clock_edge, input logic [31:0] iq);
@@ -1136,6 +1145,10 @@ module iqc_tb;
       switch_edge[c] = -1;
       before_switch_edge[c] = -1;
       prior_switch_edge[c] = -1;
+      logging[c] = 1'b0;
+      logged_bank[c].delete();
+      logged_edge[c].delete();
+      logged_before[c].delete();
       last_out_edge[c] = -1;
       vector_valid[c] = 1'b1;
       vector_checked[c] = 0;
@@ -2781,24 +2794,433 @@ module iqc_tb;
     stop_traffic();
   endtask
 
+  // RUN: RING SWAP AGAINST A LOAD
+
+  // Every component of far_bank(1) lies near +5000 and of far_bank(-1) near -5000, so that each
+  // coefficient of a loaded bank shows which bank it was computed from.
+  function automatic bank_t far_bank(input longint sign);
+    bank_t r;
+    for (int k = 0; k < 8; k++)
+      r = set_coef(r, k, sign * (5000 + 97 * k), sign * (4300 + 113 * k));
+    return r;
+  endfunction
+
+  function automatic string bank_signs(input bank_t b);
+    string s = "";
+    for (int k = 0; k < 8; k++)
+      if (coef_i(b, k) > 0 && coef_q(b, k) > 0)
+        s = {s, "+"};
+      else if (coef_i(b, k) < 0 && coef_q(b, k) < 0)
+        s = {s, "-"};
+      else
+        s = {s, "?"};
+    return s;
+  endfunction
+
+  localparam int TRIALS = 64;
+  real core_edge_now = 0.0;                  // time of the latest rising edge of clk_core
+
+  always @(posedge clk_core)
+    core_edge_now = $realtime;
+
+  // access_cycle_low of a register access called at the clk_ring falling edge at time t, which
+  // takes its eight bytes and the fall of ring_in_valid on the nine falling edges after it.
+  function automatic longint access_low_at(input real t);
+    real core_period = (core_edge_now - core_edge_time) / $itor(cyc - 1);
+    return cyc + longint'($floor((t + 90.0 - core_edge_now) / core_period));
+  endfunction
+
+  task automatic test_load_swap();
+    int c = 1;                               // calibrated chain
+    logic [11:0] shadow_addr = ADDR_SHADOW1;
+    logic [11:0] active_addr = ADDR_ACTIVE1;
+    logic [31:0] swap_bit = 32'h2;
+    bank_t base [2];
+    bank_t in_use, far, active;
+    logic [31:0] sticky, status;
+    longint seen, low, period, due, load_edge, load_before, offset, score, best_score, take_lo, take_hi, take_mid;
+    longint step_max = 0, refused_from = -1, applied_to = 100000;
+    longint offsets [$];
+    real start;
+    int best;
+    int refused_count = 0, applied_count = 0, merged_count = 0, count;
+    bit refused;
+    string outcome;
+    base[0] = far_bank(1);
+    base[1] = far_bank(-1);
+    bring_up();
+    install_banks(bank_a[0], base[0]);
+    set_analog(c, 0.6, 35.0, -28.0, 50.0, -30.0, -120.0);
+    loop_lag = 64;
+    power_up();
+    program_estimator(c, 64, 1'b1);
+    lb_select = c;
+    reg_write(ADDR_CAL_CTRL, 32'h6 | 32'(c));
+    probe_frame();
+    // B gives about 8,800 cycles between loads, room for the accesses of one trial. With the clock
+    // as simulated (1.018 ns) the ring clock then moves by about a quarter of its cycle against the
+    // load from one load to the next, which lets the trials reach every few cycles.
+    reg_write(ADDR_BS_PERIOD, frame == 40 ? 32'd226 : 32'd158);
+    reg_write(ADDR_BS_ALPHA, 32'd7);
+    decay[c] = 7;
+    start_traffic(c);
+    lb_run = 1'b0;
+    wait_outputs(c, 20, 1000);
+
+    // ring swap timing with no load in progress, as the range of the take edge (the first sample
+    // that can take the swap) after access_cycle_low
+    write_bank(shadow_addr, base[1]);
+    take_lo = 1000000;
+    take_hi = -1000000;
+    for (int i = 0; i < 12; i++) begin
+      seen = switches[c];
+      options[c].delete();
+      options_keep[c] = 1'b0;
+      options[c].push_back(base[(i + 1) % 2]);
+      core_cycles(17 + 3 * i);
+      reg_write(ADDR_CORR_CTRL, swap_bit);
+      low = access_cycle_low;
+      wait_switch(c, seen + 1, 4 * SLOT + LATENCY, $sformatf("ring swap %0d with the estimator idle", i));
+      if (before_switch_edge[c] - low + 1 < take_lo)
+        take_lo = before_switch_edge[c] - low + 1;
+      if (switch_edge[c] - low > take_hi)
+        take_hi = switch_edge[c] - low;
+    end
+    take_mid = (take_lo + take_hi) / 2;
+    $display("INFO a ring swap is taken by the first sample from %0d to %0d cycles after the access",
+             take_lo, take_hi);
+
+    // periodic loads, one trial each
+    lb_next = cyc + SLOT;
+    lb_run = 1'b1;
+    wait_switch(c, switches[c] + 2, 30000, "two loads before the trials");
+    period = switch_edge[c] - prior_switch_edge[c];
+    due = switch_edge[c];
+    follow[c] = 1'b1;
+    for (int t = 0; t < TRIALS; t++) begin
+      in_use = bank_now[c];
+      far = (coef_i(in_use, 0) > 0) ? base[1] : base[0];
+      write_bank(shadow_addr, far);
+      due += period;
+      options[c].delete();
+      options_keep[c] = 1'b0;
+      options[c].push_back(far);
+      logged_bank[c].delete();
+      logged_edge[c].delete();
+      logged_before[c].delete();
+      logging[c] = 1'b1;
+
+      // A swap can start only on a ring edge, one in about ten core cycles. Each trial takes the edge
+      // whose take edge lands farthest from those of the earlier trials, and the drift of the ring
+      // clock against the loads fills in between.
+      @(negedge clk_ring);
+      start = $realtime;
+      best = -1;
+      best_score = -1;
+      for (int j = 0; due - access_low_at(start + 10.0 * j) - take_mid >= 12; j++) begin
+        offset = due - access_low_at(start + 10.0 * j) - take_mid;
+        score = offset - 8 < 260 - offset ? offset - 8 : 260 - offset;
+        foreach (offsets[i])
+          if (offset - offsets[i] < score && offsets[i] - offset < score)
+            score = offset > offsets[i] ? offset - offsets[i] : offsets[i] - offset;
+        if (offset <= 256 && score > best_score) begin
+          best = j;
+          best_score = score;
+        end
+      end
+      check(best >= 0, $sformatf("trial %0d set up too late for the load due at %0d", t, due));
+      repeat (best)
+        @(negedge clk_ring);
+      reg_write(ADDR_CORR_CTRL, swap_bit);
+      low = access_cycle_low;
+      while (cyc < due + 2 * SLOT + LATENCY)
+        @(negedge clk_core);
+      logging[c] = 1'b0;
+
+      reg_read(ADDR_STICKY, sticky);
+      reg_read(ADDR_STATUS, status);
+      read_bank(active_addr, active);
+      if (hold[c])
+        resolve_follow(c, active);
+      else
+        check(active == bank_now[c], $sformatf("ACTIVE%0d reads%s, outputs follow%s", c, bank_text(active),
+                                               bank_text(bank_now[c])));
+      refused = sticky[2 + c];
+      if (refused)
+        reg_write(ADDR_STICKY, 32'h3ff);
+      check((sticky & ~(32'h4 << c)) == 0, $sformatf("trial %0d: STICKY %h", t, sticky));
+      check(status[6 + c] == 1'b0, $sformatf("trial %0d: STATUS %h, shadow bank partial after the load", t, status));
+
+      // outcome from the banks the outputs went through
+      count = logged_bank[c].size();
+      load_edge = (count == 1 || count == 2) ? logged_edge[c][count - 1] : due;
+      load_before = (count == 1 || count == 2) ? logged_before[c][count - 1] : due - SLOT;
+      offset = load_edge - low - take_mid;
+      outcome = "";
+      if (count == 1 && logged_bank[c][0] == decayed(in_use, 7) && active == decayed(in_use, 7)) begin
+        if (refused) begin
+          outcome = "refused";
+          refused_count++;
+          if (offset > refused_from)
+            refused_from = offset;
+          check(low + take_hi >= load_edge - 200,
+                $sformatf("trial %0d: ring swap refused %0d cycles before the load's swap", t, offset));
+        end else if (low + take_hi > load_before) begin
+          outcome = "merged with the load's swap";
+          merged_count++;
+        end else begin
+          fail($sformatf("trial %0d: ring swap %0d cycles before the load's swap neither applied nor refused", t,
+                         offset));
+        end
+      end else if (count == 2 && logged_bank[c][0] == far && logged_bank[c][1] == decayed(far, 7) &&
+                   active == decayed(far, 7)) begin
+        outcome = "applied";
+        applied_count++;
+        if (offset < applied_to)
+          applied_to = offset;
+        check(!refused, $sformatf("trial %0d: ring swap applied and counted as refused", t));
+        check(logged_edge[c][0] - low >= take_lo && logged_edge[c][0] - low <= take_hi + 2,
+              $sformatf("trial %0d: ring swap taken %0d cycles after the access", t, logged_edge[c][0] - low));
+      end else begin
+        offset = due - low - take_mid;
+        fail($sformatf("trial %0d: ring swap %0d cycles before the load due (swap-refused %0d) left signs %s from %s and %s",
+                       t, offset, refused, bank_signs(active), bank_signs(in_use), bank_signs(far)));
+      end
+      offsets.push_back(offset);
+      if (outcome != "")
+        $display("INFO trial %0d: ring swap %0d cycles before the load's swap, %0s", t, offset, outcome);
+
+      // A bank that mixes the two bases is no base for the next trial.
+      if (bank_signs(bank_now[c]) != "++++++++" && bank_signs(bank_now[c]) != "--------")
+        break;
+    end
+
+    offsets.sort();
+    for (int i = 1; i < offsets.size(); i++)
+      if (offsets[i] - offsets[i - 1] > step_max)
+        step_max = offsets[i] - offsets[i - 1];
+    $display("INFO %0d ring swaps from %0d to %0d cycles before the load's swap, steps up to %0d: %0d applied (to %0d), %0d refused (from %0d), %0d merged",
+             offsets.size(), offsets[offsets.size() - 1], offsets[0], step_max, applied_count, applied_to,
+             refused_count, refused_from, merged_count);
+    if (offsets.size() == TRIALS) begin
+      check(offsets[0] <= 20 && offsets[TRIALS - 1] >= 250 && step_max <= 8,
+            "ring swaps do not cover the 250 cycles before the load's swap");
+      check(refused_count > 0, "no ring swap was refused during a load");
+      check(applied_count > 0, "no ring swap was applied ahead of a load");
+    end
+    stop_traffic();
+  endtask
+
+  // RUN: CHAIN CHANGE WITH A REQUEST WAITING
+
+  // Sends loopback samples until UPDATES is a multiple of B and stops, so that the count of the
+  // calibrated chain has just reached B and its request waits for an update that does not come.
+  task automatic stop_at_request(input int period);
+    longint updates, need, sent, value;
+    lb_run = 1'b0;
+    core_cycles(3 * frame);
+    read_field(ADDR_UPDATES, 0, 32, updates);
+    need = (period - updates % period) % period;
+    sent = lb_sent;
+    if (need > 0) begin
+      lb_next = cyc + SLOT;
+      lb_run = 1'b1;
+      while (lb_sent < sent + need)
+        @(negedge clk_core);
+      lb_run = 1'b0;
+      core_cycles(3 * frame);
+    end
+    read_field(ADDR_UPDATES, 0, 32, value);
+    check(value == updates + need, $sformatf("UPDATES %0d after %0d more samples from %0d", value, need, updates));
+  endtask
+
+  // Calibrates chain c about 400 cycles after the request, by way of the other chain when asked,
+  // restarts the loopback for chain c and checks its first load against the pilot's time from an
+  // intake enable.
+  task automatic change_and_load(input int c, input bit detour, input longint pilot, input string what);
+    longint loads_0, loads_1, start, change, seen, updates_0, updates_1, loaded;
+    start = cyc;
+    read_field(ADDR_EST_COUNTS, 16, 16, loads_0);
+    read_field(ADDR_UPDATES, 0, 32, updates_0);
+    while (cyc < start + 400)
+      @(negedge clk_core);
+    if (detour) begin
+      reg_write(ADDR_CAL_CTRL, 32'h6 | 32'(1 - c));
+      core_cycles(400);
+    end
+    reg_write(ADDR_CAL_CTRL, 32'h6 | 32'(c));
+    change = access_cycle_low;
+    seen = switches[c];
+    lb_select = c;
+    lb_next = cyc + frame;
+    lb_run = 1'b1;
+    wait_switch(c, seen + 1, pilot + 3 * 32 * frame, what);
+    read_field(ADDR_EST_COUNTS, 16, 16, loads_1);
+    read_field(ADDR_UPDATES, 0, 32, updates_1);
+    loaded = switches[c] > seen ? switch_edge[c] - change : -1;
+    $display("INFO %0s: chain %0d loaded %0d cycles after the change (pilot %0d), %0d loads and %0d updates counted",
+             what, c, loaded, pilot, loads_1 - loads_0, updates_1 - updates_0);
+    check(switches[c] == seen + 1 && loads_1 == loads_0 + 1,
+          $sformatf("%0s: %0d loads counted, %0d bank changes on chain %0d", what, loads_1 - loads_0,
+                    switches[c] - seen, c));
+    if (loaded >= 0)
+      check(loaded - pilot >= -2 * frame - SLOT && loaded - pilot <= 2 * frame + SLOT,
+            $sformatf("%0s: chain %0d loaded %0d cycles after the change, pilot %0d", what, c, loaded, pilot));
+  endtask
+
+  task automatic test_chain_change();
+    longint cal_cycle, pilot, kept;
+    logic [31:0] sticky;
+    bring_up();
+    install_banks(bank_a[0], bank_a[1]);
+    set_analog(0, 0.6, 35.0, -28.0, 50.0, -30.0, -120.0);
+    set_analog(1, 0.6, 35.0, -31.0, 150.0, -33.0, 10.0);
+    loop_lag = 64;
+    power_up();
+    estimator_loads(1, 64, 32, 7);
+    estimator_loads(0, 64, 32, 7);
+    reg_write(ADDR_CAL_CTRL, 32'h2);
+    probe_frame();
+    start_traffic(0);
+    reg_write(ADDR_CAL_CTRL, 32'h6);
+    cal_cycle = access_cycle_low;
+    wait_switch(0, 1, 30000, "pilot load");
+    pilot = switch_edge[0] - cal_cycle;
+    $display("INFO first load %0d cycles after the intake was enabled", pilot);
+
+    // chain 0 held at its request, then chain 1
+    stop_at_request(32);
+    kept = switches[0];
+    reg_write(ADDR_STICKY, 32'h3ff);
+    change_and_load(1, 1'b0, pilot, "change to chain 1 with a chain 0 request waiting");
+    check(switches[0] == kept, "chain 0 changed bank after the change to chain 1");
+
+    // chain 1 held at its request, then chain 0 and back to chain 1
+    stop_at_request(32);
+    kept = switches[0];
+    change_and_load(1, 1'b1, pilot, "change to chain 0 and back with a chain 1 request waiting");
+    check(switches[0] == kept, "chain 0 changed bank while chain 1 was calibrated");
+    reg_read(ADDR_STICKY, sticky);
+    check(sticky == 0, $sformatf("STICKY %h after the withdrawn requests", sticky));
+    stop_traffic();
+  endtask
+
+  // RUN: DC TERM AGAINST THE TRANSMITTER IMAGE
+
+  task automatic test_dc_image();
+    bank_t b;
+    real image, leak, k_re = 0.0, k_im = 0.0, d_re, d_im, c_re, c_im, f_re, f_im, k_mag2;
+    longint updates;
+    logic [31:0] sticky;
+    bit met = 1'b0;
+    bring_up();
+    install_banks(bank_zero, bank_a[1]);
+    set_analog(0, 0.45, 250.0, -22.0, 120.0, -22.0, 40.0);
+    rx_dc_re = 0.004;
+    rx_dc_im = -0.003;
+    rx_image_re = 0.0087;
+    rx_image_im = 0.005;
+    set_fd_fraction(0.37);
+    loop_lag = 100;
+    power_up();
+    program_estimator(0, 100, 1'b0);
+    reg_write(ADDR_BS_PERIOD, 32'd32);
+    reg_write(ADDR_BS_ALPHA, 32'd1);
+    follow[0] = 1'b1;
+    reg_write(ADDR_CAL_CTRL, 32'h6);
+    probe_frame();
+    start_traffic(0);
+
+    // fixed point of the DC term, c = -(d - K conj(d)) / (1 - |K|^2), K the sum of the image taps
+    for (int k = 0; k < 3; k++) begin
+      k_re += image_re[0][k];
+      k_im += image_im[0][k];
+    end
+    d_re = leak_re[0];
+    d_im = leak_im[0];
+    k_mag2 = k_re * k_re + k_im * k_im;
+    f_re = -(d_re - (k_re * d_re + k_im * d_im)) / (1.0 - k_mag2);
+    f_im = -(d_im - (k_im * d_re - k_re * d_im)) / (1.0 - k_mag2);
+    $display("INFO uncorrected: image %0.1f dBc, leakage %0.1f dBFS, image of the leakage %0.1f dBFS",
+             image_dbc(0, bank_zero), leak_dbfs(0, bank_zero),
+             10.0 * $log10(k_mag2 * (d_re * d_re + d_im * d_im)));
+
+    for (int stretch = 0; stretch < 4 && !met; stretch++) begin
+      converge_stretch(stretch == 0 ? 20000 : 8000, b, image, leak, updates);
+      check(!at_rail(b), $sformatf("coefficient at its rail:%s", bank_text(b)));
+      met = image < -50.0 && leak < -50.0;
+    end
+    c_re = $itor(coef_i(b, 7)) / 131072.0;
+    c_im = $itor(coef_q(b, 7)) / 131072.0;
+    $display("INFO DC term (%0.5f, %0.5f), fixed point (%0.5f, %0.5f), -d (%0.5f, %0.5f)", c_re, c_im, f_re, f_im,
+             -d_re, -d_im);
+    $display("INFO residual image %0.1f dBc, residual leakage %0.1f dBFS after %0d updates", image, leak, updates);
+    check(met, $sformatf("image %0.1f dBc, leakage %0.1f dBFS after %0d updates", image, leak, updates));
+    reg_read(ADDR_STICKY, sticky);
+    check(sticky[9:8] == 2'b00, $sformatf("STICKY %h: load or solution saturated", sticky));
+    stop_traffic();
+  endtask
+
   // MAIN
 
-  // Each run is its own process, which keeps every compiled function small.
-  bit run_started = 1'b0;
-  bit run_done = 1'b0;
+  // Each test is its own process, which keeps every compiled function small. A run may name
+  // several tests, separated by commas, and each starts from a bring-up of its own.
+  localparam int TEST_LIMIT_NS = 250000;
+  event  test_start;
+  string test_now = "";
+  string run_tests [$];
+  bit    test_done = 1'b0;
+  bit    run_done = 1'b0;                    // every test of the run has ended
 
-  initial begin wait (run_started); if (test_name == "workload") begin test_workload(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "reset_core") begin test_reset_core(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "reset_ring") begin test_reset_ring(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "power") begin test_power(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "gaps") begin test_gaps(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "swap") begin test_swap(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "protocol") begin test_protocol(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "converge") begin test_converge(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "registers") begin test_registers(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "silence") begin test_silence(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "chain_ctap") begin test_chain_ctap(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "exact") begin test_exact(); run_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "workload") begin test_workload(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "reset_core") begin test_reset_core(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "reset_ring") begin test_reset_ring(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "power") begin test_power(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "gaps") begin test_gaps(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "swap") begin test_swap(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "protocol") begin test_protocol(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "converge") begin test_converge(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "registers") begin test_registers(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "silence") begin test_silence(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "chain_ctap") begin test_chain_ctap(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "exact") begin test_exact(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "load_swap") begin test_load_swap(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "chain_change") begin test_chain_change(); test_done = 1'b1; end end
+  initial forever begin @(test_start); if (test_now == "dc_image") begin test_dc_image(); test_done = 1'b1; end end
+
+  function automatic longint test_limit_ns(input string name);
+    return (name == "load_swap") ? 3 * TEST_LIMIT_NS : TEST_LIMIT_NS;
+  endfunction
+
+  // Bench state back to its start values, with the traffic stopped, before the next test of a run.
+  task automatic restart_bench();
+    tx_run[0] = 1'b0;
+    tx_run[1] = 1'b0;
+    lb_run = 1'b0;
+    table_run = 1'b0;
+    core_cycles(3 * LATENCY);
+    for (int c = 0; c < 2; c++) begin
+      pending[c].delete();
+      options[c].delete();
+      held_line[c].delete();
+      held_out[c].delete();
+      unverified[c] = 0;
+    end
+    init_state();
+    spacing_on = 1'b0;
+    lb_select = 0;
+    lb_wrong = 1'b0;
+    lb_extra_edge = -1;
+    lb_period = 40;
+    frame = 40;
+    silence_from = -1;
+    loop_lag = 64;
+    delay_now = 64;
+    rx_dc_re = 0.0;
+    rx_dc_im = 0.0;
+    rx_image_re = 0.0;
+    rx_image_im = 0.0;
+  endtask
 
   initial begin
     wait (fails >= 8);
@@ -2806,22 +3228,32 @@ module iqc_tb;
   end
 
   initial begin
-    longint limit_ns;
+    longint limit_ns = 0;
+    string run_name;
+    int first = 0;
     init_state();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "workload";
+    test_name = run_name;
+    for (int i = 0; i <= run_name.len(); i++)
+      if (i == run_name.len() || run_name[i] == ",") begin
+        run_tests.push_back(i > first ? run_name.substr(first, i - 1) : "");
+        first = i + 1;
+      end
     if (!period_given)
       fail("+period_ns is missing");
-    if (!(test_name inside {"workload", "reset_core", "reset_ring", "power", "gaps", "swap", "protocol", "converge",
-                            "registers", "silence", "chain_ctap", "exact"}))
-    begin
-      fail($sformatf("unknown test %s", test_name));
+    foreach (run_tests[i])
+      if (!(run_tests[i] inside {"workload", "reset_core", "reset_ring", "power", "gaps", "swap", "protocol",
+                                 "converge", "registers", "silence", "chain_ctap", "exact", "load_swap",
+                                 "chain_change", "dc_image"}))
+        fail($sformatf("unknown test %s", run_tests[i]));
+    if (fails > 0)
       finish_run();
-    end
     void'($value$plusargs("est_off=%s", est_off));
     load_vectors();
     check_reference();
-    limit_ns = 250000;
+    foreach (run_tests[i])
+      limit_ns += test_limit_ns(run_tests[i]);
     fork
       begin
         #(limit_ns * 1.0);
@@ -2829,9 +3261,20 @@ module iqc_tb;
         finish_run();
       end
     join_none
-    run_started = 1'b1;
-    wait (run_done);
+    foreach (run_tests[i]) begin
+      if (i > 0) begin
+        core_cycles(40);
+        restart_bench();
+      end
+      test_name = run_tests[i];
+      test_done = 1'b0;
+      test_now = run_tests[i];
+      -> test_start;
+      wait (test_done);
+    end
+    run_done = 1'b1;
     core_cycles(40);
+    test_name = run_name;
     if (est_off != "") begin
       check(est_off_points > 0, "+est_off given, but no clamp input is driven (tb/est_off.sv not built in)");
       check(supply_removals > 0, "+est_off given, but VDD_EST was never removed after a power-up");
