@@ -111,9 +111,15 @@ scheme = "qualified"
 from = ["u_cfg.hs_err_reg", "u_cfg.hs_rdata[*]_reg"]
 reason = "held by the core while its acknowledge is high; the ring hop takes them on the synchronized acknowledge"
 
+# The peak workload of the specification: both chains at full scale, an
+# array update every frame and back-substitution running. The bench prints
+# the window, from the first load that reaches chain 0 to the end of its
+# vectors, so bring-up and the estimator's power-up stay out of the average.
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 
 # COVERAGE
 

@@ -1295,6 +1295,8 @@ module iqc_tb;
 
   task automatic test_workload();
     longint updates_a, updates_b, updates_end, cycle_a, cycle_b, loads, counts, sticky, low_energy;
+    real peak_from_ns = -1.0;
+    real peak_to_ns = -1.0;
     longint spacing_max = 0, spacing;
     int update_cycles;
     bring_up();
@@ -1307,6 +1309,17 @@ module iqc_tb;
     probe_frame();
     spacing_on = 1'b1;
     start_traffic(0);
+
+    // The power window starts once the first load has reached the corrector,
+    // so that both chains, the array updates and back-substitution all run
+    // in it, and ends with the vectors.
+    fork
+      begin
+        wait (switches[0] >= 1);
+        peak_from_ns = $realtime;
+      end
+    join_none
+
     wait_outputs(0, 480, 20000);
     read_field(ADDR_UPDATES, 0, 32, updates_a);
     cycle_a = access_cycle();
@@ -1314,6 +1327,7 @@ module iqc_tb;
     read_field(ADDR_UPDATES, 0, 32, updates_b);
     cycle_b = access_cycle();
     wait_outputs(0, 2048, 2000);
+    peak_to_ns = $realtime;
     wait_outputs(1, 2048, 2000);
     read_field(ADDR_STICKY, 0, 32, sticky);
     stop_traffic();
@@ -1336,6 +1350,8 @@ module iqc_tb;
     check(low_energy == 0, $sformatf("%0d low-energy samples with a full-scale signal", low_energy));
     check(sticky == 0, $sformatf("STICKY %h after the workload", sticky));
     check(updates_b > updates_a, "UPDATES did not advance");
+    check(peak_from_ns > 0.0 && peak_from_ns + 5000.0 < peak_to_ns,
+          $sformatf("power window from %0.0f to %0.0f ns", peak_from_ns, peak_to_ns));
 
     for (int c = 0; c < 2; c++) begin
       spacing = (spacing_last[c] - spacing_first[c]) / (spacing_count[c] - 1);
@@ -1355,6 +1371,8 @@ module iqc_tb;
     $display("FIGURE corrector_latency_spread %0d", latency_max - latency_min);
     $display("FIGURE tx_cycles_per_sample %0d", spacing_max);
     $display("FIGURE update_cycles %0d", update_cycles);
+    $display("FIGURE peak_from_ns %0.0f", peak_from_ns);
+    $display("FIGURE peak_to_ns %0.0f", peak_to_ns);
   endtask
 
   // RUN: CORE RESET ALONE
