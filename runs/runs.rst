@@ -71,6 +71,10 @@ run27     871bef3   global route   +42.7      0.0        +6.5        0          
 run27     871bef3   detail route   -          -          -           -          38.9k  140,131   route-10.rst
 run27     871bef3   detail route   -          -          -           -          0      140,131   route-10.rst
 run27     871bef3   sign-off       +8.2       0.0        +2.2        -          0      140,122   route-10.rst
+run28     6468911   global route   -4.5       -0.007     +3.3        0          -      141,457   route-11.rst
+run28     6468911   detail route   -          -          -           -          37.2k  141,457   route-11.rst
+run28     6468911   detail route   -          -          -           -          0      141,457   route-11.rst
+run28     9c427bf   sign-off       +0.05      0.0        +0.6        -          0      141,457   route-11.rst
 ========  ========  =============  =========  =========  ==========  =========  =====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the
