@@ -293,14 +293,17 @@ Static drop is linear in current, so at the peak workload the bar is
 
 Sign-off takes the power of the final netlist with its extracted
 parasitics at the typical corner in ``func`` mode, with the activity of the
-testbench run ``test=workload`` at the signed-off period. That run carries
-both chains at full scale with multi-carrier signals, updates the array
-every 56 cycles and lets back-substitution load the correctors every 32
-updates (285 updates and 8 loads in 33.8 us). Its activity covered all
-554,357 pins. The SRAMs get the power of the kit Liberty (21.2 mW for the
-nine) plus the specified 2.0 mW for each 256x32 and 4.0 mW for the 128x64
-(20.0 mW), which sign-off adds to each instance. The total was 83.4 mW at
-TT, 41.2 mW of it in the macros (run25 sign-off).
+testbench run ``test=workload`` at the signed-off period, counted only over
+the window that the run prints (``peak_from_ns`` to ``peak_to_ns``). The
+window starts when the first coefficient load reaches chain 0 and ends with
+chain 0's vectors, so both chains run at full scale with multi-carrier
+signals, the array updates every 56 cycles and back-substitution loads the
+correctors every 32 updates throughout it, while bring-up and the
+estimator's power-up stay out. On run28 it ran from 19,501 to 32,508 ns of
+the run's 33,773 ns, and its activity covered all 554,295 pins. The SRAMs
+get the power of the kit Liberty plus the specified 2.0 mW for each 256x32
+and 4.0 mW for the 128x64, which sign-off adds to each instance. The total
+was 113.0 mW at TT, 47.6 mW of it in the macros (run28 sign-off).
 
 Each rail is solved with ideal sources at its bumps. ``flow/bumps.tcl``
 puts one source on the centre line of every M9 strap of the bump's net
@@ -311,12 +314,12 @@ sign-off through ``signoff/bumps.toml``. A supply bump over the region is
 ===========  ==========  =====  =======  ===============  ==============  ==============
 rail         power (mW)  bumps  sources  worst drop       at (um)         instance
 ===========  ==========  =====  =======  ===============  ==============  ==============
-``VDD``      12.0        2      6        5.52 mV, 0.79%   63.07, 67.50    clock buffer
-``VDD_EST``  71.4        8      25       12.73 mV, 1.82%  91.98, 21.44    history SRAM
-``VSS``      83.4        10     31       10.62 mV, 1.52%  288.22, 51.39   R store SRAM
+``VDD``      16.8        2      6        7.61 mV, 1.09%   30.56, 20.52    clock buffer
+``VDD_EST``  96.2        8      25       14.97 mV, 2.14%  91.98, 21.44    history SRAM
+``VSS``      113.0       10     31       13.23 mV, 1.89%  288.22, 51.39   R store SRAM
 ===========  ==========  =====  =======  ===============  ==============  ==============
 
-The figures are from run25 sign-off, and ``make views-ir`` on that run's
+The figures are from run28 sign-off, and ``make views-ir`` on that run's
 results gives the same worst drops. The target reads the sign-off run's
 ``ir`` folder (by default ``build/signoff/iqc/ir``, or ``IQC_IR_DIR=...``)
 and the die from its ``layout/final.def``, and writes three files for
@@ -335,13 +338,9 @@ The target fails, and writes nothing, when a rail's voltages, its sources
 or the DEF are missing, empty or not understood. It also fails above the
 limit, after writing the files.
 
-Note that the activity is averaged over the whole run, and the estimator
-clock ran for 76% of it (the enable of ``u_est_cg``). While the estimator
-runs, ``VDD_EST`` therefore draws more than this average. Scaling its
-dynamic power (49.9 mW of the 71.4 mW) by 1 / 0.76 gives about 87 mW, which
-by the linear rule would put its drop near 2.2% and that of ``VSS`` near
-1.8%. That is an estimate. A run over a window after the power-up
-(``power.from_ns``) has not been made.
+The drops rest on the macros' specified power, so they are estimates in
+that respect. ``VDD_EST`` keeps 0.26 percentage points, 1.8 mV, below the
+limit at the peak window.
 
 A chip grid that feeds the block other than through these bumps must solve
 the drop again. The drop of the chip grid adds to the block's, so the chip
@@ -421,13 +420,12 @@ ring outputs and ``pwr_ack``  +5791.0 ps   +59.1 ps
 Hold at the fast corner
 -----------------------
 
-Hold inside the block has little margin. In run25 sign-off the worst path
-at FF in ``func`` had +2.9 ps, from ``u_est/u_bs/coef_wr_data[20]_reg``
-through its clamp to ``u_corr0/est_wr_data_q[20]_reg``, and ``func_estoff``
-+3.7 ps. In run26, the release run, it is +2.6 ps in every mode, from
-``u_est/u_qr/u_bnd/cx[9][0]_reg`` to the scan input of
-``u_est/u_qr/u_rot0/buffer[1][41]_reg``. The ECO stage's hold buffers are off, so this is the margin of
-the routed design.
+Hold inside the block has little margin. In run28 sign-off the worst path
+at FF in ``func`` had +0.6 ps, from ``u_est/u_bs/coef_wr_data[0]_reg``
+through its clamp to ``u_corr1/est_wr_data_q[0]_reg``, and ``func_estoff``
++3.3 ps, from ``u_cfg/wdata_q[10]_reg`` to the scan input of
+``u_corr1/est_swap_q_reg``. The ECO stage's hold buffers are off, so this
+is the margin of the routed design.
 
 The chip level must still check hold flat across the block's boundary:
 
