@@ -33,7 +33,17 @@ script                         passes when                                      
                                lies within 50.9 ps of the mean arrival
 ``scripts/ir_maps.py``         the static drop of ``VDD``, ``VDD_EST`` and      ``NET.voltage.csv`` of a whole
                                ``VSS`` is at most 2.4% of 0.7 V                 sign-off run
+``scripts/reset_loads.tcl``    the outputs of the core reset synchronizers      ``.odb`` (``IQC_ODB``)
+                               reach, through buffers and inverters, only the
+                               D pins of flops (and the clamp enable in
+                               ``u_pwr``), so that no flop uses an
+                               asynchronously asserted reset as data
 =============================  ===============================================  ================================
+
+The sign-off crossing check stops at the reset synchronizers, so it does
+not see how their outputs are used. ``reset_loads.tcl`` covers that part.
+It runs in CI on the placed database and in ``make own-checks`` on the
+final one.
 
 Each script exits non-zero on a failure, and also when a tool, a model or its
 input is missing. ``est_off_sim.sh`` builds with Verilator, as sign-off
@@ -383,7 +393,14 @@ bad input                               script           result
 Icarus 12 first on ``PATH``             both             "Icarus Verilog 13 or later is needed", exit 1
 ``FLOW_HOME`` unset, missing netlist    both             FAIL, exit 1
 ``openroad`` missing, damaged ``.odb``  slvt_share.py    exit 2
+floorplan database of a4e588d           reset_loads.tcl  ``u_rst_core_ring/rst_reg: 70 loads other than
+                                                         registered copies``, exit 1
+missing ``.odb``                        reset_loads.tcl  exit 1
 ======================================  ===============  ==============================================
+
+The database of the ``reset_loads.tcl`` row is ``make floorplan`` at commit
+a4e588d, whose ring hop and power handshake used the clk_ring core reset
+synchronizer's output as data.
 
 The scan, skew and IR checks were run on bad inputs of their own. The scan
 patches apply to ``tests/cases/scan_small.v`` and its listing, and the IR
