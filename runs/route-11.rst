@@ -118,6 +118,17 @@ entry; rtl 7 of 7 (93 of 54,621 compare points by random cycles), equiv
 branches; mutants 28 of 30 and control 20 of 20, with the two survivors of
 earlier runs; 0 router violations, DRC and LVS pass.
 
+A repair on the routed database was tried and stopped. A script found
+seven leaf nets with flops beyond the R store macro from their buffer and
+over 50 ps of slew at SS (the four above, 62.8 to 110.1 ps, and three more
+of 53.3 to 65.9 ps), and put a buffer of the leaf's cell at the centre of
+those flops on each (12 or 13 flops of a ``u_rot1`` leaf, one on a leaf of
+``u_est/u_qr/_0694_``). The detailed route that followed, on the whole
+database, reached 425 violations at 30% of its first pass after 7 minutes,
+with the machine's 47 GB in use, as the hold ECO of run19 did
+(``runs/route-4.rst``). It was stopped there, and nothing of it is in the
+results above or in the flow.
+
 Static IR drop over the peak window
 -----------------------------------
 
@@ -170,7 +181,8 @@ registered copy after each synchronizer.
 Not done
 --------
 
-- The clock slew item is open; the design is not signed off.
+- The clock slew item is open; the design is not signed off. A leaf split on
+  the routed database was stopped in its detailed route (above).
 - Setup at SS (+0.05 ps) and hold at FF (+0.6 ps) have almost no margin.
 - No single ``make signoff`` call made these results: the flow ran at
   6468911 and the sign-off at 9c427bf, as above.

@@ -81,8 +81,11 @@ bench list in `design.json`. Sign-off gave SIGNOFF FAIL with 27 checks
 passed and one failed: the clock slew at TT is 109.5 ps against 60 ps at 43
 flops of `u_rot1`, whose leaf buffers stand east of the R store macro while
 most of their flops sit west of it. The item stands in `signoff/pending`
-with its cause; the repair (leaf clusters kept to one side of a macro in
-`flow/cts.tcl`, and a new run from the clock tree on) has not been made.
+with its cause. A split of those leaves on the routed database was tried
+and stopped, because its detailed route started over on the whole die
+(`runs/route-11.rst`); the repair, leaf clusters kept to one side of a
+macro in `flow/cts.tcl` and a new run from the clock tree on, has not been
+made.
 Every own check passed. Setup at SS is met by 0.05 ps and hold at FF by
 0.6 ps; over run25 to run27 on one netlist setup at SS spread over 10.7 ps,
 so a rerun can miss (`runs/route-10.rst`, "Repeatability").
@@ -150,7 +153,7 @@ CI takes about 18 to 21 minutes here. Dry runs of `.ci/run` on clean
 clones with an empty HOME took 1269 s on 8523d81 with the machine otherwise
 idle (flow through global placement 1105 s), 995 s on 5b0f914 beside a
 global route (876 s), and 1563 s on 9c427bf at a low priority beside a
-detailed route (1403 s); the last two passed 22 of 22. The flow through
+detailed route (1403 s), and 1002 s on 8366051 beside a routing job (867 s); the last three passed 22 of 22. The flow through
 global placement sets the time, and it varies by about a fifth between
 runs whatever the load.
 
