@@ -9,12 +9,44 @@ set dbu [$block getDbUnitsPerMicron]
 # IQC_CTS_REACH_UM from the buffer that drives it gets a buffer of its own
 # beside it, shared with the other sinks of that net near it. Macros are
 # left out: their pins hang on buffers of their own.
+#
+# SINKS BEYOND A MACRO
+# A sink that is near its leaf buffer can still be cut off from it by an
+# SRAM: in run28 four leaves of u_rot1's gated clocks had their BUFx24 east of
+# the R store macro and 12 of their 16 flops west of it, within the reach,
+# and the router took the leaf wires round the macro; 43 clock pins saw
+# 109.5 ps of slew at TT against 60 ps. A sink with a macro between it and
+# its driver counts as far too, and shares its new buffer only with sinks of
+# the net near it that the macro cuts off as well.
 set reach [expr {round($::env(IQC_CTS_REACH_UM) * $dbu)}]
 set leaf_buffer [[ord::get_db] findMaster [lindex $::env(IQC_CTS_BUFFERS) 0]]
 
 proc sink_place { iterm } {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set ::reach_macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend ::reach_macros [$inst getBBox]
+  }
+}
+
+# A macro stands between two points when its span in one axis lies between
+# theirs and one of the points lies within its span in the other axis.
+proc beyond_macro { xd yd xl yl } {
+  foreach box $::reach_macros {
+    if { [$box xMin] > min($xd, $xl) && [$box xMax] < max($xd, $xl)
+         && (($yd >= [$box yMin] && $yd <= [$box yMax]) || ($yl >= [$box yMin] && $yl <= [$box yMax])) } {
+      return 1
+    }
+    if { [$box yMin] > min($yd, $yl) && [$box yMax] < max($yd, $yl)
+         && (($xd >= [$box xMin] && $xd <= [$box xMax]) || ($xl >= [$box xMin] && $xl <= [$box xMax])) } {
+      return 1
+    }
+  }
+  return 0
 }
 
 set far_nets {}
@@ -40,7 +72,8 @@ foreach net [$block getNets] {
       continue
     }
     lassign [sink_place $iterm] x y
-    if { abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $reach
+         || [beyond_macro $driver_x $driver_y $x $y] } {
       lappend far $iterm
     }
   }
@@ -52,16 +85,19 @@ foreach net [$block getNets] {
 set added 0
 foreach entry $far_nets {
   lassign $entry net driver far
+  lassign [sink_place $driver] driver_x driver_y
   while { [llength $far] > 0 } {
     set first [lindex $far 0]
     lassign [sink_place $first] first_x first_y
+    set cut_off [beyond_macro $driver_x $driver_y $first_x $first_y]
     set group {}
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock] } {
         continue
       }
       lassign [sink_place $iterm] x y
-      if { abs($x - $first_x) + abs($y - $first_y) <= $reach / 2 } {
+      if { abs($x - $first_x) + abs($y - $first_y) <= $reach / 2
+           && (!$cut_off || [beyond_macro $driver_x $driver_y $x $y]) } {
         lappend group $iterm
       }
     }
@@ -78,7 +114,8 @@ foreach entry $far_nets {
     [$buffer findITerm Y] connect $new_net
     $buffer setLocation $first_x $first_y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 1010 "$name drives [llength $group] sinks of [$net getName] beside [[$first getInst] getName]."
+    utl::info FLW 1010 "$name drives [llength $group] sinks of [$net getName] beside\
+      [[$first getInst] getName][expr {$cut_off ? { (beyond a macro)} : {}}]."
     incr added
 
     set left {}
