@@ -289,6 +289,14 @@ clock tree step:
   ``u_est/u_ctrl/upd_chain_reg`` on a cluster 75 um away, and its clock pin
   read 77.4 ps (run15) and 66.6 ps (run18) of slew at TT against 60 ps.
   On run18's clock tree database the script added 9 such buffers.
+  A sink with an SRAM between it and its leaf buffer counts as far as well,
+  and shares its new buffer only with nearby sinks of the net that the same
+  kind of cut leaves behind: in run28 four leaf buffers of ``u_rot1``
+  stood east of the R store macro with most of their flops west of it,
+  within the 45 um, and the wires round the macro gave 109.5 ps of slew at
+  TT. A macro counts as between two points when its span in one axis lies
+  between theirs and one of the points lies within its span in the other
+  axis. In run29 the script added 47 buffers, 45 of them for such sinks.
 * ``flow/region.tcl`` then puts each new buffer in the domain that it drives
   (a buffer joins PD_EST when everything that it drives is in PD_EST and it
   stands east of the always-on cells) and moves strays across the fence.
