@@ -5,7 +5,8 @@
 # routes that a database read from disk does not hold (one size step read
 # the worst slack 740 ps worse). Without it, the router's callback crashed
 # in swapMaster (signal 11 in GlobalRouter::addDirtyNet). Hold buffers need
-# new routes and are made by eco_hold.tcl, in a session of its own.
+# new routes and are made by eco_hold.tcl, in a session of its own; hold
+# misses that a swap on the capture clock mends are mended here.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -171,6 +172,116 @@ for { set step 0 } { $step < $::env(IQC_ECO_ITERATIONS) } { incr step } {
 }
 utl::info FLW 986 "ECO: $kept swaps kept, $undone undone, [dict size $set_aside] endpoints\
   without a swap left, SLVT [format %.1f [expr { 100.0 * $slvt / $cells }]]% of $cells cells."
+
+# HOLD SWAPS ON THE CAPTURE CLOCK
+# A hold path whose data cells are all RVT already, such as a scan shift path
+# of a flop and one hold buffer, cannot be slowed by a swap, and new hold
+# buffers need new routes (eco_hold.tcl). Its capture clock can be made
+# earlier instead: a clock buffer, inverter or gate on the capture clock path
+# that the launch clock path does not share takes its faster flavour, the
+# one nearest the endpoint first. In run29 u_est/u_qr/update_x[302]_reg/SI
+# missed hold by 0.8 ps at FF behind u_est/u_qr/_1390_ (ICGx1, RVT). A swap
+# is kept if the endpoint's hold slack improves, the worst hold slack does
+# not fall, the worst setup slack stays above the setup margin or no lower
+# than before, and the total negative setup slack does not grow; otherwise
+# it is undone and the cell is not tried again.
+proc faster_clock_flavour { master } {
+  set name [$master getName]
+  if { ![regexp {^(BUF|INV|ICG)} $name] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> cell vt] } {
+    return NULL
+  }
+  set other "${cell}_ASAP7_75t_[dict get {R L L SL} $vt]"
+  set faster [[ord::get_db] findMaster $other]
+  if { $faster eq "NULL" || [barred $other] || [$faster getWidth] != [$master getWidth] } {
+    return NULL
+  }
+  return $faster
+}
+
+proc capture_clock_cells { endpoint tried } {
+  set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0]
+  set launch [dict create]
+  foreach pin [[$path_end path] pins] {
+    dict set launch [get_full_name $pin] 1
+  }
+  set cells {}
+  foreach pin [[$path_end target_clk_path] pins] {
+    if { [dict exists $launch [get_full_name $pin]] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [dict exists $tried [$inst getName]] || [faster_clock_flavour [$inst getMaster]] eq "NULL" } {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+set hold_kept 0
+set hold_undone 0
+set hold_aside [dict create]
+set hold_tried [dict create]
+for { set step 0 } { $step < $::env(IQC_ECO_ITERATIONS) } { incr step } {
+  set endpoint ""
+  set endpoint_slack 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    if { ![dict exists $hold_aside $name] } {
+      set endpoint $name
+      set endpoint_slack [get_property $path_end slack]
+      break
+    }
+  }
+  if { $endpoint eq "" } {
+    break
+  }
+  set candidates [capture_clock_cells $endpoint $hold_tried]
+  if { [llength $candidates] == 0 } {
+    dict set hold_aside $endpoint 1
+    utl::info FLW 987 "ECO hold: no clock cell left to swap for $endpoint\
+      ([format %.1f $endpoint_slack] ps)."
+    continue
+  }
+  set inst [lindex $candidates 0]
+  set master [$inst getMaster]
+  set faster [faster_clock_flavour $master]
+  dict set hold_tried [$inst getName] 1
+  if { [string match *_SL [$faster getName]] && 100.0 * ($slvt + 1) / $cells > $::env(IQC_ECO_SLVT_LIMIT) } {
+    continue
+  }
+  set worst [sta::worst_slack -max]
+  set total [sta::total_negative_slack -max]
+  set hold [sta::worst_slack -min]
+  $inst swapMaster $faster
+  set new_worst [sta::worst_slack -max]
+  set new_total [sta::total_negative_slack -max]
+  set new_hold [sta::worst_slack -min]
+  set new_endpoint [get_property [get_pins $endpoint] slack_min]
+  if { $new_endpoint <= $endpoint_slack || $new_hold < $hold || $new_total < $total
+       || ($new_worst < $margin && $new_worst < $worst) } {
+    $inst swapMaster $master
+    if { abs([sta::worst_slack -min] - $hold) > 0.01 } {
+      error "undoing the swap of [$inst getName] did not restore the worst hold slack"
+    }
+    incr hold_undone
+    continue
+  }
+  if { [string match *_SL [$faster getName]] } {
+    incr slvt
+  }
+  incr hold_kept
+  utl::info FLW 988 "ECO hold: [$inst getName] [$master getName] to [$faster getName] for\
+    $endpoint, [format %.1f $endpoint_slack] to [format %.1f $new_endpoint] ps; worst hold\
+    [format %.1f $new_hold] ps, worst setup [format %.1f $new_worst] ps."
+}
+utl::info FLW 989 "ECO hold: $hold_kept clock cell swaps kept, $hold_undone undone,\
+  [dict size $hold_aside] endpoints under the margin without a swap left."
 
 report_worst_slack -max
 report_worst_slack -min
