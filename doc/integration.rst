@@ -420,12 +420,13 @@ ring outputs and ``pwr_ack``  +5791.0 ps   +59.1 ps
 Hold at the fast corner
 -----------------------
 
-Hold inside the block has little margin. In run28 sign-off the worst path
-at FF in ``func`` had +0.6 ps, from ``u_est/u_bs/coef_wr_data[0]_reg``
-through its clamp to ``u_corr1/est_wr_data_q[0]_reg``, and ``func_estoff``
-+3.3 ps, from ``u_cfg/wdata_q[10]_reg`` to the scan input of
-``u_corr1/est_swap_q_reg``. The ECO stage's hold buffers are off, so this
-is the margin of the routed design.
+Hold inside the block has little margin. In run29e sign-off the worst path
+at FF in ``func`` and ``shift`` had +6.7 ps, from
+``u_est/u_bs/coef_wr_index[0]_reg`` to ``u_corr1/est_wr_index_q[0]_reg``,
+and in ``func_estoff`` +7.0 ps, from ``u_corr0/out_iq[10]_reg`` to
+``u_est/u_hist0/u_bank0.wd_in[10]_reg``. The ECO stage made five Vt swaps
+of capture clock cells for it (one on a leaf of ``u_corr1``); its hold
+buffers are off, so this is the margin of the routed design.
 
 The chip level must still check hold flat across the block's boundary:
 

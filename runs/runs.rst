@@ -75,6 +75,12 @@ run28     6468911   global route   -4.5       -0.007     +3.3        0          
 run28     6468911   detail route   -          -          -           -          37.2k  141,457   route-11.rst
 run28     6468911   detail route   -          -          -           -          0      141,457   route-11.rst
 run28     9c427bf   sign-off       +0.05      0.0        +0.6        -          0      141,457   route-11.rst
+run29     e1b19e7   clock tree     0.0        0.0        +8.1        -          -      141,457   route-12.rst
+run29     e1b19e7   global route   +40.5      0.0        -0.27       0          -      141,457   route-12.rst
+run29     e1b19e7   detail route   -          -          -           -          37.5k  141,457   route-12.rst
+run29     e1b19e7   detail route   -          -          -           -          0      141,457   route-12.rst
+run29     e1b19e7   sign-off       +26.1      0.0        -0.8        -          0      141,457   route-12.rst
+run29e    f4d3133   sign-off       +26.1      0.0        +6.7        -          0      141,457   route-12.rst
 ========  ========  =============  =========  =========  ==========  =========  =====  ========  ============
 
 Commits marked * ran with flow scripts or RTL of the working tree; the
@@ -88,4 +94,4 @@ and at its end; its sign-off row is the whole sign-off run's own figures
 cells as it counts them), on a database finished without the ECO stage.
 Run16 is run15's placement with the clock tree stage of commit aa58c40
 (``runs/route-2.rst``). Run18's sign-off row is read the same way, on a database
-finished with the ECO stage. Run19's sign-off row is read the same way; its ECO stage made Vt swaps only (hold buffers off). Run20 is run19's clock tree with the global route of commit 45e4269 (``runs/route-4.rst``). Run21 is one ``make signoff`` call from an empty build; its sign-off row is read as run19's, and its ECO stage made no swap. Run22 is run20's clock tree with the global route of commits 8b97ab6 and 0afa6e6 (``runs/route-5.rst``). Its detailed route, ECO, finish and sign-off ran at 7dc730a, which reran no earlier stage; its sign-off row is read as run19's, from the run in the project folder that gave SIGNOFF PASS (``runs/route-6.rst``). Run23, one ``make signoff`` call from an empty build at 7dc730a, was stopped at the clock tree for memory and has no row. Run24 is one ``make signoff`` call from an empty build at 86824bc; its sign-off row is read as run19's, and it failed on the slew of one net (``runs/route-7.rst``). Run25 is one ``make signoff`` call from an empty build at 6f13d30; its sign-off row is read as run19's, from the sign-off command run whole again on the same results at f4b81e2, once the pending slew row that no longer failed was removed (``runs/route-8.rst``). Run26 is one ``make signoff`` call from an empty build at 4174a3f, cut by the machine's stop during its sign-off part; its sign-off row is read as run19's, from ``make signoff`` called again at d20a96b on the same build, which reran no stage (``runs/route-9.rst``). Run27 is one uninterrupted ``make signoff`` call from an empty build at 871bef3, without swap; its sign-off row is read as run19's (``runs/route-10.rst``).
+finished with the ECO stage. Run19's sign-off row is read the same way; its ECO stage made Vt swaps only (hold buffers off). Run20 is run19's clock tree with the global route of commit 45e4269 (``runs/route-4.rst``). Run21 is one ``make signoff`` call from an empty build; its sign-off row is read as run19's, and its ECO stage made no swap. Run22 is run20's clock tree with the global route of commits 8b97ab6 and 0afa6e6 (``runs/route-5.rst``). Its detailed route, ECO, finish and sign-off ran at 7dc730a, which reran no earlier stage; its sign-off row is read as run19's, from the run in the project folder that gave SIGNOFF PASS (``runs/route-6.rst``). Run23, one ``make signoff`` call from an empty build at 7dc730a, was stopped at the clock tree for memory and has no row. Run24 is one ``make signoff`` call from an empty build at 86824bc; its sign-off row is read as run19's, and it failed on the slew of one net (``runs/route-7.rst``). Run25 is one ``make signoff`` call from an empty build at 6f13d30; its sign-off row is read as run19's, from the sign-off command run whole again on the same results at f4b81e2, once the pending slew row that no longer failed was removed (``runs/route-8.rst``). Run26 is one ``make signoff`` call from an empty build at 4174a3f, cut by the machine's stop during its sign-off part; its sign-off row is read as run19's, from ``make signoff`` called again at d20a96b on the same build, which reran no stage (``runs/route-9.rst``). Run27 is one uninterrupted ``make signoff`` call from an empty build at 871bef3, without swap; its sign-off row is read as run19's (``runs/route-10.rst``). Run29 is ``make finish`` from an empty build at e1b19e7 with the sign-off command run directly on it; run29e is run29's routed database with the ECO and finish stages of 2aeb31e run on a copy, signed off at f4d3133; both sign-off rows are read as run19's (``runs/route-12.rst``).
