@@ -44,7 +44,7 @@ records. "Open" means not met or not measured yet.
 | clamp simulation on the final netlist | passes | TX outputs identical over 1,404 cycles with all 83 PD_EST outputs forced unknown, no unknown output; supply-off bench (`power` run, clamp inputs opposite and random) passes; reset simulation: no unknown output | run29e, f4d3133 | met |
 | no always-on cell reads PD_EST without a clamp | none | none on the final database (`check_floorplan.py`) | run29e, f4d3133 | met |
 | layout: DRC, LVS, routing | clean | 0 router violations; sign-off DRC, LVS (metal traced to pins; the kit has no device deck) and routing pass (the DRC deck, as the command draws its windows) | run29e sign-off, f4d3133 | met |
-| clock domain crossings, register-level RTL match, equivalence | pass | crossings 9 of 9; core reset synchronizer outputs reach only registered copies (`reset_loads.tcl`); rtl 7 of 7 (93 of 54,621 compare points by 20,000 random cycles, not proof), equiv 6 of 6, structure 6 of 6 | run29e sign-off and own checks, f4d3133 | met |
+| clock domain crossings, register-level RTL match, equivalence | pass | crossings 9 of 9; core reset synchronizer outputs reach only registered copies (`reset_loads.tcl`); rtl 7 of 7 (18,091 of 18,181 registers' next states proved, the other 90 only by 64 random runs of 20,000 cycles), equiv 6 of 6, structure 6 of 6 | run29e sign-off and own checks, f4d3133 | met |
 | cells | about 50,000 planned | 141,457 at synthesis (N_ROT = 2) | run28, 6468911 | planned figure corrected |
 
 ## RTL
