@@ -169,7 +169,8 @@ clones with an empty HOME took 1269 s on 8523d81 with the machine otherwise
 idle (flow through global placement 1105 s), 995 s on 5b0f914 beside a
 global route (876 s), and 1563 s on 9c427bf at a low priority beside a
 detailed route (1403 s), 1002 s on 8366051 beside a routing job (867 s),
-and 1111 s on e1b19e7 beside a placement run; the last four passed 22 of 22. The flow through
+1111 s on e1b19e7 beside a placement run, and 965 s on 210aae5 with the
+machine otherwise idle; the last five passed 22 of 22. The flow through
 global placement sets the time, and it varies by about a fifth between
 runs whatever the load.
 
